@@ -1,0 +1,190 @@
+Image-sticking compensation engine: specification
+==================================================
+
+The engine sits between the scaler and the panel timing controller of a
+480 Hz OLED monitor. It takes four 30-bit RGB pixels per clock, keeps a
+residual-image state for every subpixel and predistorts each outgoing code so
+that the residual image is cancelled. The residual of a subpixel is modelled as
+``TIME_CONSTANTS`` decaying exponentials driven by the subpixel's recent drive
+level. The state of a whole frame is kept in external memory and streams
+through the engine one line ahead of the pixels and one line behind them.
+
+The engine is built in ASAP7 at a 940 ps clock (1.064 GHz) in two levels: the
+lane partition ``isc_lane``, hardened once and placed four times, and the top
+``isc_top``. The ports, registers and ordering rules are given in the
+interface specification; this document gives the structure, the arithmetic,
+the clocking and the floorplan.
+
+Pixel and state format
+----------------------
+
+A transfer carries pixels 0 to 3 of four adjacent columns. Lane k takes pixel
+k of every transfer and so serves columns 4j + k, where j is the lane's pixel
+index on the line. The active width W is a multiple of 16 up to 3840, and the
+height H is at most 2160.
+
+A group is four consecutive pixels of one lane, j = 4g to 4g + 3. A line has
+W/16 groups per lane. The state word of a group is 128 bits: pixel 4g + m in
+bits 32m + 31 to 32m. The stream order within a line is word 4g + k, so a line
+is W/4 words.
+
+The 32 bits of a pixel hold red in bits 9:0, green in 19:10 and blue in 29:20;
+bits 31:30 are written as zero and ignored on reading. Each color's 10 bits
+hold ``TIME_CONSTANTS`` term codes, term 0 in the lowest bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TIME_CONSTANTS``
+     - Code widths of terms 0, 1, 2, 3
+   * - 2
+     - 5, 5
+   * - 3
+     - 4, 3, 3
+   * - 4
+     - 3, 3, 2, 2
+
+Arithmetic
+----------
+
+All values are unsigned unless stated. A term has a 14-bit working value t
+with four fraction bits, so 16 t is the scale of a 10-bit code. For each color
+of a compensated pixel, with input code x:
+
+#. Bin and table entry: b = x[9:4]; the table entry of the color at b gives
+   stress S (10 bits), gain G (9 bits) and offset O (9 bits, two's
+   complement).
+#. Decompress: for a term of code width w and code q, t = q * 2^(14-w). When
+   the pixel's state is taken as zero, t = 0 for every term.
+#. Update: d = 16 S - t (signed); u = t + floor(d * k / 4096), clamped to
+   0 .. 16383, where k is the term's ``DECAY`` value.
+#. Residual: R = floor((sum over the terms of u * w_i) / 4096), where w_i is
+   the term's ``WEIGHT`` value. R is at most 16 bits.
+#. Predistortion: y = x - floor(G * R / 4096) - O, clamped to 0 .. 1023.
+#. Recompress: with f = 14 - w, the term's new code is
+   min(2^w - 1, floor((u + r) / 2^f)), where r is the top f bits of the
+   16-bit value {e, e} and e = (j + 37 * F) mod 256. Here j is the lane's
+   pixel index on the line and F the lane's frame count, which starts at 0 at
+   reset and advances at every transfer with ``pix_in_sof``, the first frame
+   of a stream after reset counting as 1.
+
+The dither r keeps a term from sticking when its change in one frame is less
+than one code step, and it varies from frame to frame so that the rounding
+error of one pixel averages out over time.
+
+Pixels that are not compensated leave with y = x. The reference model in
+``model/`` computes every step above bit-exactly, and the testbench compares
+every output pixel and every drained word with it.
+
+Lane partition
+--------------
+
+Each lane takes one pixel per clock. The pipeline never stalls: a bubble
+travels through it as an invalid cycle, and the top starts a group only when
+its state is in the buffer and the output has room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Lane control
+     - ``isc_lane_control``
+     - group count, read request, pixel delay line matched to the 7-cycle read,
+       shadowed coefficients, write-back timing
+   * - State decompressor
+     - ``isc_decompress``
+     - the pixel's 32-bit slice into 3 x ``TIME_CONSTANTS`` terms
+   * - Stress lookup
+     - ``isc_stress_lookup``
+     - one read of each color's 64 x 28 table at the code bin
+   * - Exponential update
+     - ``isc_update``
+     - the new terms and the residual of each color
+   * - Predistortion
+     - ``isc_predistort``
+     - gain, offset and clamp
+   * - Recompressor
+     - ``isc_recompress``
+     - dithered codes, gathered into the write-back word
+
+The tables are ``fakeram7_64x28`` macros behind ``isc_sram_64x28``, one per
+color. A table is read only for a compensated pixel and written only by the
+configuration bus in vertical blanking.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Pixel input
+     - ``isc_pixel_input``
+     - input register and skid buffer, frame and line tracking, flow control,
+       equal-stage distribution to the lanes
+   * - Configuration decoder
+     - ``isc_config_decoder``
+     - packets in vertical blanking, mode and geometry registers, writes to
+       the lanes
+   * - State buffer
+     - ``isc_state_buffer``
+     - eight ``fakeram_256x128`` banks behind ``isc_sram_256x128``, the four
+       ordering pointers and the bank arbiter
+   * - Crossbar
+     - ``isc_crossbar``
+     - five 128-bit read paths (four lanes and the drain) and five write
+       paths (four lanes and the fill) between the lanes and every bank
+   * - Fill and drain
+     - ``isc_fabric_port``
+     - the valid/credit streams, the 16-word fill FIFO and the drain credits
+   * - Pixel output
+     - ``isc_pixel_output``
+     - collects the four lanes, the output FIFO and valid/ready
+
+Bank stages
+~~~~~~~~~~~
+
+A lane read takes exactly 7 cycles from the lane's request register to its
+data register. The stages are the request capture beside the lane, the bank
+input register after the ten-way request mux, the macro's own input latch, the
+bank output register, the return mux beside the lane with its register, a
+return register at the lane's edge and the lane's own input register. The
+fill and drain use the same bank stages, so every bank has the same latency
+for every requester.
+
+The arbiter serves each bank in each cycle in the order lane read, drain,
+fill, lane write. Lane reads are never delayed, so their latency is fixed.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, on the pin at the south-west corner, and there
+are no asynchronous clocks. Scan shift runs at 10 ns on the same pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+   * - ``func``
+     - 0.940 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` = 1
+
+Every register is a scan flop, and ASAP7's scan flops have no asynchronous
+reset, so the reset is synchronous. Registers with a reset value see the clock
+during reset: a clock gate that feeds such registers has the reset in its
+enable. Valid bits are not gated. Clock gates are ASAP7 ``ICGx*`` cells behind
+``isc_clock_gate``, with the test enable on ``scan_en``, and gate groups of
+about 32 registers or more.
+
+The top has eight scan chains. Lane k's two chains form the first part of top
+chains 2k and 2k + 1, and the top's own registers are shared evenly among the
+eight chains.
