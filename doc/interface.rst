@@ -131,6 +131,21 @@ with the engine, so that they also clear their credits and drop any word in
 flight before either side restarts. The engine cannot detect a fabric that
 keeps running through its reset.
 
+Port timing
+~~~~~~~~~~~
+
+Each interface has its budget in both directions: 420 ps for the pixel input,
+470 ps for the pixel output, 515 ps for the fill and drain streams, half the
+period for ``rst_n`` and 40% of the 10 ns shift period for the scan ports. Every
+port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The budgets
+count from the mean clock arrival at the engine's port registers, not from the
+clock pin. The neighbours (scaler, timing controller and memory fabric) must
+therefore see the clock with the same latency as the engine's port registers
+at every corner. The chip's clock distribution balances the engine's insertion
+delay, given per corner with the routed views, against the neighbours' trees.
+Without that balance the output budgets would lose the whole insertion delay
+(about 370 ps at SS).
+
 Lane partition ports
 --------------------
 
@@ -301,7 +316,9 @@ Configuration packets
 
 Packets are decoded only in vertical blanking, which starts after the H-th
 active line of a frame ends and lasts until the next transfer with
-``pix_in_sof``. A packet is a header transfer followed by L payload
+``pix_in_sof``. The time from the end of reset to the first frame start also
+counts as vertical blanking, so the engine can be configured before its first
+frame. A packet is a header transfer followed by L payload
 transfers.
 
 .. list-table::
@@ -321,12 +338,16 @@ transfers.
      - A, the address of the first write
    * - payload i
      - 31:0
-     - value written to address A + i; the other bits are ignored
+     - value written to address A + i (modulo 2^16); the other bits are
+       ignored
 
 A blanking transfer whose bits 119:96 do not hold the signature passes
 through unchanged. A transfer with ``pix_in_sof`` aborts a packet in progress
 and is handled as a frame start; writes already made stay made. The flags
 ``pix_in_eol`` of header and payload transfers are ignored.
+
+Before the first frame after reset there is no active transfer to wait for,
+and table writes are not held.
 
 Table writes must not meet a lookup at a lane's single-port table. The
 decoder holds a table write until 32 cycles after the frame's last active
@@ -355,7 +376,8 @@ counted in cycles in which no transfer is offered.
      - the frame ends; its interrupted line and the lines not reached are not
        drained; the frame that starts passes uncompensated; the fill discards
        words up to the next ``fill_sof``; compensation resumes at the first
-       ``pix_in_sof`` after the fill is back in step
+       ``pix_in_sof`` after the fill is back in step, and the frame that
+       resumes reads the state as drained (not as zero)
    * - a fill word whose ``fill_sof`` disagrees with the engine's count
      - handled as an early frame start at that point: the rest of the frame
        passes uncompensated
@@ -387,10 +409,23 @@ applies the settings in the following vertical blanking and then fills line 0
 of frame f+2 under the new geometry. The fabric must change the geometry of
 its streams at the same frame.
 
+A write of ``CONTROL`` replaces both of its bits, pending or not, so a pending
+``CLEAR_STATE`` can be withdrawn by writing ``CONTROL`` again. ``WIDTH`` and
+``HEIGHT`` are compared as decoded: writing the value in force is no change.
+In bypass, a packet cut short by a frame start has its settings applied before
+that frame. A packet that arrives in the vertical blanking in which the engine
+is applying settings must not write ``CONTROL``, ``WIDTH`` or ``HEIGHT``,
+because whether it lands before or after the application depends on the
+fabric's timing. The frame count F of the dither advances at every frame
+start, including frames in bypass and frames that pass uncompensated.
+
 The first compensated frame after compensation is entered, after a change of
 ``WIDTH`` or ``HEIGHT``, and after ``CLEAR_STATE`` takes every state word as
 zero. Its fill words are still consumed, and its updated state is drained as
-usual. This keeps state in an old layout, or memory that was never written,
+usual. The zero is applied where the lane reads the word, so groups that an
+early end of line leaves out, and the slices of pixels missing from a partly
+filled group, are drained exactly as filled, bits 31:30 included.
+``CLEAR_STATE`` written in bypass waits for the next compensated frame. This keeps state in an old layout, or memory that was never written,
 from reaching a pixel.
 
 Reset
