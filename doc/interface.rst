@@ -246,10 +246,13 @@ hold for every pixel.
 A group is the four pixels 4g to 4g+3 of the lane on one line. The lane
 counts compensated pixels from ``pix_in_sol``. It requests the group's word at
 the group's first compensated pixel and writes it back after the fourth, or
-after a compensated pixel that carries ``pix_in_eol``; in that case the slices
-of the pixels that did not arrive are written back unchanged. A group that is
-still open when a transfer with ``pix_in_sof`` arrives is abandoned and not
-written back. Pixels that are not compensated pass with the same latency and
+after a compensated pixel that carries ``pix_in_eol``; in that case the code
+bits of the pixels that did not arrive are written back as read. Bits 31:30 of
+every slice that the lane writes are zero. The group count is
+cleared by ``pix_in_sol`` and by ``pix_in_sof``, and a group that is still
+open when either arrives is abandoned and not written back. Coefficient writes
+that reach the lane no later than a transfer with ``pix_in_sof`` apply to that
+frame, however short the frame before it. Pixels that are not compensated pass with the same latency and
 do not touch the state or the tables.
 
 Configuration registers
@@ -422,9 +425,10 @@ start, including frames in bypass and frames that pass uncompensated.
 The first compensated frame after compensation is entered, after a change of
 ``WIDTH`` or ``HEIGHT``, and after ``CLEAR_STATE`` takes every state word as
 zero. Its fill words are still consumed, and its updated state is drained as
-usual. The zero is applied where the lane reads the word, so groups that an
-early end of line leaves out, and the slices of pixels missing from a partly
-filled group, are drained exactly as filled, bits 31:30 included.
+usual. The zero is applied where the lane reads the word. Groups that an
+early end of line leaves out are drained exactly as filled, bits 31:30
+included. A partly filled group is written back with the code bits of its
+missing pixels as read and bits 31:30 of every slice zero.
 ``CLEAR_STATE`` written in bypass waits for the next compensated frame. This keeps state in an old layout, or memory that was never written,
 from reaching a pixel.
 

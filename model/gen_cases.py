@@ -289,7 +289,7 @@ def generate(name, time_constants, directory):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the engine's test cases.")
-    parser.add_argument("--time-constants", type=int, default=3, choices=sorted(isc_ref.CODE_WIDTHS),
+    parser.add_argument("--time-constants", type=int, default=4, choices=sorted(isc_ref.CODE_WIDTHS),
                         help="TIME_CONSTANTS of the engine under test (default 3)")
     parser.add_argument("--output", type=Path,
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases",

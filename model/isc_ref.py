@@ -409,6 +409,13 @@ class Engine:
                 self.line_words[position] = (word & ~(0xFFFFFFFF << shift)) | (new_slice << shift)
             data = make_transfer(pixels)
 
+            # the lane writes a partly filled group back with bits 31:30 of every slice cleared
+            if eol and member != 3:
+                spare = sum(0xC0000000 << (32 * m) for m in range(member + 1, 4))
+                for lane in range(LANES):
+                    position = word_index(lane, group)
+                    self.line_words[position] &= ~spare
+
         self.outputs.append((sof, eol, data))
         self.position += 1
         if eol:

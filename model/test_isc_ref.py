@@ -403,7 +403,7 @@ def test_early_end_of_line_keeps_missing_state():
         assert slices[:2] != isc_ref.word_slices(state[lane])[:2]
 
 
-def test_early_end_of_line_in_zero_frame_drains_filled_word():
+def test_early_end_of_line_in_zero_frame_keeps_missing_codes():
     content = Content(10)
     tables = content.tables()
     decays, weights = coefficients(content)
@@ -412,8 +412,8 @@ def test_early_end_of_line_in_zero_frame_drains_filled_word():
     engine = Engine(3, memory).push_all(setup(content, tables, decays, weights) + frame(lines))
     for lane in range(4):
         slices = isc_ref.word_slices(engine.drains[lane][1])
-        assert slices[2:] == isc_ref.word_slices(memory[lane])[2:]
-        assert slices[0] >> 30 == 0 and slices[1] >> 30 == 0
+        assert slices[2:] == [s & 0x3FFFFFFF for s in isc_ref.word_slices(memory[lane])[2:]]
+        assert all(s >> 30 == 0 for s in slices)
 
 
 def test_over_long_line_passes_extra_transfers():

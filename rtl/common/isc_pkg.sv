@@ -1,7 +1,7 @@
 package isc_pkg;
 
   // sizing parameter, set from the first synthesis
-  parameter int TIME_CONSTANTS = 3;
+  parameter int TIME_CONSTANTS = 4;
 
   // stream geometry
   parameter int MAX_WIDTH = 3840;
@@ -12,8 +12,8 @@ package isc_pkg;
 
   // lane timing, counted from the lane's input register
   parameter int READ_LATENCY = 7;
-  parameter int LANE_LATENCY = 24;
-  parameter int LANE_WRITE_DELAY = 14;
+  parameter int LANE_LATENCY = 14;
+  parameter int LANE_WRITE_DELAY = 12;
 
   // configuration
   parameter logic [23:0] PACKET_SIGNATURE = 24'h15CC0F;
