@@ -1,0 +1,33 @@
+Runs
+====
+
+One row per run that decided something, failed ones included. Figures are as
+the run's reports gave them; a dash means the stage was not reached or the
+figure was not measured. Timing is setup at SS with 5% OCV and 30 ps
+uncertainty unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane synthesis, 2 to 4 time constants
+     - f1f454c
+     - lane
+     - synthesis
+     - +1 (layout estimate, 4 terms)
+     - 0
+     - -
+     - -
+     - -
+     - 2,554.6 (4 terms)
+     - ``synth_time_constants.rst``

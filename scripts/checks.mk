@@ -1,0 +1,185 @@
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+CHECKS ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
+CHECK_KIT ?= $(FLOW_HOME)/platforms/asap7
+
+# the specification's limits
+CHECK_INSERTION_MAX_PS = 595
+CHECK_SKEW_MAX_PS = 100
+CHECK_LANE_SKEW_MAX_PS = 40
+CHECK_TOP_SKEW_MAX_PS = 40
+CHECK_LANE_OFFSET_MAX_PS = 20
+CHECK_BANK_STAGES = 7
+CHECK_SLVT_MAX_PCT = 25
+CHECK_TOP_CHAINS = 8
+CHECK_LANE_CHAINS = 2
+
+# the design
+CHECK_TOP_MODULE = isc_top
+CHECK_LANE_MODULE = isc_lane
+CHECK_LANES = 4
+CHECK_LANE_PREFIX = u_lane
+CHECK_BANK_MODULE = fakeram_256x128
+CHECK_BANK_ADDRESS = addr_in
+CHECK_BANKS = 8
+CHECK_CLOCK_PORT = clk
+CHECK_DESIGN = design.json
+CHECK_SDC_func = constraints/isc_top.func.sdc
+CHECK_SDC_shift = constraints/isc_top.shift.sdc
+CHECK_MODES = func shift
+CHECK_CORNERS = SS FF
+
+# final netlists and parasitics, as the sign-off command exports them
+CHECK_TOP_FINAL ?= build/signoff/isc_top/layout/final.v
+CHECK_LANE_FINAL ?= build/signoff/isc_lane/layout/final.v
+CHECK_TOP_SPEF_SS ?= build/signoff/isc_top/parasitics/SS.spef
+CHECK_TOP_SPEF_FF ?= build/signoff/isc_top/parasitics/FF.spef
+CHECK_LANE_SPEF_SS ?= build/signoff/isc_lane/parasitics/SS.spef
+CHECK_LANE_SPEF_FF ?= build/signoff/isc_lane/parasitics/FF.spef
+
+# netlists or DEFs for the threshold mix
+CHECK_VT_TOP ?= $(CHECK_TOP_FINAL)
+CHECK_VT_LANE ?= $(CHECK_LANE_FINAL)
+
+# synthesized netlists for the reset simulation, stitched ones for the scan shift
+CHECK_TOP_SYNTH ?= build/isc_top/1_synth.v
+CHECK_LANE_SYNTH ?= build/isc_lane/1_synth.v
+CHECK_TOP_SCAN ?= build/isc_top/4_place.v
+CHECK_LANE_SCAN ?= build/isc_lane/3_place.v
+
+# views and models
+check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(CHECK_KIT)/lib/NLDM/fakeram7_64x28.lib $(CHECK_KIT)/lib/NLDM/fakeram_256x128.lib
+CHECK_CELL_MODELS = $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v)
+CHECK_MEMORY_MODELS = rtl/models/fakeram7_64x28.sv rtl/models/fakeram_256x128.sv
+CHECK_GATE_MODEL = tests/clock_gate_model.sv
+
+# simulator command lines; the scripts fill in the file list and the bench
+CHECK_SIM_RTL = $(SIM) sim --threads $(CHECK_THREADS) -f {files} --top {top}
+CHECK_SIM_NETLIST = $(SIM) sim --threads $(CHECK_THREADS) -nospecify -f {files} --top {top}
+
+# one timing session of the final netlists: $(1) script, $(2) mode, $(3) corner, $(4) report stem
+check_session = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_LIBERTY='$(call check_libs,$(3))' \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_LANE_NETLIST=$(CHECK_LANE_FINAL) \
+  CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(3)) CHECK_LANE_SPEF=$(CHECK_LANE_SPEF_$(3)) \
+  CHECK_TOP_MODULE=$(CHECK_TOP_MODULE) CHECK_LANE_MODULE=$(CHECK_LANE_MODULE) CHECK_LANES=$(CHECK_LANES) \
+  CHECK_CLOCK_PORT=$(CHECK_CLOCK_PORT) CHECK_INSERTION_MAX_PS=$(CHECK_INSERTION_MAX_PS) \
+  CHECK_SKEW_MAX_PS=$(CHECK_SKEW_MAX_PS) CHECK_LANE_SKEW_MAX_PS=$(CHECK_LANE_SKEW_MAX_PS) \
+  CHECK_TOP_SKEW_MAX_PS=$(CHECK_TOP_SKEW_MAX_PS) CHECK_LANE_OFFSET_MAX_PS=$(CHECK_LANE_OFFSET_MAX_PS) \
+  CHECK_BANK_MODULE=$(CHECK_BANK_MODULE) CHECK_BANK_ADDRESS=$(CHECK_BANK_ADDRESS) CHECK_BANKS=$(CHECK_BANKS) \
+  CHECK_BANK_STAGES=$(CHECK_BANK_STAGES) CHECK_TABLE=$(4).tsv CHECK_REPORT=$(4).rpt CHECK_DETAILS=$(4).details \
+  timeout $(CHECK_TIMEOUT) $(PNR) $(1) > $(4).log 2>&1; echo $$? > $(4).exit
+
+# a session passes only on its own last line, which a crash or a time-out never writes
+check_verdict = if [ -s $(1).rpt ]; then grep -Evx '$(2): (PASS|FAIL)' $(1).rpt; else tail -5 $(1).log; fi; \
+  if grep -qx '$(2): PASS' $(1).rpt 2>/dev/null; then echo '$(2): PASS'; \
+  elif [ "$$(cat $(1).exit)" = 124 ]; then echo '$(2): FAIL, timed out after $(CHECK_TIMEOUT) s'; status=1; \
+  else echo '$(2): FAIL, see $(1).log'; status=1; fi
+
+check_total = echo "$(1): $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+vt_mix = python3 scripts/vt_mix.py --top $(1) --lane $(2) --top-module $(CHECK_TOP_MODULE) \
+  --lane-module $(CHECK_LANE_MODULE) --lanes $(CHECK_LANES) --limit $(CHECK_SLVT_MAX_PCT)
+
+# $(1) name, $(2) folder, then the RTL's design description or netlists
+reset_rtl = scripts/reset_xcheck --name '$(1)' --run '$(CHECK_SIM_RTL)' --out $(2) --bench tests/reset_xcheck_tb.sv \
+  --timeout $(CHECK_TIMEOUT) --design $(3) $(addprefix --model ,$(CHECK_MEMORY_MODELS) $(CHECK_GATE_MODEL))
+reset_netlist = scripts/reset_xcheck --name '$(1)' --run '$(CHECK_SIM_NETLIST)' --out $(2) \
+  --bench tests/reset_xcheck_tb.sv --timeout $(CHECK_TIMEOUT) $(addprefix --netlist ,$(3)) \
+  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS))
+
+# $(1) name, $(2) folder, $(3) netlists, $(4) top module, $(5) chains, $(6) instances whose chains open the top's
+scan_shift = scripts/scan_shift --name '$(1)' --run '$(CHECK_SIM_NETLIST)' --out $(2) --bench tests/scan_shift_tb.sv \
+  --timeout $(CHECK_TIMEOUT) $(addprefix --netlist ,$(3)) --top $(4) --chains $(5) \
+  $(if $(strip $(6)),--lane-prefix $(strip $(6)) --lane-chains $(CHECK_LANE_CHAINS)) \
+  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS))
+
+CHECK_TARGETS = check-flat-timing check-clock-tree check-bank-paths check-vt-mix check-reset-rtl check-reset-netlist \
+  check-scan-lane check-scan-top check-faults
+.PHONY: checks $(CHECK_TARGETS)
+$(CHECK_TARGETS): NUM_CORES = $(CHECK_THREADS)
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_session,scripts/flat_timing.tcl,$(mode),$(corner),$(CHECKS)/flat_timing/$(mode)_$(corner)); \
+	  $(call check_verdict,$(CHECKS)/flat_timing/$(mode)_$(corner),flat timing $(mode) $(corner));)) \
+	$(call check_total,flat timing)
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)/clock_tree
+	@status=0; $(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_session,scripts/clock_tree.tcl,func,$(corner),$(CHECKS)/clock_tree/$(corner)); \
+	  $(call check_verdict,$(CHECKS)/clock_tree/$(corner),clock tree $(corner));) \
+	$(call check_total,clock tree)
+
+check-bank-paths:
+	@mkdir -p $(CHECKS)/bank_paths
+	@status=0; $(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_session,scripts/bank_paths.tcl,func,$(corner),$(CHECKS)/bank_paths/$(corner)); \
+	  $(call check_verdict,$(CHECKS)/bank_paths/$(corner),bank paths $(corner));) \
+	tclsh scripts/bank_paths.tcl table $(CHECKS)/bank_paths/table.rst \
+	  $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/bank_paths/$(corner).tsv) || status=1; \
+	$(call check_total,bank paths)
+
+check-vt-mix:
+	@$(call vt_mix,$(CHECK_VT_TOP),$(CHECK_VT_LANE))
+
+check-reset-rtl:
+	@$(call reset_rtl,reset xcheck rtl,$(CHECKS)/reset_rtl,$(CHECK_DESIGN))
+
+check-reset-netlist:
+	@$(call reset_netlist,reset xcheck netlist,$(CHECKS)/reset_netlist,$(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH))
+
+check-scan-lane:
+	@$(call scan_shift,scan shift lane,$(CHECKS)/scan_lane,$(CHECK_LANE_SCAN),$(CHECK_LANE_MODULE),$(CHECK_LANE_CHAINS))
+
+check-scan-top:
+	@$(call scan_shift,scan shift top,$(CHECKS)/scan_top,$(CHECK_TOP_SCAN) $(CHECK_LANE_SCAN),$(CHECK_TOP_MODULE), \
+	  $(CHECK_TOP_CHAINS),$(CHECK_LANE_PREFIX))
+
+# each deliberate fault must fail its check with the given message
+FAULTS = $(CHECKS)/faults
+check_again = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+fault_run = mkdir -p $(FAULTS)/$(1); { $(3); } > $(FAULTS)/$(1)/run.log 2>&1; result=$$?; \
+  if [ $$result -ne 0 ] && grep -Eq '$(2)' $(FAULTS)/$(1)/run.log; then \
+    echo "fault $(1): caught"; grep -E '$(2)' $(FAULTS)/$(1)/run.log | head -3 | cut -c1-200; \
+  else echo "fault $(1): NOT caught, see $(FAULTS)/$(1)/run.log"; status=1; fi;
+
+check-faults:
+	@status=0; \
+	$(call fault_run,flat_timing,^FAIL: setup fails at [0-9]+ endpoints in mode func, \
+	  python3 tests/faults/flat_timing_fast_clock.py $(CHECK_SDC_func) $(FAULTS)/flat_timing/fast.sdc && \
+	  $(check_again) check-flat-timing CHECKS=$(FAULTS)/flat_timing CHECK_MODES=func \
+	    CHECK_SDC_func=$(FAULTS)/flat_timing/fast.sdc) \
+	$(call fault_run,clock_tree,^FAIL: mean of u_lane2 against the top, \
+	  python3 tests/faults/clock_tree_late_lane.py $(CHECK_TOP_FINAL) $(FAULTS)/clock_tree/top.v u_lane2 8 && \
+	  $(check_again) check-clock-tree CHECKS=$(FAULTS)/clock_tree CHECK_TOP_FINAL=$(FAULTS)/clock_tree/top.v) \
+	$(call fault_run,bank_paths,^FAIL: [0-9]+ pairs take other than $(CHECK_BANK_STAGES) register stages, \
+	  python3 tests/faults/bank_paths_short_return.py $(CHECK_TOP_FINAL) $(FAULTS)/bank_paths/top.v \
+	    'u_crossbar.g_lane[2].return_q[' && \
+	  $(check_again) check-bank-paths CHECKS=$(FAULTS)/bank_paths CHECK_TOP_FINAL=$(FAULTS)/bank_paths/top.v) \
+	$(call fault_run,vt_mix,^FAIL: $(CHECK_LANE_MODULE) .*over the limit, \
+	  python3 tests/faults/vt_mix_fast_lane.py $(CHECK_VT_LANE) $(FAULTS)/vt_mix/lane.v && \
+	  $(check_again) check-vt-mix CHECK_VT_LANE=$(FAULTS)/vt_mix/lane.v) \
+	$(call fault_run,reset,pix_out_valid is X or Z, \
+	  python3 tests/faults/reset_unreset_valid.py $(CHECK_DESIGN) $(FAULTS)/reset && \
+	  $(check_again) check-reset-rtl CHECKS=$(FAULTS)/reset CHECK_DESIGN=$(FAULTS)/reset/design.json) \
+	$(call fault_run,scan_enable,scan_shift: chain [0-9]+ (of [0-9]+ flops )?gives, \
+	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_SCAN) $(FAULTS)/scan_enable/lane.v enable 100 && \
+	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_enable CHECK_LANE_SCAN=$(FAULTS)/scan_enable/lane.v) \
+	$(call fault_run,scan_cut,^FAIL: chain [0-9]+ ends after, \
+	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_SCAN) $(FAULTS)/scan_cut/lane.v cut 100 && \
+	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_cut CHECK_LANE_SCAN=$(FAULTS)/scan_cut/lane.v) \
+	exit $$status
+
+# every check, run to the end, failing if any fails
+checks:
+	@status=0; for check in $(filter-out check-faults,$(CHECK_TARGETS)); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || status=1; done; exit $$status
