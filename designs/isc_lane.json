@@ -1,0 +1,44 @@
+{
+  "top": "isc_lane",
+  "files": [
+    "rtl/common/isc_pkg.sv",
+    "rtl/common/isc_clock_gate.sv",
+    "rtl/common/isc_sram_64x28.sv",
+    "rtl/lane/isc_lane_control.sv",
+    "rtl/lane/isc_decompress.sv",
+    "rtl/lane/isc_stress_lookup.sv",
+    "rtl/lane/isc_update.sv",
+    "rtl/lane/isc_predistort.sv",
+    "rtl/lane/isc_recompress.sv",
+    "rtl/lane/isc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.94, "target_ns": 0.94}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "isc_top_tb",
+    "files": [
+      "rtl/common/isc_sram_256x128.sv",
+      "rtl/top/isc_pixel_input.sv",
+      "rtl/top/isc_config_decoder.sv",
+      "rtl/top/isc_state_buffer.sv",
+      "rtl/top/isc_crossbar.sv",
+      "rtl/top/isc_fabric_port.sv",
+      "rtl/top/isc_pixel_output.sv",
+      "rtl/top/isc_top.sv",
+      "tb/isc_top_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/isc_ref.py",
+  "macros": ["fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/isc_lane/setup.tcl", "sdc": ["constraints/isc_lane.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

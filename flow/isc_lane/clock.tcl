@@ -1,0 +1,21 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
+
+# port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_cell_counts $::env(REPORTS_DIR)/4_cts.cells.rpt
+write_stage 4_cts {def verilog}

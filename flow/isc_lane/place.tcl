@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+# global placement, then the scan chains by location
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+puts "scan chains: [scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_BAND) $::env(SCAN_IN_PORT) $::env(SCAN_OUT_PORT)] flops"
+
+# port buffers, the scan outputs' too; scan_en is held by case analysis, which port buffering and repair pass over,
+# so its tree is built by hand
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+puts "scan_en tree: [buffer_held_port $::env(SCAN_ENABLE_PORT) $::env(SCAN_ENABLE_BUFFER) $::env(MAX_FANOUT)] buffers"
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_stage 3_place
+report_cell_counts $::env(REPORTS_DIR)/3_place.cells.rpt
+write_stage 3_place {def verilog}

@@ -1,0 +1,45 @@
+include = "signoff/isc_lane.limits.toml"
+design = "designs/isc_lane.json"
+patience = 2
+
+[files]
+synth = "build/isc_lane/1_synth.v"
+def = "build/isc_lane/6_final.def"
+gds = "build/isc_lane/6_final.gds"
+
+# every lane port is registered inside the lane, and the top's register on the other side sits beside it
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# every port during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/isc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isc_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and the chains are stitched after the first global placement"
