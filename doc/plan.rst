@@ -188,3 +188,66 @@ about 32 registers or more.
 The top has eight scan chains. Lane k's two chains form the first part of top
 chains 2k and 2k + 1, and the top's own registers are shared evenly among the
 eight chains.
+
+Sizes
+-----
+
+The first synthesis of the lane gave 11,421 cells with two time constants,
+14,112 with three and 17,539 with four (SS Liberty, all three Vt flavours).
+``TIME_CONSTANTS`` is 4, the value nearest the planned 25,000 cells per lane.
+The count stays below the plan because the update is a blend of 13
+partial-product rows and the residual sums are the only wide adder trees. No
+logic is added to reach the planned size. The record of these runs is kept in
+runs/.
+
+Lane partition floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's outline follows from its area at 54% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - cells after synthesis
+     - 2,697.1
+   * - scan flops (3,525 flops, 0.0729 um2 more each)
+     - 257.0
+   * - clock tree and repair (3% and 8% of the above)
+     - 324.9
+   * - three ``fakeram7_64x28`` macros
+     - 263.3
+   * - total
+     - 3,542.3
+
+At 54% this needs a core of about 6,560 um2, built as 416 rows of 1,082 sites:
+a core of 58.43 x 112.32 um (ratio 1.92) inside a die of 59.508 x 113.400 um.
+The die height keeps the M4 pin tracks and the M5 and M6 strap pairs symmetric
+about the lane's mid-line, so the pins and supply pins fall on the same grid in
+all four orientations (R0, MY, MX and R180).
+
+The three tables stand on the west edge, mirrored so that their pins (all on
+the macro's left edge, on M4) face east into the logic. Each has a keep-out of
+2.16 x 1.08 um and a 3 um soft blockage in front of its pins for hold buffers.
+All 391 signal pins are on the east edge on M4. The clock pin is at the edge's
+midpoint, the 384 pixel, state and configuration pins are grouped south of it,
+towards the die's mid-line when the lane is placed R0 in the north-west
+corner, and reset and scan lie north of it. The grid uses M1, M2, M5 and M6,
+with the supply pins on the M6 straps, and signals route on M2 to M6. Taps are
+placed every 25 um.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port is registered inside the lane, and the register on the other
+side at the top also sits beside the lane: the request capture and return
+registers of the bank stages, and the last pixel and configuration stages. A
+path across the lane's edge therefore runs from one register to the other with
+no logic, through the port buffers and a short wire on each side, and the
+period is split evenly. In mode ``func`` the lane's input and output delays
+are 50% of the period (470 ps), counted from the mean clock arrival at the
+registers. In mode ``shift`` every port gets 40% of the 10 ns period, as at the
+top. Minimum delays are 0, which leaves hold to the register on each side. The
+budgets are set in the lane's own sign-off configuration and checked flat over
+both levels.

@@ -31,3 +31,25 @@ uncertainty unless the record says otherwise.
      - -
      - 2,554.6 (4 terms)
      - ``synth_time_constants.rst``
+   * - lane placement, ``scan_en`` tree only
+     - 2e125c4
+     - lane
+     - placement
+     - +31.9
+     - 0
+     - +16.4
+     - -
+     - -
+     - 6,560 core (51.2% used)
+     - ``lane_place.rst``
+   * - lane clock tree
+     - 2e125c4
+     - lane
+     - clock tree
+     - +28.1
+     - 0
+     - +6.3 (SS and FF)
+     - -
+     - -
+     - 6,560 core (54% used)
+     - ``lane_place.rst``
