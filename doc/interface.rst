@@ -353,8 +353,8 @@ Before the first frame after reset there is no active transfer to wait for,
 and table writes are not held.
 
 Table writes must not meet a lookup at a lane's single-port table. The
-decoder holds a table write until 32 cycles after the frame's last active
-transfer was taken, which is longer than a pixel takes from the input to the
+decoder holds a table write until at least 32 cycles after the frame's last
+active transfer was taken, which is longer than a pixel takes from the input to the
 tables, and holds ``pix_in_ready`` low while a write waits.
 
 Frames and lines
@@ -376,14 +376,16 @@ counted in cycles in which no transfer is offered.
    * - more than W/4 transfers before ``pix_in_eol``
      - the transfers beyond W/4 pass uncompensated and do not touch the state
    * - ``pix_in_sof`` before H lines have ended (early frame start)
-     - the frame ends; its interrupted line and the lines not reached are not
-       drained; the frame that starts passes uncompensated; the fill discards
+     - the frame ends; the lines not reached are not drained, and of the
+       interrupted line only the words that the drain had already sent leave
+       (how many depends on the fabric's timing); the frame that starts passes uncompensated; the fill discards
        words up to the next ``fill_sof``; compensation resumes at the first
        ``pix_in_sof`` after the fill is back in step, and the frame that
        resumes reads the state as drained (not as zero)
    * - a fill word whose ``fill_sof`` disagrees with the engine's count
-     - handled as an early frame start at that point: the rest of the frame
-       passes uncompensated
+     - handled as an early frame start at that point: the group already
+       started completes compensated, no further group of the frame starts,
+       and the rest of the frame passes uncompensated
    * - transfers after H lines, before ``pix_in_sof``
      - vertical blanking: passed unchanged, or consumed as a packet
 
@@ -391,6 +393,26 @@ Sustained throughput is four pixels per clock: with W = 3840 and at least 20
 idle cycles between active lines, ``pix_in_ready`` stays high in every cycle
 in which the scaler offers a transfer of an active line, once line 0 of the
 frame is in the buffer.
+
+Resynchronisation of the streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After an early frame start or a fill word out of step, the drain goes on over
+the lines completed before the interruption, up to the word that the fill had
+reached. Once the lanes' open groups are written back, all four pointers
+restart at word 0 of the line after the highest line that the fill had
+touched, and the fill accepts no word until then. A fill word that carries
+``fill_sof`` where none was expected is kept as word 0 of the next frame. A
+word without ``fill_sof`` where one was expected is discarded, with every word
+up to the next ``fill_sof``. After either, the engine grants no new fill
+credit until every credit it has granted has been answered by a word, so that
+the credits and the fabric's words count the same frame again. Compensation
+resumes at the first ``pix_in_sof`` after the fill has accepted a word with
+``fill_sof``. Fill words that arrive while compensation is off are dropped. A
+fill word sent without a credit is a protocol violation of the fabric.
+
+``drain_sof`` is set on word 0 of the line whose first fill word carried
+``fill_sof``.
 
 Mode and geometry changes
 -------------------------
@@ -409,7 +431,10 @@ under the old settings when a packet arrives in the vertical blanking after
 frame f. Frame f+1 therefore runs with the old settings. During frame f+1 the
 engine grants no fill credit beyond frame f+1's last line, drains the frame,
 applies the settings in the following vertical blanking and then fills line 0
-of frame f+2 under the new geometry. The fabric must change the geometry of
+of frame f+2 under the new geometry. The fill stops at the end of the frame
+that its credits have reached, so with H = 1 one more frame can run with the
+old settings. While settings are pending and the fill has not begun a frame
+for them, a transfer with ``pix_in_sof`` waits (``pix_in_ready`` is low). The fabric must change the geometry of
 its streams at the same frame.
 
 A write of ``CONTROL`` replaces both of its bits, pending or not, so a pending
@@ -439,7 +464,9 @@ Reset
 sampled low, and edge S the first at which it is sampled high again; S - R
 must be at least 32. The port handshake and credit registers take ``rst_n``
 directly, and the rest of the logic takes it through a pipeline of at most
-four stages.
+four stages. Every value in the table below is the value that the neighbour
+samples at that edge. ``pix_out_sof``, ``pix_out_eol`` and ``drain_sof`` are
+low from edge R+1 until the first transfer or word after reset.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +478,7 @@ four stages.
    * - ``pix_in_ready``
      - a transfer taken here is discarded
      - low
-     - low until the logic behind it is out of reset; high from edge S+8 in
-       bypass
+     - sampled low up to edge S+8; sampled high from edge S+9 in bypass
    * - ``pix_out_valid``
      - a transfer taken here is the last before reset
      - low; the output FIFO is emptied
@@ -460,8 +486,8 @@ four stages.
    * - ``fill_credit``
      - a credit pulse here is not counted by the engine
      - low
-     - low until edge S+8; then one pulse per free FIFO entry while
-       compensating
+     - low up to edge S+8; from then on one pulse per free FIFO entry while
+       compensating (after reset the engine is in bypass and grants none)
    * - ``drain_valid``
      - a word sent here is the last before reset
      - low
@@ -503,6 +529,8 @@ filled with the line two ahead.
    * - lane read, drain, fill and lane write in one bank and cycle
      - served in that order: lane read, then drain, then fill, then lane
        write; the others wait
+   * - lane writes of two lanes in one bank and cycle
+     - the lower lane number first
    * - two lane reads in one bank
      - cannot happen: the four lanes start a group in the same cycle, and
        their words lie in four different banks
