@@ -2,7 +2,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
--include flow/isc_top.mk
+include flow/isc_top.mk
 -include model/model.mk
 include scripts/checks.mk
 
