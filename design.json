@@ -21,21 +21,60 @@
     "rtl/top/isc_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.94, "target_ns": 0.94}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.94,
+      "target_ns": 0.94
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "isc_top_tb",
-    "files": ["tb/isc_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/isc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=config",
+      "+test=back_to_back",
+      "+test=modes",
+      "+test=odd_height",
+      "+test=edges",
+      "+test=reset",
+      "+test=pause"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/isc_ref.py",
-  "macros": ["fakeram7_64x28", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x128",
+    "isc_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/isc_top/setup.tcl", "sdc": ["constraints/isc_top.func.sdc"]},
-  "goal": {"figure": "pixel_rate_gpixel_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/isc_top/setup.tcl",
+    "sdc": [
+      "constraints/isc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pixel_rate_gpixel_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

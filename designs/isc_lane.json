@@ -13,8 +13,18 @@
     "rtl/lane/isc_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.94, "target_ns": 0.94}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.94,
+      "target_ns": 0.94
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "isc_top_tb",
     "files": [
@@ -28,17 +38,42 @@
       "rtl/top/isc_top.sv",
       "tb/isc_top_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=config",
+      "+test=back_to_back",
+      "+test=modes",
+      "+test=odd_height",
+      "+test=edges",
+      "+test=reset",
+      "+test=pause"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/isc_ref.py",
-  "macros": ["fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/isc_lane/setup.tcl", "sdc": ["constraints/isc_lane.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/isc_lane/setup.tcl",
+    "sdc": [
+      "constraints/isc_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

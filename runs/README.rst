@@ -53,3 +53,14 @@ uncertainty unless the record says otherwise.
      - -
      - 6,560 core (54% used)
      - ``lane_place.rst``
+   * - top placement on the routed lane's views
+     - ee1a929
+     - top
+     - placement
+     - +28.6
+     - 0
+     - +18.3 (ideal clock)
+     - 92 edges over 75% (trial route)
+     - -
+     - 61,600 die, 6,672 of cells
+     - ``top_place.rst``

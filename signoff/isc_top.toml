@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched after the first global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "frames_start_ns"
+to_ns = "frames_end_ns"
