@@ -21,7 +21,7 @@ model-test:
 bench: bench-top bench-lane
 
 bench-top:
-	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
 bench-lane:
 	$(SIGNOFF) run signoff/isc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane

@@ -94,6 +94,7 @@ module isc_pixel_input
   logic       flushing_in;
   logic       flush_done_in;
   logic [1:0] base_line_in;
+  logic [9:0] words_last;
   logic       fill_error_in;
   logic       discard_in;
   logic       pop_in;
@@ -198,7 +199,6 @@ module isc_pixel_input
   logic [11:0]        xfer;
   logic [11:0]        xfer_ahead;
   logic               xfer_in_width;
-  logic [9:0]         words_last;
   logic [7:0]         groups_started;
   logic               frame_comp;
   logic               frame_zero;
@@ -220,6 +220,7 @@ module isc_pixel_input
   logic               frame_wait;
   logic               new_comp;
   logic               error_break;
+  logic               break_taken;
   logic [11:0]        position;
   logic               line_comp;
   logic               comp;
@@ -270,6 +271,10 @@ module isc_pixel_input
       end
     end
   end
+
+  // the head keeps its flags after it issues, so a frame start breaks the
+  // frame only in the cycle in which it is taken
+  assign break_taken = (issue && frame_break) || error_break;
 
   assign consume = head_valid && !error_break && is_blank && blank_take;
   assign pop = issue || consume;
@@ -344,7 +349,7 @@ module isc_pixel_input
         end
       end
 
-      if (frame_break || error_break) begin
+      if (break_taken) begin
         frame_comp <= 1'b0;
         frames_ahead <= '0;
         flush_wait <= 1'b1;
@@ -384,7 +389,7 @@ module isc_pixel_input
       start_valid <= issue && group_start;
       close_valid <= issue && group_close;
       line_valid <= line_end && line_comp;
-      break_valid <= (issue && frame_break) || error_break;
+      break_valid <= break_taken;
       active_taken <= issue && is_active;
     end
   end
