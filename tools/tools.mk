@@ -15,6 +15,9 @@ SYNTH_LOG_FAULTS = \[SDC-002\]
 PNR = laypnr -exit -no_splash -threads $(NUM_CORES)
 PNR_LOG_FAULTS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
+# the router's own repair of a routed layout, sourced by the flow's repair stage
+PNR_ROUTED_REPAIR = tools/hooks/routed_repair.tcl
+
 # simulation
 SIM = poppy
 
