@@ -9,11 +9,22 @@ ASAP7_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# fillers of each threshold in use, to continue its implant; no decaps, which can break spacing to wires after routing
+ASAP7_FILLERS = $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 ASAP7_KIT_ENV = PLATFORM_DIR='$(ASAP7)' TECH_LEF='$(ASAP7_TECH_LEF)' SC_LEFS='$(ASAP7_CELL_LEFS)' \
-  PLACE_SITE=asap7sc7p5t TAP_CELL_NAME=TAPCELL_ASAP7_75t_R PHYSICAL_CELLS=TAPCELL_ASAP7_75t_R \
-  FLOW_LIB=flow/lib NUM_CORES=$(NUM_CORES)
+  PLACE_SITE=asap7sc7p5t TAP_CELL_NAME=TAPCELL_ASAP7_75t_R FILL_CELLS='$(ASAP7_FILLERS)' \
+  PHYSICAL_CELLS='TAPCELL_ASAP7_75t_R $(ASAP7_FILLERS)' \
+  EXTRACTION_RULES='$(ASAP7)/rcx_patterns.rules' FLOW_LIB=flow/lib NUM_CORES=$(NUM_CORES)
+ASAP7_LAYER_MAP = $(ASAP7)/KLayout/asap7.lyt
+ASAP7_CELL_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES)
+
+# a routed DEF to GDS, the kit's cells from its GDS: $(1) DEF, $(2) LEFs after the technology's, $(3) GDS files,
+# $(4) masters with no layout
+stream_gds = python3 flow/lib/stream_gds.py --def $(1) --tech $(ASAP7_LAYER_MAP) --lef $(ASAP7_TECH_LEF) $(2) \
+  --gds $(3) $(if $(4),--black-boxes '$(4)') --out $@
 
 # a stage's stamp holds the checksums of its inputs, and is rewritten only when they change
 define stamp
@@ -22,12 +33,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# runs a stage, keeps its log, and shows the end of it on a failure
+# runs a stage, keeps its log (named after the target, or $(3)), and shows the end of it on a failure
 define run_stage
 	@echo "$(notdir $@): $(2)"
-	@start=$$(date +%s); \
-	{ $(1); } > $(@D)/logs/$(basename $(notdir $@)).log 2>&1 || { tail -30 $(@D)/logs/$(basename $(notdir $@)).log; exit 1; }; \
-	echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee $(@D)/logs/$(basename $(notdir $@)).time
+	@log=$(@D)/logs/$(or $(3),$(basename $(notdir $@))); start=$$(date +%s); \
+	{ $(1); } > $$log.log 2>&1 || { tail -30 $$log.log; exit 1; }; \
+	echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee $$log.time
 endef
 
 .PHONY: FORCE
@@ -48,14 +59,23 @@ LANE_MACRO_LIB = $(ASAP7)/lib/NLDM/fakeram7_64x28.lib
 LANE_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' LIB_FILES='$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB)' \
   DONT_USE_CELLS="$(ASAP7_DONT_USE) $$VT_DONT_USE" SDC_FILE=$(LANE_SDC) FLOW_DIR=$(LANE_FLOW) RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports
 lane_settings = set -a && $(foreach file,$(1),. $(LANE_FLOW)/settings/$(file).env &&) set +a
+LANE_VIEWS = $(LANE)/isc_lane.lef $(LANE)/isc_lane_ss.lib $(LANE)/isc_lane_tt.lib $(LANE)/isc_lane_ff.lib
 LANE_SCRIPTS = $(LANE_FLOW)/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(LANE_FLOW)/settings/design.env tools/tools.mk $(LANE_SDC)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-eco lane-picture lane-check lane-early lane-eqcheck ci-lane
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-repair lane-routed-eco lane-final lane-gds lane-views \
+  lane-eco lane-picture lane-route-picture lane-check lane-early lane-eqcheck lane-signoff ci-lane
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/3_place.odb
 lane-cts: $(LANE)/4_cts.odb
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-repair: $(LANE)/5_3_repair.odb
+lane-routed-eco: $(LANE)/5_4_eco.odb
+lane-final: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
+lane-views: $(LANE_VIEWS)
 
 $(LANE)/1_synth.stamp: FORCE
 	$(call stamp,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DERATE) $(NUM_CORES),$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
@@ -90,16 +110,94 @@ $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	  FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(LANE_MACRO_LIB)' \
 	  $(PNR) $(LANE_FLOW)/clock.tcl,clock tree)
 
-# an engineering change on a stage's database, as OpenROAD commands in ECO_SCRIPT
+# routing, repair and fill; behind the tree every stage times both corners with the port budgets on its mean arrival
+LANE_ROUTED_ENV = $(LANE_ENV) FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(LANE_MACRO_LIB)' CLOCK_TREE_BUILT=1
+
+$(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/settings/route.env)
+
+$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
+	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/4_cts.odb \
+	  $(PNR) $(LANE_FLOW)/global_route.tcl,global route)
+
+# a detailed route that has not converged within its time limit is stopped, and fails the stage
+$(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/route.tcl $(LANE_FLOW)/settings/route.env)
+
+$(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp
+	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_1_grt.odb \
+	  timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(LANE_FLOW)/route.tcl,detailed route)
+
+$(LANE)/5_3_repair.stamp: $(LANE)/5_2_route.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/repair.tcl $(LANE_FLOW)/settings/route.env $(PNR_ROUTED_REPAIR))
+
+$(LANE)/5_3_repair.odb: $(LANE)/5_3_repair.stamp
+	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_2_route.odb \
+	  ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR) timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(LANE_FLOW)/repair.tcl,routed repair)
+
+# engineering changes on the routed lane that the flow keeps, made by eco.tcl like any other
+LANE_ROUTED_ECO = $(LANE_FLOW)/eco/hold_margin.tcl
+
+$(LANE)/5_4_eco.stamp: $(LANE)/5_3_repair.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/eco.tcl flow/lib/eco.tcl $(LANE_ROUTED_ECO) \
+	  $(LANE_FLOW)/settings/route.env $(LANE_FLOW)/settings/eco.env)
+
+$(LANE)/5_4_eco.odb: $(LANE)/5_4_eco.stamp
+	$(call run_stage,$(call lane_settings,design route eco) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_3_repair.odb \
+	  ECO_SCRIPT=$(LANE_ROUTED_ECO) ECO_NAME=5_4_eco timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(LANE_FLOW)/eco.tcl,routed change)
+
+$(LANE)/6_final.stamp: $(LANE)/5_4_eco.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/finish.tcl)
+
+$(LANE)/6_final.odb: $(LANE)/6_final.stamp
+	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_4_eco.odb \
+	  $(PNR) $(LANE_FLOW)/finish.tcl,fill and final database)
+
+$(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
+
+# the table macros have no layout in the kit and stay black boxes
+$(LANE)/6_final.gds.stamp: $(LANE)/6_final.def FORCE
+	$(call stamp,,$< flow/lib/stream_gds.py $(ASAP7_LAYER_MAP) $(LANE_LEFS) $(ASAP7_CELL_GDS))
+
+$(LANE)/6_final.gds: $(LANE)/6_final.gds.stamp
+	$(call run_stage,$(call stream_gds,$(LANE)/6_final.def,$(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF),$(ASAP7_CELL_GDS),fakeram7_64x28),GDS,6_final_gds)
+
+# the abstract and one timing view a corner, each in a session of its own, from the routed lane and its extraction;
+# the constraints lose their driving cell, which the timing model would count into every arc
+LANE_VIEW_SDC = $(LANE)/isc_lane.views.sdc
+LANE_VIEW_ENV = $(ASAP7_KIT_ENV) DESIGN_NAME=isc_lane STAGE_INPUT=$(LANE)/6_final.odb STAGE_SPEF=$(LANE)/6_final.spef \
+  SDC_FILE=$(LANE_VIEW_SDC)
+
+$(LANE_VIEW_SDC): $(LANE_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LANE)/views.stamp: $(LANE)/6_final.odb $(LANE_VIEW_SDC) FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE)/6_final.spef $(LANE_VIEW_SDC) $(LANE_FLOW)/views.tcl $(LANE_MACRO_LIB) tools/tools.mk)
+
+define lane_view
+$(LANE)/isc_lane_$(1).lib: $(LANE)/views.stamp
+	$$(call run_stage,$(LANE_VIEW_ENV) LIB_FILES='$$(call ASAP7_LIBS,$(2)) $(LANE_MACRO_LIB)' VIEW_NAME=isc_lane_$(1) \
+	  VIEW_LIB=$$@ $(PNR) $(LANE_FLOW)/views.tcl,timing view $(2))
+endef
+$(eval $(call lane_view,ss,SS))
+$(eval $(call lane_view,tt,TT))
+$(eval $(call lane_view,ff,FF))
+
+$(LANE)/isc_lane.lef: $(LANE)/views.stamp
+	$(call run_stage,$(LANE_VIEW_ENV) LIB_FILES='$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB)' VIEW_LEF=$@ \
+	  $(PNR) $(LANE_FLOW)/views.tcl,abstract)
+
+# an engineering change on any stage's database, as OpenROAD commands in ECO_SCRIPT; a routed one is routed again
 ECO_FROM ?= 4_cts
 ECO_SCRIPT ?=
 
 $(LANE)/$(ECO_FROM)_eco.stamp: $(LANE)/$(ECO_FROM).odb FORCE
 	@test -n "$(ECO_SCRIPT)" || { echo "name the edit with ECO_SCRIPT"; exit 1; }
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/eco.tcl $(ECO_SCRIPT))
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/eco.tcl flow/lib/eco.tcl $(ECO_SCRIPT) \
+	  $(LANE_FLOW)/settings/route.env $(LANE_FLOW)/settings/eco.env)
 
 $(LANE)/$(ECO_FROM)_eco.odb: $(LANE)/$(ECO_FROM)_eco.stamp
-	$(call run_stage,$(call lane_settings,design) && $(LANE_ENV) STAGE_INPUT=$(LANE)/$(ECO_FROM).odb \
+	$(call run_stage,$(call lane_settings,design route eco) && $(LANE_ENV) STAGE_INPUT=$(LANE)/$(ECO_FROM).odb \
 	  FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(LANE_MACRO_LIB)' CLOCK_TREE_BUILT=$(if $(filter 4_% 5_% 6_%,$(ECO_FROM)),1,0) \
 	  ECO_SCRIPT=$(ECO_SCRIPT) ECO_NAME=$(ECO_FROM)_eco $(PNR) $(LANE_FLOW)/eco.tcl,engineering change)
 
@@ -107,6 +205,7 @@ lane-eco: $(LANE)/$(ECO_FROM)_eco.odb
 
 # checks and pictures of the placed lane
 LANE_CHECK = openroad -python -exit -no_splash scripts/check_floorplan.py
+LANE_PICTURE_WIDTH = 400
 LANE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF)
 
 lane-check: $(LANE)/3_place.odb
@@ -118,6 +217,17 @@ lane-picture: $(LANE)/3_place.odb
 	@$(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' PICTURE_DEF=$(LANE)/3_place.def PICTURE_FILE=$(LANE)/reports/3_place.png \
 	  $(PICTURE) flow/lib/picture.tcl > $(LANE)/logs/3_place_picture.log 2>&1
 	@echo "picture: $(LANE)/reports/3_place.png"
+
+# the routed lane, for the documents
+lane-route-picture: $(LANE)/6_final.odb
+	@$(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' PICTURE_DEF=$(LANE)/6_final.def PICTURE_FILE=$(LANE)/reports/6_final.png \
+	  PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) $(PICTURE) flow/lib/picture.tcl > $(LANE)/logs/6_final_picture.log 2>&1
+	@mkdir -p doc/images && cp $(LANE)/reports/6_final.png doc/images/isc_lane.png
+	@echo "picture: doc/images/isc_lane.png"
+
+# the whole sign-off of the routed lane, in both modes
+lane-signoff: $(LANE)/6_final.gds
+	signoff run signoff/isc_lane.toml
 
 lane-early: $(LANE)/3_place.odb
 	signoff run signoff/isc_lane.toml --early $(LANE)/3_place.def

@@ -38,6 +38,22 @@ sdc = ["constraints/isc_lane.shift.sdc"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# the lane is tested in the top's bench, whose state banks need their model
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# bits 31:30 of each 32-bit slice of a state word are written as zero and ignored on reading
+[[allow]]
+what = "constant_output"
+names = ["wr_data[31]", "wr_data[30]", "wr_data[63]", "wr_data[62]", "wr_data[95]", "wr_data[94]", "wr_data[127]", "wr_data[126]"]
+reason = "bits 31:30 of every slice are written as zero (specification, Pixel and state format)"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_data[31]", "rd_data[30]", "rd_data[63]", "rd_data[62]", "rd_data[95]", "rd_data[94]", "rd_data[127]", "rd_data[126]"]
+reason = "bits 31:30 of every slice are ignored on reading (specification, Pixel and state format)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

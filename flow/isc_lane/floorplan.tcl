@@ -140,12 +140,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # strap pairs lie symmetric in the core, so a mirrored lane keeps its grid; the offset is to the first strap's centre
-set pitch 5400
-set offset_m5 [expr {(($core_width - 2 * 120 - 72) % $pitch) / 2 + 60}]
-set offset_m6 [expr {(($core_height - 2 * 288 - 96) % $pitch) / 2 + 144}]
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch [expr {$pitch / double($dbu)}] \
+set pitch_m5 [ord::microns_to_dbu $::env(GRID_M5_PITCH)]
+set pitch_m6 [ord::microns_to_dbu $::env(GRID_M6_PITCH)]
+set offset_m5 [expr {(($core_width - 2 * 120 - 72) % $pitch_m5) / 2 + 60}]
+set offset_m6 [expr {(($core_height - 2 * 288 - 96) % $pitch_m6) / 2 + 144}]
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(GRID_M5_PITCH) \
   -offset [expr {$offset_m5 / double($dbu)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$pitch / double($dbu)}] \
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(GRID_M6_PITCH) \
   -offset [expr {$offset_m6 / double($dbu)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

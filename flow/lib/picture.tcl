@@ -5,5 +5,6 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # the supply grid would hide the cells
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} $::env(PICTURE_FILE)

@@ -46,6 +46,8 @@ proc report_cell_counts {file} {
       set kind macro
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP_PRE}} {
       set kind tap
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set kind filler
     } elseif {[string match SDF* $name] || [string match DFF* $name]} {
       set kind flop
     } elseif {[string match ICG* $name]} {
@@ -58,7 +60,7 @@ proc report_cell_counts {file} {
       set kind logic
     }
     dict incr counts $kind
-    if {$kind ni {macro tap} && [regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor]} {
+    if {$kind ni {macro tap filler} && [regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor]} {
       dict incr counts vt_$flavor
       dict incr counts cells
     }
@@ -70,4 +72,24 @@ proc report_cell_counts {file} {
   puts $out [format "slvt_share %.1f%%" [expr {100.0 * [dict get $counts vt_SL] / [dict get $counts cells]}]]
   close $out
   puts "cells: $counts"
+}
+
+# runs the router's rule check over the whole layout and returns its marker count; the report lists the markers
+proc count_drc {report} {
+  drt::check_drc -output_file $report
+  set count 0
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+      set count [$category getMarkerCount]
+    }
+  }
+  return $count
+}
+
+# extraction of the routed wires, handed to the timer by its SPEF; it drops the router's patches, so a stage writes
+# its database before it
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $spef
+  read_spef $spef
 }

@@ -1,0 +1,3 @@
+# flat timing across the levels reads hold inside the lane a few ps worse than the lane alone, so the lane's ends are
+# padded to a margin above the repair's
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
