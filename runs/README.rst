@@ -64,3 +64,36 @@ uncertainty unless the record says otherwise.
      - -
      - 61,600 die, 6,672 of cells
      - ``top_place.rst``
+   * - lane global route
+     - 6c0cc92
+     - lane
+     - global route
+     - +25.7
+     - 0
+     - +8.2 (FF)
+     - 0
+     - -
+     - 6,562.6 core (53.8% used)
+     - ``lane_route.rst``
+   * - lane routed, 5.4 um M5 grid
+     - 6c0cc92
+     - lane
+     - whole sign-off, failed IR 1.0014%
+     - +38.7
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 6,562.6 core
+     - ``lane_route.rst``
+   * - lane routed, hold ECO, 2.7 um M5 grid
+     - 6c0cc92
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 6,562.6 core (3,252.1 of cells, 54.1% used)
+     - ``lane_route.rst``, ``lane_signoff.txt``

@@ -64,3 +64,9 @@ The placed netlist was proved equal to the RTL with ``scan_en`` held at 0 and
 the scan outputs left out. About half of the hold buffers (601) sit on scan
 shift paths; reordering the chains after the clock tree would save most of
 them, and has not been tried.
+
+The lane's M5 straps were later halved in pitch, from 5.4 to 2.7 um, to hold
+the static drop (see ``lane_route.rst``). The placer answered with a slightly
+different placement: +28.8 ps at placement, and +28.0 ps setup, +7.1 ps hold
+and 20,982 cells after the clock tree. The figures above are those of the
+runs on the 5.4 um grid.
