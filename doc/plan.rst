@@ -234,7 +234,10 @@ All 391 signal pins are on the east edge on M4. The clock pin is at the edge's
 midpoint, the 384 pixel, state and configuration pins are grouped south of it,
 towards the die's mid-line when the lane is placed R0 in the north-west
 corner, and reset and scan lie north of it. The grid uses M1, M2, M5 and M6,
-with the supply pins on the M6 straps, and signals route on M2 to M6. Taps are
+with the supply pins on the M6 straps, and signals route on M2 to M6. The M5
+straps stand every 2.7 um: at 5.4 um the middle table, which draws 3.6 mW
+through three straps, gave a static drop of 1.0014% against the lane's share
+of 1.0%, and at 2.7 um the worst drop is 0.79%. Taps are
 placed every 25 um.
 
 Lane port budgets
