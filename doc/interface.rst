@@ -124,6 +124,16 @@ credits by pulses on ``drain_credit``, and may hold at most 16 credits
 outstanding. The engine sends ``drain_valid`` only against a credit that it
 holds, and sends at most one word per cycle.
 
+The fill FIFO and the drain credits are sized for a fabric that answers
+within 8 cycles at the engine's ports: a fill word is sampled at
+``fill_valid`` at most 8 cycles after the edge at which its credit was sampled
+at ``fill_credit``, and a drain credit at ``drain_credit`` at most 8 cycles
+after the edge at which the word that it frees was sampled at ``drain_valid``,
+whenever the fabric is not pausing its stream. At that latency the engine
+sustains four pixels per offered cycle with no idle cycles between full-width
+lines. A slower fabric lowers the rate, and the engine then holds
+``pix_in_ready`` low; nothing is lost.
+
 Credits are counted from the first edge at which ``rst_n`` is sampled high. A
 reset of the engine clears every credit that it holds and every credit that
 it has granted. The fabric's fill and drain endpoints must be reset together
@@ -389,10 +399,15 @@ counted in cycles in which no transfer is offered.
    * - transfers after H lines, before ``pix_in_sof``
      - vertical blanking: passed unchanged, or consumed as a packet
 
-Sustained throughput is four pixels per clock: with W = 3840 and at least 20
-idle cycles between active lines, ``pix_in_ready`` stays high in every cycle
-in which the scaler offers a transfer of an active line, once line 0 of the
-frame is in the buffer.
+Sustained throughput is four pixels per clock: with W = 3840 and a fabric that
+answers within 8 cycles, ``pix_in_ready`` stays high in every cycle in which
+the scaler offers a transfer of an active line, once line 0 of the frame is in
+the buffer. The cycle model of the arbiter shows this with no idle cycles
+between lines, so the minimum horizontal blanking is 0; the target mode's
+reduced blanking of 20 cycles leaves margin. Vertical blanking must be long
+enough to drain the frame's last line and fill lines 0 and 1 of the next, at
+least 3 W/4 + 64 cycles (2,944 cycles at W = 3840), or the next frame's first
+transfers wait.
 
 Resynchronisation of the streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

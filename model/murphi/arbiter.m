@@ -3,14 +3,15 @@
 --
 -- Left out: pixel values and the arithmetic, the output FIFO (the timing
 -- controller is always ready), configuration packets, lines shorter or longer
--- than W/4 transfers, a second frame and reset. The fabric answers a credit
--- or a word in the cycle it sees it, and the drain side of the fabric never
--- pauses. Words are tracked by their stream position, not by value.
+-- than W/4 transfers, a second frame and reset. The frame starts with lines 0
+-- and 1 already filled. The fabric answers a credit or a word in the cycle it
+-- sees it, and its drain side never pauses. Words are tracked by their stream
+-- position, not by value.
 
 const
   -- run configuration, rewritten by the sweeps
   MAP_FIRST: 0;
-  MAP_LAST: 0;
+  MAP_LAST: 1;
   IDLE_FIRST: 20;
   IDLE_LAST: 20;
   IDLE_STEP: 1;
@@ -24,15 +25,17 @@ const
   ENFORCE: true;
   STOP_AT_THROTTLE: false;
 
-  -- specification's figures
+  -- specification's figures; LANE_WRITE_DELAY as in the package
   QUEUE_DEPTH: 2;
   LANES: 4;
   GROUPS: 240;
   WORDS: 960;
   BANKS: 8;
   ROWS: 256;
-  LANE_WRITE_DELAY: 14;
-  LINK_DELAY: 8;
+  LANE_WRITE_DELAY: 12;
+
+  -- fabric link, each way
+  LINK_DELAY: 4;
 
   -- pipeline offsets in cycles, see README
   TAKE_TO_READ: 5;
@@ -104,11 +107,10 @@ var
   throttled: cycle_t;
   first_throttle: cycle_t;
   last_throttle: cycle_t;
-  line0_in: cycle_t;
   line_end: array[0..LINES - 1] of cycle_t;
+  lead: array[0..LINES - 1] of 0..2 * WORDS;
+
   queue_peak: 0..QUEUE_MAX;
-  fill_wait: cycle_t;
-  write_wait: cycle_t;
 
 -- bank maps
 function bank_of(map: 0..1; slot: 0..1; lane: lane_t; group: 0..GROUPS - 1): bank_t;
@@ -161,30 +163,37 @@ begin
   return throttled > 0;
 end;
 
+-- one line per run; rate in pixels per cycle over the last five lines, lead
+-- in words of later lines already filled when a line's last transfer is taken
 procedure report();
+var span: cycle_t;
+var low: 0..2 * WORDS;
 begin
   put "run map="; if config.map = STRIPED then put "striped"; else put "original"; endif;
   put " idle="; put config.idle + 0;
   put " fifo="; put config.fifo + 0;
   put " credits="; put config.credits + 0;
-  put " pause_line="; put PAUSE_LINE + 0;
-  put " start="; put FRAME_START + 0;
+  put " link="; put LINK_DELAY + 0;
+  put " write_delay="; put LANE_WRITE_DELAY + 0;
+  if PAUSE_LINE > 0 then put " pause_line="; put PAUSE_LINE + 0; endif;
   put " cycles="; put cycle + 0;
-  put " line0_in="; put line0_in + 0;
   put " throttled="; put throttled + 0;
   if throttled > 0 then
     put " first="; put first_throttle + 0;
     put " last="; put last_throttle + 0;
   endif;
   if !isundefined(line_end[LINES - 1]) then
-    put " period="; put (line_end[LINES - 1] - line_end[1]) / (LINES - 2);
-    put "."; put ((line_end[LINES - 1] - line_end[1]) * 10 / (LINES - 2)) % 10;
-    put " period_last5="; put (line_end[LINES - 1] - line_end[LINES - 6]) / 5;
-    put "."; put ((line_end[LINES - 1] - line_end[LINES - 6]) * 10 / 5) % 10;
+    span := line_end[LINES - 1] - line_end[LINES - 6];
+    put " period_last5="; put span / 5; put "."; put (span * 10 / 5) % 10;
+    put " rate="; put 4 * WORDS * 5 / span; put ".";
+    put (4 * WORDS * 5 * 100 / span) % 100 / 10; put (4 * WORDS * 5 * 100 / span) % 10;
+    low := lead[2];
+    for i := 2 to LINES - 1 do if lead[i] < low then low := lead[i]; endif; end;
+    put " lead="; put lead[3] + 0; put "/"; put low + 0; put "/";
+    put lead[LINES - 5] + 0; put "/"; put lead[LINES - 1] + 0;
+    if throttled = 0 & lead[LINES - 1] = lead[LINES - 3] then put " settled"; endif;
   endif;
   put " queue_peak="; put queue_peak + 0;
-  put " fill_wait="; put fill_wait + 0;
-  put " write_wait="; put write_wait + 0;
   put "\n";
 end;
 
@@ -223,11 +232,8 @@ begin
   throttled := 0;
   undefine first_throttle;
   undefine last_throttle;
-  undefine line0_in;
-  for i := 0 to LINES - 1 do undefine line_end[i]; end;
+  for i := 0 to LINES - 1 do undefine line_end[i]; undefine lead[i]; end;
   queue_peak := 0;
-  fill_wait := 0;
-  write_wait := 0;
 end;
 endruleset;
 
@@ -290,8 +296,6 @@ begin
       if !busy[b] then
         busy[b] := true;
         fill_granted := true;
-      else
-        fill_wait := fill_wait + 1;
       endif;
     endif;
   endif;
@@ -306,8 +310,6 @@ begin
         busy[b] := true;
         queue[k].head := queue[k].head + 1;
         queue[k].count := queue[k].count - 1;
-      else
-        write_wait := write_wait + 1;
       endif;
     endif;
   end;
@@ -354,6 +356,7 @@ begin
     taken[TAKE_TO_WRITE - 1] := offer;
     if offer % WORDS = WORDS - 1 then
       line_end[offer / WORDS] := cycle;
+      lead[offer / WORDS] := fill_ptr - (offer + 1);
       wait := config.idle;
     endif;
     offer := offer + 1;
@@ -367,7 +370,6 @@ begin
     fill_ptr := fill_ptr + 1;
     fifo_count := fifo_count - 1;
   endif;
-  if isundefined(line0_in) & fill_ptr >= WORDS then line0_in := cycle; endif;
   fill_arrives := to_engine[0];
   credit_arrives := to_fabric[0];
   for i := 0 to LINK_DELAY - 2 do to_engine[i] := to_engine[i + 1]; end;
@@ -415,6 +417,10 @@ begin
   else
     cycle := cycle + 1;
   endif;
+end;
+
+rule "finished" done ==>
+begin
 end;
 
 invariant "write queue within the specification's depth"
