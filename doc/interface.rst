@@ -404,10 +404,12 @@ answers within 8 cycles, ``pix_in_ready`` stays high in every cycle in which
 the scaler offers a transfer of an active line, once line 0 of the frame is in
 the buffer. The cycle model of the arbiter shows this with no idle cycles
 between lines, so the minimum horizontal blanking is 0; the target mode's
-reduced blanking of 20 cycles leaves margin. Vertical blanking must be long
-enough to drain the frame's last line and fill lines 0 and 1 of the next, at
-least 3 W/4 + 64 cycles (2,944 cycles at W = 3840), or the next frame's first
-transfers wait.
+reduced blanking of 20 cycles leaves margin. To the state streams a frame
+boundary is a line boundary, so vertical blanking has no minimum either while
+the settings stay the same. After a change of settings the streams must first
+be quiet: the old frame's last line is drained and line 0 of the new frame is
+filled before its first group starts, so the new frame's first transfers wait
+unless the blanking covers about W/2 cycles and the two credit loops.
 
 Resynchronisation of the streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
