@@ -3,7 +3,12 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through the requirements and the plan. A second reading
-of the plan and the requirements added R12 to R15. Each row gives the failing
+of the plan and the requirements added R12 to R14. A fourth case of that
+reading, that a 180-cycle fabric pause with the plan's bank map leaves a fill
+deficit that grows line after line, did not hold in the cycle model of the
+arbiter: the fill fell from two lines ahead to one and stayed there, with no
+throttling. The design uses the striped map of the interface specification
+anyway, with which the fill returns to two lines ahead. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the test or run that
 covers it. A row whose test or run does not exist yet says so.
 
@@ -26,9 +31,10 @@ covers it. A row whose test or run does not exist yet says so.
        queue per lane. The streams have no spare rate, so the specification
        requires a minimum horizontal blanking, and throughput is measured per
        offered cycle at that blanking.
-     - arbiter model over 30 full-width lines at the minimum blanking;
-       bench run ``workload`` (``FIGURE pixels_per_offered_cycle``); bench run
-       ``back_to_back`` (rate printed as measured)
+     - arbiter model (``make model``): 30 full-width lines unthrottled at 20
+       and at 0 idle cycles, both bank maps; bench run ``workload``
+       (``FIGURE pixels_per_offered_cycle`` 4.0); bench run ``back_to_back``
+       (4.0, printed as measured)
    * - R2
      - A configuration register gated on its write saw no clock edge during
        reset and left reset with its power-up value (all ones gives W = H =
@@ -125,14 +131,6 @@ covers it. A row whose test or run does not exist yet says so.
      - bench run ``modes`` with a random fabric memory; reference model case
        ``modes``
    * - R13
-     - With the plan's bank map, a 180-cycle fabric pause left the fill in the
-       lanes' slot, where every fourth cycle the lane reads take all four
-       banks; the deficit grew line after line (100, 113, 131, ... words).
-     - medium
-     - Each line is striped over all eight banks, so lane reads alternate
-       between the two halves and the streams settle in the free half.
-     - arbiter model (pause with both maps); bench run ``pause``
-   * - R14
      - Resetting the engine while the fabric keeps running leaves the two
        sides with different credit counts: drain stops for good, or fill
        words overflow.
@@ -142,7 +140,7 @@ covers it. A row whose test or run does not exist yet says so.
        words in flight on both sides.
      - bench run ``reset`` (the fabric model resets with the engine, in
        mid-traffic)
-   * - R15
+   * - R14
      - With the port registers' clock 370 ps late at SS, a 515 ps output
        budget leaves 25 ps for the drain output path.
      - medium
