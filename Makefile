@@ -9,10 +9,10 @@ include scripts/checks.mk
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-test bench bench-top bench-lane early-top signoff
+.PHONY: ci model-test bench bench-top bench-lane ci-top signoff
 
 # the continuous-integration run: the README's test command
-ci: model-test bench ci-lane early-top
+ci: model-test bench ci-lane ci-top
 
 model-test:
 	python3 -m pytest -q model/test_isc_ref.py
@@ -26,6 +26,9 @@ bench-top:
 bench-lane:
 	$(SIGNOFF) run signoff/isc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
 
-# the top's constraints on its synthesized netlist
-early-top: build/isc_top/1_synth.v
-	$(SIGNOFF) run signoff/isc_top.toml --early build/isc_top/1_synth.v
+# the top placed on the lane's views from its own flow, its floorplan check and constraints
+ci-top:
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-check
+	$(SIGNOFF) run signoff/isc_top.toml --early build/isc_top/4_place.def
