@@ -18,36 +18,40 @@ keeps the review of the plan.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at 940 ps with scan
-flops and clock gates; the lane is routed and has views; the top's clock tree
-and routing are in progress. What is open is listed in `signoff/pending` and
-`tb/pending`, and below.
+The design is **not signed off**: the lane partition passes its whole
+sign-off run (`SIGNOFF PASS`, both modes), and the top is being taken
+through its clock tree, routing and sign-off. Open items stand in
+`signoff/pending` and below.
 
 Figures are from the runs named in [runs/](runs/README.rst), at the commit
-given in each row.
+given in each row. Figures at placement rest on ideal clocks and estimated
+wires, and figures that involve the SRAMs rest on their typical-only views:
+both are estimates.
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
-| Sustained throughput 4 pixels per offered cycle at 20 idle cycles a line (4.255 Gpixel/s) | 4.0 (4.2553 Gpixel/s) | bench `workload` | bf8284f |
-| Back-to-back lines (no idle cycles) | 4.0, as measured | bench `back_to_back` | bf8284f |
-| Rate after a 180-cycle fill pause | 4.0 on every line | bench `pause` | bf8284f |
-| Lane setup at placement, SS, 5% OCV, 30 ps (WNS no worse than -47 ps) | +31.9 ps | lane placement | 2e125c4 |
+| Sustained throughput 4 pixels per offered cycle at 20 idle cycles a line (4.255 Gpixel/s) | 4.0 (4.2553 Gpixel/s) | bench `workload` | 593fc2a |
+| Back-to-back lines (no idle cycles) | 4.0, as measured | bench `back_to_back` | 593fc2a |
+| Rate after a 180-cycle fill pause | 4.0 on every line | bench `pause` | 593fc2a |
+| Lane: setup and hold in both modes at SS and FF, extracted, 5% OCV | setup +38.5 ps (SS), hold +10.3 ps (FF) | lane sign-off | 6c0cc92 |
+| Lane: DRC, LVS, routing | clean | lane sign-off | 6c0cc92 |
+| Lane: static IR drop at most 1.0% | 0.79% | lane sign-off | 6c0cc92 |
+| Lane utilization 54% | 54.1% | lane sign-off | 6c0cc92 |
+| Lane outline at most 2:1 | 59.508 x 113.4 um (1.91) | lane sign-off | 6c0cc92 |
 | Top setup at placement, SS, 5% OCV, 30 ps (WNS no worse than -47 ps) | +28.6 ps (ideal clock, estimate) | top placement | ee1a929 |
-| SLVT at most 25% of cells | 0% in the lane, 1.5% of the top's own cells | lane and top placement | ee1a929 |
-| Lane utilization 54% | 54% after the clock tree | lane clock tree | 2e125c4 |
-| Lane outline at most 2:1 | 59.5 x 113.4 um (1.91) | lane floorplan | 2e125c4 |
-| Top square within 1.2:1 | 246.8 x 249.6 um (1.012) | top floorplan | ee1a929 |
-| Channels between partitions at most 12 um | 11.98 um | top floorplan | ee1a929 |
+| SLVT at most 25% of cells | 0% in the lane, 1.5% of the top's own cells | lane sign-off, top placement | ee1a929 |
+| Top square within 1.2:1 | 246.78 x 249.62 um (1.012) | top floorplan | ee1a929 |
+| Channels between partitions at most 12 um | 11.976 um | top floorplan | ee1a929 |
 | Bank latency at most 7 cycles, equal for every bank | 7 register stages for all 32 lane-bank pairs | bank path check on the placed top | ee1a929 |
 | Farthest lane-to-bank route at most 300 um | 256.6 um | top floorplan | ee1a929 |
-| Static IR drop 3% (2.0% top, 1.0% lane) | 1.05% at the top, estimate before routing | top power grid | ee1a929 |
-| Clock insertion at most 595 ps, skew at most 100 ps | not measured yet (top tree not built) | | |
-| Setup and hold in both modes at SS and FF, flat on extracted parasitics | not measured yet | | |
-| Sign-off | not run on the top; lane run in progress | | |
+| Static IR drop at the top at most 2.0% | 1.05%, estimate before routing | top power grid | ee1a929 |
+| Clock insertion at most 595 ps, skew at most 100 ps over both levels | lane alone: 205 ps, 14.8 ps; top not measured yet | lane sign-off | 6c0cc92 |
+| Setup and hold flat over both levels, both modes, SS and FF | not measured yet | | |
+| Top sign-off | not run yet | | |
 
-Cells: 18,710 per lane after synthesis (17,539 at the first count, four time
-constants) and 31,670 for the top's own logic; about 116,600 placed with the
-lanes' clock trees.
+Cells: 18,695 per lane (synthesis; 21,594 placed and routed with taps and
+the clock tree) and 31,670 for the top's own logic after synthesis, about
+118,000 placed in all.
 
 ## Test command
 
