@@ -1187,6 +1187,7 @@ module isc_top_tb;
   // frame shapes
   int line_length [4096];
   bit line_ends [4096];
+  int line_idle [4096];
   int gap_percent = 0;
   int gap_longest = 3;
   int frames_pushed = 0;
@@ -1195,6 +1196,7 @@ module isc_top_tb;
     for (int l = 0; l < lines; l++) begin
       line_length[l] = width_value / 4;
       line_ends[l] = 1'b1;
+      line_idle[l] = -1;
     end
   endtask
 
@@ -1224,7 +1226,7 @@ module isc_top_tb;
         next_tag++;
       end
       for (int x = 0; x < line_length[l]; x++) begin
-        if (x == 0) gap = (l == 0) ? request_frame_gap : request_line_gap;
+        if (x == 0) gap = (l == 0) ? request_frame_gap : (line_idle[l] >= 0) ? line_idle[l] : request_line_gap;
         else gap = (gap_percent > 0 && chance(gap_percent)) ? 1 + random_below(gap_longest) : 0;
         push(random_transfer(), l == 0 && x == 0, line_ends[l] && x == line_length[l] - 1, gap, tag,
              (l == request_mark_line && x == request_mark_position) ? request_mark : 0);
@@ -1478,8 +1480,10 @@ module isc_top_tb;
   endtask
 
   task automatic run_stalls();
+    int start;
     $display("RUN stalls: W 1024, H 5, four compensated frames with random input gaps, random and patterned pix_out_ready,");
-    $display("RUN stalls: random fill and drain pauses and long pause windows; values, flags and order of every output and drained word");
+    $display("RUN stalls: random fill and drain pauses and long pause windows, one of them from 16 drain credits held at once;");
+    $display("RUN stalls: values, flags and order of every output and drained word");
     watchdog = 200000;
     reset_engine(40);
     configure(1024, 5);
@@ -1487,11 +1491,23 @@ module isc_top_tb;
     ready_mode = 1;
     ready_percent = 55;
     push_frame(1024, 5, 8, 600, 1'b0);
-    wait_scaler();
+    wait_quiet("first frame");
+    wait_cycles(20);
 
+    // all 16 drain credits held, then none granted until 16 words have left
+    if (drain_granted - drain_received != DRAIN_CREDITS)
+      scenario_error($sformatf("the engine holds %0d drain credits before the pause, not 16", drain_granted - drain_received));
+    start = drain_received;
+    drain_pause_from = cycle;
+    drain_pause_to = cycle + 600;
     fill_pause_percent = 35;
     drain_pause_percent = 40;
     push_frame(1024, 5, 4, 50, 1'b0);
+    while (cycle < drain_pause_to) @(negedge clk);
+    if (drain_received - start != DRAIN_CREDITS)
+      scenario_error($sformatf("%0d words drained in the pause, the frame should have used all 16 credits", drain_received - start));
+    else
+      $display("CHECK stalls: 16 words drained on the 16 credits held, then none until the fabric granted more");
     wait_scaler();
 
     ready_mode = 2;
@@ -1661,7 +1677,8 @@ module isc_top_tb;
     $display("RUN edges: case edges (H 7, lines of 3 to 1920 transfers at W 3840, a packet cut by a frame start, unlisted");
     $display("RUN edges: addresses), then at W 512: pix_in_sof after line 1 and inside line 2, and a fill word without its");
     $display("RUN edges: fill_sof; the next frame passes uncompensated, the fill discards to the next fill_sof and");
-    $display("RUN edges: compensation resumes with the state as drained");
+    $display("RUN edges: compensation resumes with the state as drained; pix_in_sof right behind two lines of 5 transfers,");
+    $display("RUN edges: which must still drain in full, and a line of 4,100 transfers");
     watchdog = 150000;
     reset_engine(40);
     load_case("edges");
@@ -1715,8 +1732,27 @@ module isc_top_tb;
     wait_quiet("frame after the fill word without fill_sof");
     wait_fill_frame(count, "fill word without fill_sof");
     push_frame(512, 6, 12, 0, 1'b0);
+    wait_quiet("frame after the fill is back in step");
+    wait_cycles(50);
+
+    // frame start right behind two short lines
+    count = fill_sof_sent;
+    shape_frame(512, 3);
+    line_length[1] = 5;
+    line_length[2] = 5;
+    line_idle[1] = 40;
+    line_idle[2] = 0;
+    push_lines(3, 12, 100, 1'b0);
+    push_frame(512, 6, 0, 0, 1'b0);
+    wait_quiet("frame after two short lines");
+    wait_fill_frame(count, "early frame start after two short lines");
+
+    // line of 4,100 transfers
+    shape_frame(512, 6);
+    line_length[3] = 4100;
+    push_lines(6, 12, 0, 1'b0);
     wait_quiet("edges");
-    expect_frames(11, 2, 3);
+    expect_frames(13, 2, 4);
     finish_run();
   endtask
 
@@ -1725,7 +1761,8 @@ module isc_top_tb;
     $display("RUN reset: power-up reset from a random state, then a 32-cycle reset in mid-frame with a transfer offered at every edge,");
     $display("RUN reset: ports checked edge by edge (R, R+1 to S, S to S+9), noise on fill_valid and drain_credit during reset,");
     $display("RUN reset: a transfer and a drain credit at edge S, the fabric granting only the drain credits that are needed,");
-    $display("RUN reset: then bypass with reset values, tables kept, WIDTH 3840 and zero coefficients by default");
+    $display("RUN reset: then bypass with reset values and three bypass frames, in which pix_in_ready must stay high,");
+    $display("RUN reset: tables kept, WIDTH 3840 and zero coefficients by default");
     watchdog = 100000;
     reset_engine(40);
     configure(1024, 4);
@@ -1751,13 +1788,21 @@ module isc_top_tb;
     drain_exact = 1'b1;
     wait_quiet("traffic after reset");
 
+    // bypass frames, with the output taking every transfer
     write_one(16'h0002, 32'd3, 20);
+    first = next_tag;
+    for (int frame = 0; frame < 3; frame++) push_frame(64, 3, 20, 40 + frame, 1'b1);
+    wait_quiet("bypass frames");
+    for (int tag = first; tag < next_tag; tag++)
+      if (line_rate(tag) < 4.0)
+        fail($sformatf("pix_in_ready low in bypass: line %0d of bypass frame %0d took %0d transfers in %0d offered cycles",
+                       line_number[tag % LINE_TAGS], (tag - first) / 3 + 1, line_taken[tag % LINE_TAGS], line_offered[tag % LINE_TAGS]));
     write_one(16'h0000, 32'd1, 4);
     push_frame(3840, 3, 20, 2100, 1'b0);
     load_coefficients(4);
     push_frame(3840, 3, 20, 100, 1'b0);
     wait_quiet("reset");
-    expect_frames(4, 2, 0);
+    expect_frames(4, 2, 3);
     finish_run();
   endtask
 
