@@ -11,6 +11,9 @@ module isc_top_tb;
   localparam int RESET_CYCLES = 32;
   localparam int READY_AFTER_RESET = 9;
   localparam int TABLE_HOLD = 32;
+  localparam int FABRIC_LATENCY_BOUND = 8;
+  localparam int SLOW_FABRIC_LATENCY = 20;
+  localparam int ANSWER_QUEUE = 64;
 
   // A frame start counts as in step with the fill only when the fill word that
   // resynchronises the stream was sent at least this many cycles earlier. Tests
@@ -260,6 +263,7 @@ module isc_top_tb;
   int ready_phase = 0;
 
   // fabric
+  int fabric_latency = FABRIC_LATENCY_BOUND;
   logic [127:0] fabric_memory [MEMORY_WORDS];
   int fabric_position = 0;
   int fabric_frame_words = MAX_WIDTH / 4 * MAX_HEIGHT;
@@ -275,6 +279,11 @@ module isc_top_tb;
   int drain_position = 0;
   int drain_granted = 0;
   int drain_received = 0;
+  int drain_initial = 0;
+  longint fill_credit_cycle [ANSWER_QUEUE];
+  longint drained_cycle [ANSWER_QUEUE];
+  int drain_answer_write = 0;
+  int drain_answer_read = 0;
   int drain_pause_percent = 0;
   longint drain_pause_from = 0;
   longint drain_pause_to = 0;
@@ -282,6 +291,10 @@ module isc_top_tb;
   bit reset_garbage = 1'b0;
   int fill_words_total = 0;
   int drain_words_total = 0;
+  longint fill_answer_least = -1;
+  longint fill_answer_most = -1;
+  longint drain_answer_least = -1;
+  longint drain_answer_most = -1;
 
   logic [127:0] fill_log_data [QUEUE];
   bit fill_log_sof [QUEUE];
@@ -449,6 +462,8 @@ module isc_top_tb;
     drain_position = 0;
     drain_granted = 0;
     drain_received = 0;
+    drain_initial = DRAIN_CREDITS;
+    drain_answer_read = drain_answer_write;
     fill_check_pulses = 0;
     fill_check_words = 0;
   endfunction
@@ -899,13 +914,20 @@ module isc_top_tb;
       fail("fill_credit pulse while the engine has not been compensating since reset");
   endfunction
 
+  function automatic void note_answer(longint latency, inout longint least, inout longint most);
+    if (least < 0 || latency < least) least = latency;
+    if (latency > most) most = latency;
+  endfunction
+
   // fabric counts and checks
   function automatic void fabric_sample();
     if (fill_valid === 1'b1) begin
       if (fill_check_words >= fill_check_pulses) fail("fill word sent without a credit held by the fabric");
+      else note_answer(cycle - fill_credit_cycle[fill_check_words % ANSWER_QUEUE], fill_answer_least, fill_answer_most);
       fill_check_words++;
     end
     if (fill_credit === 1'b1) begin
+      fill_credit_cycle[fill_check_pulses % ANSWER_QUEUE] = cycle;
       fill_check_pulses++;
       fill_held++;
       if (fill_limit >= 0 && fill_log_write + fill_held > fill_limit)
@@ -917,12 +939,22 @@ module isc_top_tb;
     if (drain_valid === 1'b1) begin
       if (drain_granted - drain_received < 1) fail("drain word sent without a drain credit held by the engine");
       drain_received++;
+      drained_cycle[drain_answer_write % ANSWER_QUEUE] = cycle;
+      drain_answer_write++;
       if (drain_sof === 1'b1) drain_position = 0;
       if (drain_position < MEMORY_WORDS) fabric_memory[drain_position] = drain_data;
       drain_position++;
       check_drain();
     end
-    if (drain_credit === 1'b1) drain_granted++;
+    if (drain_credit === 1'b1) begin
+      drain_granted++;
+      if (drain_initial > 0) drain_initial--;
+      else if (drain_answer_read != drain_answer_write) begin
+        note_answer(cycle - drained_cycle[drain_answer_read % ANSWER_QUEUE], drain_answer_least, drain_answer_most);
+        drain_answer_read++;
+      end
+      else fail("the fabric model granted a drain credit that no drained word had freed");
+    end
     if (drain_granted - drain_received > DRAIN_CREDITS)
       fail("more than 16 drain credits outstanding");
   endfunction
@@ -983,7 +1015,8 @@ module isc_top_tb;
 
   function automatic void plan_drivers();
     int slot = scaler_read & (QUEUE - 1);
-    int outstanding;
+    bit fill_due;
+    bit drain_due;
 
     // scaler
     if (scaler_read != scaler_write && idle_run >= scaler_gap[slot]) begin
@@ -1019,7 +1052,15 @@ module isc_top_tb;
       return;
     end
 
-    if (fill_held > 0 && fill_budget != 0 && !paused(fill_pause_percent, fill_pause_from, fill_pause_to) &&
+    // Each answer is planned one edge ahead, so a latency of N puts it exactly N
+    // edges after the credit or word that it answers.
+    fill_due = fill_held > 0 &&
+               fill_credit_cycle[(fill_check_pulses - fill_held) % ANSWER_QUEUE] + longint'(fabric_latency) <= cycle + 1;
+    drain_due = drain_initial > 0 ||
+                (drain_answer_read != drain_answer_write &&
+                 drained_cycle[drain_answer_read % ANSWER_QUEUE] + longint'(fabric_latency) <= cycle + 1);
+
+    if (fill_due && fill_budget != 0 && !paused(fill_pause_percent, fill_pause_from, fill_pause_to) &&
         !(fill_hold_frame && fabric_position == 0)) begin
       if (fabric_position == 0) fabric_frame_words = fabric_next_frame_words;
       next_fill_valid = 1'b1;
@@ -1038,8 +1079,7 @@ module isc_top_tb;
       if (fabric_position >= fabric_frame_words) fabric_position = 0;
     end
 
-    outstanding = drain_granted - drain_received;
-    if (outstanding < DRAIN_CREDITS && !paused(drain_pause_percent, drain_pause_from, drain_pause_to) &&
+    if (drain_due && !paused(drain_pause_percent, drain_pause_from, drain_pause_to) &&
         (!drain_exact || drain_granted < drain_expected_since_reset))
       next_drain_credit = 1'b1;
   endfunction
@@ -1286,8 +1326,9 @@ module isc_top_tb;
                        expect_out_write, expect_drain_read, expect_drain_write));
         $display("STALL fill: %0d words sent, %0d credits held, word %0d of a %0d-word frame, model needs word %0d",
                  fill_log_write, fill_held, fabric_position, fabric_frame_words, fill_read);
-        $display("STALL drain: %0d credits granted, %0d words received; pix_in_ready %b, pix_out_valid %b",
-                 drain_granted, drain_received, pix_in_ready, pix_out_valid);
+        $display("STALL drain: %0d credits granted, %0d words received, %0d credits still to grant; pix_in_ready %b, pix_out_valid %b",
+                 drain_granted, drain_received, drain_initial + drain_answer_write - drain_answer_read, pix_in_ready,
+                 pix_out_valid);
         return;
       end
     end
@@ -1351,6 +1392,8 @@ module isc_top_tb;
              test_name, taken_total, outputs_total, fill_words_total, drain_words_total);
     $display("SUMMARY %s: %0d frames compensated (%0d from zero state), %0d not compensated, %0d resets",
              test_name, compensated_frames, zero_frames, bypass_frames, resets);
+    $display("SUMMARY %s: fabric answered fill credits after %0d to %0d cycles and drained words after %0d to %0d, pauses included",
+             test_name, fill_answer_least, fill_answer_most, drain_answer_least, drain_answer_most);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1456,6 +1499,16 @@ module isc_top_tb;
     $display("CASE %s: %0d input transfers in %0d frames", case_name, count, frames);
   endtask
 
+  // the rate is specified only for a fabric that answers within the bound
+  function automatic void judge_rate(real rate, string what);
+    if (fabric_latency > FABRIC_LATENCY_BOUND)
+      $display("CHECK %s %0.4f not judged: the fabric answers after %0d cycles, beyond the specification's %0d",
+               what, rate, fabric_latency, FABRIC_LATENCY_BOUND);
+    else if (rate < 4.0)
+      fail($sformatf("%s %0.4f pixels per offered cycle with the fabric answering after %0d cycles, the specification asks for 4",
+                     what, rate, fabric_latency));
+  endfunction
+
   task automatic run_workload();
     int first;
     real rate;
@@ -1475,15 +1528,16 @@ module isc_top_tb;
     print_rates(first, next_tag, "workload");
     rate = measured_rate(first, next_tag);
     $display("FIGURE pixels_per_offered_cycle %0.4f", rate);
-    if (rate < 4.0) fail($sformatf("sustained rate %0.4f pixels per offered cycle, the specification asks for 4", rate));
+    judge_rate(rate, "sustained rate");
     finish_run();
   endtask
 
   task automatic run_stalls();
     int start;
     $display("RUN stalls: W 1024, H 5, four compensated frames with random input gaps, random and patterned pix_out_ready,");
-    $display("RUN stalls: random fill and drain pauses and long pause windows, one of them from 16 drain credits held at once;");
-    $display("RUN stalls: values, flags and order of every output and drained word");
+    $display("RUN stalls: a fabric slower than the specification's 8 cycles, random fill and drain pauses and long pause");
+    $display("RUN stalls: windows, one of them from 16 drain credits held at once; values, flags and order of every output");
+    $display("RUN stalls: and drained word, the rate not judged");
     watchdog = 200000;
     reset_engine(40);
     configure(1024, 5);
@@ -1492,7 +1546,7 @@ module isc_top_tb;
     ready_percent = 55;
     push_frame(1024, 5, 8, 600, 1'b0);
     wait_quiet("first frame");
-    wait_cycles(20);
+    wait_cycles(fabric_latency + 20);
 
     // all 16 drain credits held, then none granted until 16 words have left
     if (drain_granted - drain_received != DRAIN_CREDITS)
@@ -1826,9 +1880,7 @@ module isc_top_tb;
     for (int tag = first; tag < next_tag; tag++) begin
       settled = line_number[tag % LINE_TAGS] >= 7 ||
                 (line_number[tag % LINE_TAGS] >= 1 && line_number[tag % LINE_TAGS] < 4);
-      if (settled && line_rate(tag) < 4.0)
-        fail($sformatf("line %0d ran at %0.4f pixels per offered cycle", line_number[tag % LINE_TAGS],
-                       line_rate(tag)));
+      if (settled) judge_rate(line_rate(tag), $sformatf("rate of line %0d", line_number[tag % LINE_TAGS]));
     end
     $display("FIGURE pause_pixels_per_offered_cycle %0.4f", measured_rate(first + 7, next_tag));
     expect_frames(1, 1, 0);
@@ -1891,11 +1943,19 @@ module isc_top_tb;
     for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name[i]);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    // stalls takes a fabric slower than the bound unless a latency is given
+    if (!$value$plusargs("fabric_latency=%d", fabric_latency))
+      fabric_latency = (test_name == "stalls") ? SLOW_FABRIC_LATENCY : FABRIC_LATENCY_BOUND;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h1000_0000_01B3);
     void'(random32());
     for (int i = 0; i < MEMORY_WORDS; i++) fabric_memory[i] = random_word();
 
-    $display("RUN %s: clock period %0.3f ns, TIME_CONSTANTS %0d", test_name, period_ns, TERMS);
+    $display("RUN %s: clock period %0.3f ns, TIME_CONSTANTS %0d, fabric answers %0d cycles after a credit or word",
+             test_name, period_ns, TERMS, fabric_latency);
+    if (fabric_latency < 1) begin
+      fail("the fabric cannot answer earlier than 1 cycle after a credit or word");
+      finish_run();
+    end
     run_test();
   end
 endmodule
