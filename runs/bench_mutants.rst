@@ -65,3 +65,49 @@ defined value. They stay listed here as known weaknesses of the bench.
 Coverage after the change is 100% of lines (986) and of branches (314),
 including the transfer counter's stop at 4,095, reached by a line of 4,100
 transfers without ``pix_in_eol``.
+
+Fabric answer latency
+---------------------
+
+The bench's fabric model was then made to answer each fill credit and each
+drained word after a set delay, by default the 8 cycles that the interface
+specification allows, instead of at once with 16 drain credits granted ahead.
+All nine runs pass, ``stalls`` with a 20-cycle fabric and the others at 8,
+and the mutant and coverage figures are unchanged. Beyond the bound the rate
+falls, which shows that the runs test the bound itself (rates printed, not
+judged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fabric delay (cycles)
+     - ``workload``
+     - ``back_to_back``
+     - ``pause``
+   * - 8
+     - 4.00
+     - 4.00
+     - 4.00
+   * - 9
+     - 3.60
+     - 4.00
+     - 3.77
+   * - 12
+     - 3.25
+     - 4.00
+     - 3.17
+   * - 16
+     - 2.72
+     - 3.28
+     - 2.59
+   * - 20
+     - 2.33
+     - 2.84
+     - 2.23
+
+Why ``back_to_back`` holds 4.0 up to 12 cycles while ``workload`` drops at 9
+was not looked into. The ``edges`` run fails from 11 cycles on, where its
+early frame start behind two 5-transfer lines finds line 2 drained only up to
+the word that the fill had reached, which the specification allows; the
+bench expects the whole line. At the bound it passes with two cycles to
+spare. This is a limit of the bench, listed here.
