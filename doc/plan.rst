@@ -358,3 +358,18 @@ by 25 um in both directions. Before routing, with 40 mW per lane (the routed
 lane at TT with default activity), 2.5 mW per bank and 210 mW in all, the
 static drop was estimated at 1.05% on VDD and 0.93% on VSS, against the top's
 share of 2.0%. The sign-off figure replaces this estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 593fc2a, the last change to ``rtl/``. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in runs/ with that reason.
+
+The outlines are fixed with the freeze. The routed lane uses 54.1% of its
+core (3,252.1 um2 of cells, the taps and the three tables over 6,562.6 um2).
+At 54% the same areas need a core of 6,575 um2, within 0.2% of the one built,
+so the lane keeps its core of 58.428 x 112.32 um and its die of
+59.508 x 113.400 um (6,748.2 um2). The top's die follows from the lane
+outline and the bank column as derived under "Top floorplan": 246.78 x
+249.624 um (61,602 um2).

@@ -53,6 +53,10 @@ Cells: 18,695 per lane (synthesis; 21,594 placed and routed with taps and
 the clock tree) and 31,670 for the top's own logic after synthesis, about
 118,000 placed in all.
 
+RTL is frozen at commit 593fc2a; the lane's outline (59.508 x 113.400 um)
+and the top's (246.78 x 249.624 um) are fixed with it (doc/plan.rst, section
+"RTL freeze").
+
 ## Test command
 
 ```
