@@ -18,6 +18,11 @@ PNR_LOG_FAULTS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 # the router's own repair of a routed layout, sourced by the flow's repair stage
 PNR_ROUTED_REPAIR = tools/hooks/routed_repair.tcl
 
+# the top's clock trees, the layers kept for its trunk, and hold in its routed changes
+PNR_CLOCK_TREES = tools/hooks/clock_trees.tcl
+PNR_NET_LAYERS = tools/hooks/net_layers.tcl
+PNR_ROUTED_HOLD = tools/hooks/routed_hold.tcl
+
 # simulation
 SIM = poppy
 
