@@ -10,11 +10,13 @@ endif
 TOP_SDC = constraints/isc_top.func.sdc
 TOP_BANK_LEF = $(ASAP7)/lef/fakeram_256x128.lef
 TOP_BANK_LIB = $(ASAP7)/lib/NLDM/fakeram_256x128.lib
+LANE_MASTER_NAME = isc_lane
 
 # the lane's abstract and timing views, as the lane flow writes them (lane-views), or another folder given
 TOP_LANE_VIEWS ?= $(LANE)
 TOP_LANE_LEF = $(TOP_LANE_VIEWS)/isc_lane.lef
 TOP_LANE_LIB = $(TOP_LANE_VIEWS)/isc_lane_ss.lib
+TOP_LANE_FAST_LIB = $(TOP_LANE_VIEWS)/isc_lane_ff.lib
 
 TOP_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(TOP_BANK_LEF) $(TOP_LANE_LEF)' \
   LIB_FILES='$(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB)' DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
@@ -23,12 +25,19 @@ top_settings = set -a && $(foreach file,$(1),. $(TOP_FLOW)/settings/$(file).env 
 TOP_SCRIPTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/layout.tcl flow/lib/scan.tcl flow/lib/report.tcl \
   $(TOP_FLOW)/settings/design.env tools/tools.mk $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-picture top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-check \
+  top-picture top-route-picture top-early
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_1_cts.odb
+top-grt: $(TOP)/5_2_grt.odb
+top-route: $(TOP)/5_3_route.odb
+top-eco: $(TOP)/5_4_eco.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # synthesis with the lane as a black box, timed by its view
 $(TOP)/1_synth.stamp: FORCE
@@ -65,6 +74,78 @@ $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 
 $(TOP)/4_place.def $(TOP)/4_place.v: $(TOP)/4_place.odb
 
+# from the tree on, every stage times both corners, with the port budgets on the tree's mean arrival
+TOP_FAST_ENV = FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(TOP_BANK_LIB) $(TOP_LANE_FAST_LIB)' \
+  LANE_VIEW=$(TOP_LANE_LIB) CLOCK_TREES_TCL=$(PNR_CLOCK_TREES) NET_LAYERS_TCL=$(PNR_NET_LAYERS)
+
+$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_LANE_FAST_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/tree.tcl \
+	  $(TOP_FLOW)/settings/clock.env $(PNR_CLOCK_TREES) $(PNR_NET_LAYERS))
+
+$(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp
+	$(call run_stage,$(call top_settings,design floorplan pdn place clock) && $(TOP_ENV) $(TOP_FAST_ENV) \
+	  STAGE_INPUT=$(TOP)/4_place.odb $(PNR) $(TOP_FLOW)/clock.tcl,clock tree)
+
+# the top uses all three thresholds, and each filler continues its neighbours' implant
+TOP_FILLERS = $(ASAP7_FILLERS) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+TOP_ROUTED_ENV = $(TOP_ENV) $(TOP_FAST_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(TOP_FILLERS)' \
+  PHYSICAL_CELLS='TAPCELL_ASAP7_75t_R $(TOP_FILLERS)'
+TOP_ROUTE_SETTINGS = $(call top_settings,design floorplan pdn place clock route)
+
+$(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/global_route.tcl \
+	  $(TOP_FLOW)/settings/clock.env $(TOP_FLOW)/settings/route.env $(PNR_NET_LAYERS))
+
+$(TOP)/5_2_grt.odb: $(TOP)/5_2_grt.stamp
+	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_1_cts.odb \
+	  $(PNR) $(TOP_FLOW)/global_route.tcl,global route)
+
+# detailed routing and the repair on extracted wires; a route that has not converged within its time limit is stopped,
+# and fails the stage
+$(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings/route.env $(PNR_ROUTED_REPAIR))
+
+$(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
+	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_2_grt.odb \
+	  ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR) timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(TOP_FLOW)/route.tcl,detailed route)
+
+# engineering changes on the routed top that the flow keeps, in order
+TOP_ROUTED_ECO = $(TOP_FLOW)/eco/clock_trim.tcl $(PNR_ROUTED_HOLD)
+
+$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/eco.tcl flow/lib/eco.tcl $(TOP_ROUTED_ECO) \
+	  $(TOP_FLOW)/settings/clock.env $(TOP_FLOW)/settings/route.env $(TOP_FLOW)/settings/eco.env)
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
+	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(call top_settings,eco) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_3_route.odb \
+	  ECO_SCRIPTS='$(TOP_ROUTED_ECO)' timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(TOP_FLOW)/eco.tcl,routed change)
+
+# fill and the final database; the DEF is written before extraction, which drops the router's patches
+$(TOP)/6_final.stamp: $(TOP)/5_4_eco.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/finish.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp
+	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_4_eco.odb \
+	  $(PNR) $(TOP_FLOW)/finish.tcl,fill and final database)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# the top streamed with the lane as an empty cell, then the lane's own layout merged in; the banks and the lanes'
+# tables have no layout in the kit and stay black boxes
+TOP_BLACK_BOXES = fakeram_256x128|fakeram7_64x28
+TOP_LANE_GDS = $(TOP_LANE_VIEWS)/6_final.gds
+
+$(TOP)/6_final.gds.stamp: $(TOP)/6_final.def FORCE
+	$(call stamp,,$< flow/lib/stream_gds.py $(TOP_FLOW)/merge_gds.py $(ASAP7_LAYER_MAP) $(TOP_LEFS) $(ASAP7_CELL_GDS) \
+	  $(TOP_LANE_GDS))
+
+# KLayout finds LEFs from the DEF's folder, so the lane's abstract goes by its whole path
+$(TOP)/6_final.gds: $(TOP)/6_final.gds.stamp
+	$(call run_stage,$(call stream_gds,$(TOP)/6_final.def,$(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(abspath $(TOP_LANE_LEF)),\
+	  $(ASAP7_CELL_GDS),$(TOP_BLACK_BOXES)|$(LANE_MASTER_NAME))_top.gds && \
+	  python3 $(TOP_FLOW)/merge_gds.py --top $@_top.gds --block $(TOP_LANE_GDS) --black-boxes '$(TOP_BLACK_BOXES)' \
+	  --out $@ && rm $@_top.gds,GDS,6_final_gds)
+
 # checks and pictures of the placed top
 TOP_CHECK = openroad -python -exit -no_splash scripts/check_top_floorplan.py
 TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(TOP_LANE_LEF)
@@ -79,6 +160,16 @@ top-picture: $(TOP)/4_place.odb
 	  PICTURE_FILE=$(TOP)/reports/4_place.png PICTURE_RESOLUTION=0.1 \
 	  $(PICTURE) $(TOP_FLOW)/picture.tcl > $(TOP)/logs/4_place_picture.log 2>&1
 	@echo "picture: $(TOP)/reports/4_place.png"
+
+# the routed top with its clock tree, for the documents
+TOP_PICTURE_WIDTH = 600
+
+top-route-picture: $(TOP)/6_final.odb
+	@$(ASAP7_KIT_ENV) MACRO_LEFS='$(TOP_BANK_LEF) $(TOP_LANE_LEF)' PICTURE_DEF=$(TOP)/6_final.def \
+	  PICTURE_FILE=$(TOP)/reports/6_final.png PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) $(PICTURE) $(TOP_FLOW)/route_picture.tcl \
+	  > $(TOP)/logs/6_final_picture.log 2>&1
+	@mkdir -p doc/images && cp $(TOP)/reports/6_final.png doc/images/isc_top.png
+	@echo "picture: doc/images/isc_top.png"
 
 top-early: $(TOP)/4_place.odb
 	signoff run signoff/isc_top.toml --early $(TOP)/4_place.def

@@ -76,7 +76,9 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch_m9 / 2 
   -offset $offset_m9 -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(VIA6_CUT_PITCH)
+# the stack from M5 to M8 leaves an M6 pad as tall as its array of cuts, and the deck allows M6 no taller than
+# 0.64 um, so the array under an M8 strap is cut short
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(VIA6_CUT_PITCH) -max_rows $::env(VIA6_MAX_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(VIA8_CUT_PITCH)
 
 # lanes: their M6 straps come up through M7 straps to the mesh
@@ -95,7 +97,7 @@ add_pdn_stripe -grid banks -layer M5 -width $::env(BANK_M5_WIDTH) \
   -spacing [expr {$::env(BANK_M5_PITCH) / 2 - $::env(BANK_M5_WIDTH)}] -pitch $::env(BANK_M5_PITCH) \
   -offset [expr {$::env(BANK_M5_PITCH) / 4}]
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch $::env(VIA6_CUT_PITCH)
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch $::env(VIA6_CUT_PITCH) -max_rows $::env(VIA6_MAX_ROWS)
 
 pdngen
 check_power_grid -net VDD -floorplanning

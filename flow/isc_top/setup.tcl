@@ -1,5 +1,15 @@
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
@@ -15,6 +25,8 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# behind the tree, port delays count from the tree's mean arrival
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
