@@ -97,3 +97,25 @@ uncertainty unless the record says otherwise.
      - 0
      - 6,562.6 core (3,252.1 of cells, 54.1% used)
      - ``lane_route.rst``, ``lane_signoff.txt``
+   * - top routed, first whole sign-off
+     - 351cbea
+     - top
+     - whole sign-off, FAIL (crossings, drc M6.W.2 584, record)
+     - +47.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 584
+     - 61,602 die
+     - ``top_route.rst``
+   * - top routed, via arrays held to four rows
+     - 351cbea
+     - top
+     - whole sign-off, OPEN (crossings, record)
+     - +36.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 61,602 die, 64,673 placed cells
+     - ``top_route.rst``

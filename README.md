@@ -9,7 +9,7 @@ buffer of eight SRAM banks. It is built in ASAP7 at 940 ps (1.064 GHz) as four
 identical lane partitions (`isc_lane`, hardened once and placed four times)
 and a top (`isc_top`), with 20 SRAM macros in all.
 
-![Placed top: four lanes in the corners, eight banks in the central column](doc/images/isc_top_place.png)
+![Routed top: four lanes in the corners, eight banks in the central column](doc/images/isc_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 clocking, floorplan) and [doc/interface.rst](doc/interface.rst) (ports,
