@@ -18,18 +18,19 @@ Hand-off views
      - File
    * - layout of the top with the lanes and banks merged
      - ``isc_top.gds``
-   * - abstract
-     - ``isc_top.lef``
-   * - timing views, one corner per file
-     - ``isc_top_ss.lib``, ``isc_top_tt.lib``, ``isc_top_ff.lib``
    * - netlists of the top and of the lane
      - ``isc_top.v``, ``isc_lane.v``
-   * - parasitics per corner, top and lane
-     - ``isc_top_CORNER.spef``, ``isc_lane_CORNER.spef``
+   * - parasitics of the top and of the lane (ASAP7 has one set of RC rules)
+     - ``isc_top.spef``, ``isc_lane.spef``
+   * - the lane's abstract and timing views, one corner per file
+     - ``isc_lane.lef``, ``isc_lane_ss.lib``, ``isc_lane_tt.lib``,
+       ``isc_lane_ff.lib``
    * - constraints by mode
      - ``isc_top.func.sdc``, ``isc_top.shift.sdc``
 
-The timing views are written each in a session with that corner alone, from
+An abstract and timing views of the top itself are not built yet.
+
+The lane's timing views are written each in a session with that corner alone, from
 the functional constraints without the ports' driving cell, so that the
 clock-to-output of one corner does not leak into another.
 
