@@ -18,40 +18,43 @@ keeps the review of the plan.
 
 ## Status
 
-The design is **not signed off**: the lane partition passes its whole
-sign-off run (`SIGNOFF PASS`, both modes), and the top is being taken
-through its clock tree, routing and sign-off. Open items stand in
-`signoff/pending` and below.
+The design is **not signed off**. The lane partition passes its whole
+sign-off run (`SIGNOFF PASS`, both modes, commit 6c0cc92). The top's last
+whole run (commit 6c88d11's layout) gave `SIGNOFF OPEN`: every check passed
+but `crossings` and `record`. The crossings found were the lanes' constant
+write-back bits 31:30, now listed as a static crossing and passing in a
+crossings-only run; `record` needs a whole run with `--record`, which has not
+been made. No whole run of the top has been made with the crossing entry, so
+the top is open. Open items stand in `signoff/pending`.
 
-Figures are from the runs named in [runs/](runs/README.rst), at the commit
-given in each row. Figures at placement rest on ideal clocks and estimated
-wires, and figures that involve the SRAMs rest on their typical-only views:
-both are estimates.
+Figures are from the runs named in [runs/](runs/README.rst). Figures that
+involve the SRAMs rest on their typical-only views (10% derate), and are
+estimates in that sense.
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
-| Sustained throughput 4 pixels per offered cycle at 20 idle cycles a line (4.255 Gpixel/s) | 4.0 (4.2553 Gpixel/s) | bench `workload` | 593fc2a |
-| Back-to-back lines (no idle cycles) | 4.0, as measured | bench `back_to_back` | 593fc2a |
-| Rate after a 180-cycle fill pause | 4.0 on every line | bench `pause` | 593fc2a |
-| Lane: setup and hold in both modes at SS and FF, extracted, 5% OCV | setup +38.5 ps (SS), hold +10.3 ps (FF) | lane sign-off | 6c0cc92 |
-| Lane: DRC, LVS, routing | clean | lane sign-off | 6c0cc92 |
-| Lane: static IR drop at most 1.0% | 0.79% | lane sign-off | 6c0cc92 |
+| Sustained throughput 4 pixels per offered cycle (4.255 Gpixel/s) | 4.0 (4.2553 Gpixel/s), fabric at its 8-cycle bound, 20 idle cycles a line | bench `workload` | 6c88d11 |
+| Back-to-back lines (no idle cycles) | 4.0, as measured | bench `back_to_back` | 6c88d11 |
+| Rate after a 180-cycle fill pause | 4.0 on every line | bench `pause` | 6c88d11 |
+| Setup and hold flat over both levels, both modes, SS and FF, extracted | func setup +30.2 ps (SS), hold +10.3 ps (FF); shift setup +5,512 ps, hold +10.3 ps | own flat timing check | 6c88d11 |
+| Top: setup and hold, both modes, SS and FF, 5% OCV | setup +36.6 ps, hold +9.6 ps | top sign-off | 6c88d11 |
+| Lane: setup and hold, both modes, SS and FF, 5% OCV | setup +38.5 ps, hold +10.3 ps | lane sign-off | 6c0cc92 |
+| Clock insertion at most 595 ps from the corner pin | 521.6 ps (SS), 319.5 ps (FF) | own clock tree check | 6c88d11 |
+| Skew at most 100 ps over both levels (40 lane, 40 top, 20 between) | 32.1 ps (SS), 30.2 ps (FF); lane 16.1, top 32.1, between 3.5 to 7.2 ps | own clock tree check | 6c88d11 |
+| Bank latency at most 7 cycles, equal for every bank | 7 stages for all 32 pairs; worst request +241 ps, return +197 ps setup | own bank path check | 6c88d11 |
+| SLVT at most 25% of cells | 1.8% of the whole design (4.2% of the top's own, 0% in the lane) | own Vt check | 6c88d11 |
+| Static IR drop 3% (2.0% top, 1.0% lane) | 1.24% top, 0.79% lane | sign-off | 6c88d11, 6c0cc92 |
+| DRC, LVS, routing | clean at both levels | sign-off | 6c88d11, 6c0cc92 |
 | Lane utilization 54% | 54.1% | lane sign-off | 6c0cc92 |
 | Lane outline at most 2:1 | 59.508 x 113.4 um (1.91) | lane sign-off | 6c0cc92 |
-| Top setup at placement, SS, 5% OCV, 30 ps (WNS no worse than -47 ps) | +28.6 ps (ideal clock, estimate) | top placement | ee1a929 |
-| SLVT at most 25% of cells | 0% in the lane, 1.5% of the top's own cells | lane sign-off, top placement | ee1a929 |
 | Top square within 1.2:1 | 246.78 x 249.62 um (1.012) | top floorplan | ee1a929 |
 | Channels between partitions at most 12 um | 11.976 um | top floorplan | ee1a929 |
-| Bank latency at most 7 cycles, equal for every bank | 7 register stages for all 32 lane-bank pairs | bank path check on the placed top | ee1a929 |
-| Farthest lane-to-bank route at most 300 um | 256.6 um | top floorplan | ee1a929 |
-| Static IR drop at the top at most 2.0% | 1.05%, estimate before routing | top power grid | ee1a929 |
-| Clock insertion at most 595 ps, skew at most 100 ps over both levels | lane alone: 205 ps, 14.8 ps; top not measured yet | lane sign-off | 6c0cc92 |
-| Setup and hold flat over both levels, both modes, SS and FF | not measured yet | | |
-| Top sign-off | not run yet | | |
+| Layers: lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | floorplan checks, sign-off routing | 6c88d11 |
+| Both modes at both corners, bank latency intact | not signed off: the top's whole run with the crossing entry and `--record` is still to be made | | |
 
-Cells: 18,695 per lane (synthesis; 21,594 placed and routed with taps and
-the clock tree) and 31,670 for the top's own logic after synthesis, about
-118,000 placed in all.
+Cells: 18,695 per lane after synthesis (21,594 placed with taps and its
+clock tree); 106,658 logic cells over both levels after synthesis, and 64,673
+placed at the top's own level (with about 14,700 hold buffers and the taps).
 
 RTL is frozen at commit 593fc2a; the lane's outline (59.508 x 113.400 um)
 and the top's (246.78 x 249.624 um) are fixed with it (doc/plan.rst, section
