@@ -242,3 +242,13 @@ All on the final netlists and extracted parasitics of both levels.
 
 The bank table is the 4 x 8 table written by ``check-bank-paths``. The
 reset simulation and the lane's scan check were not run on the routed top.
+
+Third whole run, with ``--record``
+----------------------------------
+
+With the crossing entry in place, the third whole run passed 29 checks and
+failed only ``record``: ``nothing fails under the pending row isc_top:record:
+remove the row``. The run wrote 19 figures of the top to ``runs/signoff.csv``
+(setup +36.6 ps, hold +9.6 ps, 665,670 um of wire, 151.1 mW), and the pending
+row was removed. No whole run has been made since, so the top's verdict of
+``SIGNOFF PASS`` is still to be shown.
