@@ -17,6 +17,7 @@ TOP_LANE_VIEWS ?= $(LANE)
 TOP_LANE_LEF = $(TOP_LANE_VIEWS)/isc_lane.lef
 TOP_LANE_LIB = $(TOP_LANE_VIEWS)/isc_lane_ss.lib
 TOP_LANE_FAST_LIB = $(TOP_LANE_VIEWS)/isc_lane_ff.lib
+TOP_VIEWS = $(TOP)/isc_top.lef $(TOP)/isc_top_ss.lib $(TOP)/isc_top_tt.lib $(TOP)/isc_top_ff.lib
 
 TOP_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(TOP_BANK_LEF) $(TOP_LANE_LEF)' \
   LIB_FILES='$(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB)' DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
@@ -25,8 +26,8 @@ top_settings = set -a && $(foreach file,$(1),. $(TOP_FLOW)/settings/$(file).env 
 TOP_SCRIPTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/layout.tcl flow/lib/scan.tcl flow/lib/report.tcl \
   $(TOP_FLOW)/settings/design.env tools/tools.mk $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-check \
-  top-picture top-route-picture top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-views \
+  top-check top-picture top-route-picture top-early
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -38,6 +39,7 @@ top-route: $(TOP)/5_3_route.odb
 top-eco: $(TOP)/5_4_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
+top-views: $(TOP_VIEWS)
 
 # synthesis with the lane as a black box, timed by its view
 $(TOP)/1_synth.stamp: FORCE
@@ -145,6 +147,33 @@ $(TOP)/6_final.gds: $(TOP)/6_final.gds.stamp
 	  $(ASAP7_CELL_GDS),$(TOP_BLACK_BOXES)|$(LANE_MASTER_NAME))_top.gds && \
 	  python3 $(TOP_FLOW)/merge_gds.py --top $@_top.gds --block $(TOP_LANE_GDS) --black-boxes '$(TOP_BLACK_BOXES)' \
 	  --out $@ && rm $@_top.gds,GDS,6_final_gds)
+
+# the abstract and one timing view a corner, each in a session of its own, from the routed top and its extraction,
+# with the lanes and banks by their own views; the constraints lose their driving cell, which the timing model would
+# count into every arc
+TOP_VIEW_SDC = $(TOP)/isc_top.views.sdc
+TOP_VIEW_ENV = $(ASAP7_KIT_ENV) DESIGN_NAME=isc_top STAGE_INPUT=$(TOP)/6_final.odb STAGE_SPEF=$(TOP)/6_final.spef \
+  SDC_FILE=$(TOP_VIEW_SDC)
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP)/views.stamp: $(TOP)/6_final.odb $(TOP_VIEW_SDC) FORCE
+	$(call stamp,$(NUM_CORES),$< $(TOP)/6_final.spef $(TOP_VIEW_SDC) $(TOP_FLOW)/views.tcl $(TOP_BANK_LIB) \
+	  $(TOP_LANE_VIEWS)/isc_lane_ss.lib $(TOP_LANE_VIEWS)/isc_lane_tt.lib $(TOP_LANE_VIEWS)/isc_lane_ff.lib tools/tools.mk)
+
+define top_view
+$(TOP)/isc_top_$(1).lib: $(TOP)/views.stamp
+	$$(call run_stage,$(TOP_VIEW_ENV) LIB_FILES='$$(call ASAP7_LIBS,$(2)) $(TOP_BANK_LIB) $(TOP_LANE_VIEWS)/isc_lane_$(1).lib' \
+	  VIEW_NAME=isc_top_$(1) VIEW_LIB=$$@ $(PNR) $(TOP_FLOW)/views.tcl,timing view $(2))
+endef
+$(eval $(call top_view,ss,SS))
+$(eval $(call top_view,tt,TT))
+$(eval $(call top_view,ff,FF))
+
+$(TOP)/isc_top.lef: $(TOP)/views.stamp
+	$(call run_stage,$(TOP_VIEW_ENV) LIB_FILES='$(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB)' VIEW_LEF=$@ \
+	  $(PNR) $(TOP_FLOW)/views.tcl,abstract)
 
 # checks and pictures of the placed top
 TOP_CHECK = openroad -python -exit -no_splash scripts/check_top_floorplan.py

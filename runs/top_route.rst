@@ -162,9 +162,9 @@ Global route left no overflow: 57 gcell edges lay over the capacity adjusted
 by a quarter, all within their tracks. Setup was +26.1 ps and hold -1.0 ps on
 the global routes before repair, which added 4,131 hold buffers. The detailed
 router went from 4,981 markers to none in six passes, and the router's check
-of the whole layout found none. Wire length is 665,670 um with 642,000 vias,
+of the whole layout found none. Wire length is 665,670 um with about 642,000 vias,
 most of it on M3 (23%) and M5 (21%). Repair on extracted wires added 3,689
-hold buffers at a margin of 10 ps. The hold buffers (about 14,700 in all)
+hold buffers at a margin of 10 ps. The hold buffers (about 14,800 in all)
 mostly feed the scan inputs of the next flop in a chain.
 
 Hold repair in the routed change first added 1,028 buffers to a top whose
@@ -208,14 +208,22 @@ cuts, which leaves 0.29 um, and the static drop stayed within the limit.
      - FAIL (crossings, drc, record)
      - OPEN (crossings and record pending)
 
-``crossings`` fails on 64 lane outputs, ``wr_data`` bits 31:30 of each slice,
+In the second run every timing item passed in both modes at SS, TT and FF:
+setup +36.6, +154.7 and +205.4 ps in mode ``func`` (the worst from
+``pix_in_valid`` into the input register), hold +29.8, +21.8 and +9.6 ps,
+all hold ends on scan inputs. Registers on port paths lie within 17.6 ps of
+the mean arrival (at most 47), and the clock pins' slew at TT is at most
+24.0 ps. Power is 151.1 mW on the bench's workload at TT, 123.8 mW of it in
+the lanes and banks.
+
+``crossings`` failed on 64 lane outputs, ``wr_data`` bits 31:30 of each slice,
 which the lane ties low and whose view has no timing arc, so sign-off reads
 them as asynchronous where the crossbar's write queue captures them. They are
 now listed as a ``static`` crossing with that reason in the top's
 configuration; a run of ``crossings`` alone on the same layout then passed
 with them listed (not verified, as sign-off says of that scheme), and the
-pending row was removed. A whole run with the entry has not been made. ``record`` fails until a run with
-``--record`` writes the top's figures to ``runs/signoff.csv``.
+pending row was removed. ``record`` failed until the third run below wrote
+the top's figures to ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -240,8 +248,9 @@ All on the final netlists and extracted parasitics of both levels.
    * - ``check-scan-top``
      - PASS; 8 chains of 3,387 to 3,389 flops shifted
 
-The bank table is the 4 x 8 table written by ``check-bank-paths``. The
-reset simulation and the lane's scan check were not run on the routed top.
+The bank table is the 4 x 8 table written by ``check-bank-paths``. The reset
+simulations and the lane's scan check were not run on the routed top, and the
+checks' fault runs were not repeated on it.
 
 Third whole run, with ``--record``
 ----------------------------------
@@ -250,5 +259,13 @@ With the crossing entry in place, the third whole run passed 29 checks and
 failed only ``record``: ``nothing fails under the pending row isc_top:record:
 remove the row``. The run wrote 19 figures of the top to ``runs/signoff.csv``
 (setup +36.6 ps, hold +9.6 ps, 665,670 um of wire, 151.1 mW), and the pending
-row was removed. No whole run has been made since, so the top's verdict of
-``SIGNOFF PASS`` is still to be shown.
+row was removed.
+
+Fourth whole run
+----------------
+
+The fourth whole run, on the same layout with no pending row, passed every
+check: ``SIGNOFF PASS isc_top: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``. Setup was +36.6 ps (SS) and hold +9.6 ps (FF), the deck ran
+on 125 of the 625 windows with no marker in a judged rule, and the record
+matched. ``runs/top_signoff.rst`` holds its lines.
