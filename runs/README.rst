@@ -119,3 +119,14 @@ uncertainty unless the record says otherwise.
      - 0
      - 61,602 die, 64,673 placed cells
      - ``top_route.rst``
+   * - top routed, fourth whole sign-off
+     - 40ac8fc
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +36.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 61,602 die, 10,028 of cells
+     - ``top_route.rst``, ``top_signoff.rst``

@@ -18,14 +18,14 @@ keeps the review of the plan.
 
 ## Status
 
-The design is **not signed off**. The lane partition passes its whole
-sign-off run (`SIGNOFF PASS`, both modes, commit 6c0cc92). The top's last
-whole run (commit 6c88d11's layout) gave `SIGNOFF OPEN`: every check passed
-but `crossings` and `record`. The crossings found were the lanes' constant
-write-back bits 31:30, now listed as a static crossing and passing in a
-crossings-only run; `record` needs a whole run with `--record`, which has not
-been made. No whole run of the top has been made with the crossing entry, so
-the top is open. Open items stand in `signoff/pending`.
+Both levels are signed off by the sign-off command: the lane's whole run gave
+`SIGNOFF PASS` (both modes, commit 6c0cc92) and the top's fourth whole run
+gave `SIGNOFF PASS isc_top: 30 passed` (both modes, on the layout and
+configuration of commit 40ac8fc). The project's own checks (flat timing over
+both levels, clock insertion and skew, bank paths, Vt mix, scan shift) pass on
+the final netlists and parasitics. `signoff/pending` is empty. Not run on the
+routed top: the four-state reset simulation (run on the RTL) and the checks'
+fault runs; the DRC deck ran on 125 of the top's 625 windows.
 
 Figures are from the runs named in [runs/](runs/README.rst). Figures that
 involve the SRAMs rest on their typical-only views (10% derate), and are
