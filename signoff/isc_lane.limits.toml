@@ -23,3 +23,9 @@ uncertainty_ns = [0.010, 0.030]
 
 [power]
 macro_mw.fakeram7_64x28 = 0.6
+
+# outline fixed at RTL freeze: 59.508 x 113.400 um, the core about 54% used
+[[goal]]
+figure = "die_area_um2"
+min = 6748.0
+max = 6748.5

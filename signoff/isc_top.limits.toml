@@ -67,5 +67,11 @@ figure = "pixel_rate_gpixel_s"
 value = "bench_pixels_per_offered_cycle / period_ns"
 min = 4.255
 
+# outline fixed at RTL freeze: 246.78 x 249.624 um, from the lanes' outline and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 61602.0
+max = 61602.5
+
 [power]
 macro_mw.fakeram_256x128 = 2.5
