@@ -120,10 +120,12 @@ sources.VSS = [
   ["M9", 208.390, 212.312], ["M9", 208.390, 219.562], ["M9", 213.390, 205.062], ["M9", 213.390, 212.312], ["M9", 213.390, 219.562],
 ]
 
-# bits 31:30 of every slice that a lane writes back are tied low inside the lane, as the
-# interface specification requires, so the lane's timing view has no arc for them
+# bits 31:30 of each of the four 32-bit slices that a lane writes back are tied low inside the
+# lane, as the interface specification requires, so the lane's timing view has no arc for them;
+# only those eight bits are named
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.wr_data"]
+from = ["u_lane*.wr_data[30]", "u_lane*.wr_data[31]", "u_lane*.wr_data[62]", "u_lane*.wr_data[63]",
+        "u_lane*.wr_data[94]", "u_lane*.wr_data[95]", "u_lane*.wr_data[126]", "u_lane*.wr_data[127]"]
 to = ["u_crossbar.g_lane[*].g_entry[*].data_q"]
 reason = "constant: the lane drives bits 31:30 of each write-back slice low, so they never change"
