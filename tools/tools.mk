@@ -23,6 +23,9 @@ PNR_CLOCK_TREES = tools/hooks/clock_trees.tcl
 PNR_NET_LAYERS = tools/hooks/net_layers.tcl
 PNR_ROUTED_HOLD = tools/hooks/routed_hold.tcl
 
+# hold repair at the top's clock tree and global route
+PNR_HOLD_REPAIR = tools/hooks/hold_repair.tcl
+
 # simulation
 SIM = poppy
 
@@ -38,6 +41,9 @@ define equivalence
 	@cd $$(realpath $(1)) && eqcheck --config eqcheck/job.yaml > eqcheck/run.log 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck/run.log; exit $$status
 endef
+# the lane's job file for the equivalence check
+EQUIVALENCE_LANE_JOB = tools/eqcheck_lane.yaml
+
 comma := ,
 space := $(subst ,, )
 
