@@ -78,11 +78,12 @@ $(TOP)/4_place.def $(TOP)/4_place.v: $(TOP)/4_place.odb
 
 # from the tree on, every stage times both corners, with the port budgets on the tree's mean arrival
 TOP_FAST_ENV = FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(TOP_BANK_LIB) $(TOP_LANE_FAST_LIB)' \
-  LANE_VIEW=$(TOP_LANE_LIB) CLOCK_TREES_TCL=$(PNR_CLOCK_TREES) NET_LAYERS_TCL=$(PNR_NET_LAYERS)
+  LANE_VIEW=$(TOP_LANE_LIB) CLOCK_TREES_TCL=$(PNR_CLOCK_TREES) NET_LAYERS_TCL=$(PNR_NET_LAYERS) \
+  HOLD_REPAIR_TCL=$(PNR_HOLD_REPAIR)
 
 $(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_LANE_FAST_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/tree.tcl \
-	  $(TOP_FLOW)/settings/clock.env $(PNR_CLOCK_TREES) $(PNR_NET_LAYERS))
+	  $(TOP_FLOW)/settings/clock.env $(PNR_CLOCK_TREES) $(PNR_NET_LAYERS) $(PNR_HOLD_REPAIR))
 
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp
 	$(call run_stage,$(call top_settings,design floorplan pdn place clock) && $(TOP_ENV) $(TOP_FAST_ENV) \
@@ -96,7 +97,7 @@ TOP_ROUTE_SETTINGS = $(call top_settings,design floorplan pdn place clock route)
 
 $(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/global_route.tcl \
-	  $(TOP_FLOW)/settings/clock.env $(TOP_FLOW)/settings/route.env $(PNR_NET_LAYERS))
+	  $(TOP_FLOW)/settings/clock.env $(TOP_FLOW)/settings/route.env $(PNR_NET_LAYERS) $(PNR_HOLD_REPAIR))
 
 $(TOP)/5_2_grt.odb: $(TOP)/5_2_grt.stamp
 	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_1_cts.odb \
@@ -202,3 +203,21 @@ top-route-picture: $(TOP)/6_final.odb
 
 top-early: $(TOP)/4_place.odb
 	signoff run signoff/isc_top.toml --early $(TOP)/4_place.def
+
+# hold paths of the routed top at FF with its hold cells taken out, by kind of end, in each mode
+HOLD_PATHS_DB ?= $(TOP)/6_final.odb
+HOLD_PATHS_OUT ?= $(TOP)/reports
+HOLD_PATHS_SLACK = 10
+
+.PHONY: top-hold-paths
+top-hold-paths:
+	@for mode in func shift; do \
+	  HOLD_LIBERTY='$(call ASAP7_LIBS,FF) $(ASAP7)/lib/NLDM/fakeram7_64x28.lib $(TOP_BANK_LIB) $(TOP_LANE_FAST_LIB)' \
+	  HOLD_DB=$(HOLD_PATHS_DB) HOLD_SDC=constraints/isc_top.$$mode.sdc HOLD_KIT=$(ASAP7) \
+	  HOLD_SLACK_MAX=$(HOLD_PATHS_SLACK) HOLD_JSON=$(HOLD_PATHS_OUT)/hold_paths.$$mode.json \
+	  $(PNR) scripts/hold_paths.tcl > $(HOLD_PATHS_OUT)/hold_paths.$$mode.log 2>&1 || \
+	  { tail -5 $(HOLD_PATHS_OUT)/hold_paths.$$mode.log; exit 1; }; \
+	  grep '^hold cells' $(HOLD_PATHS_OUT)/hold_paths.$$mode.log; \
+	  python3 scripts/hold_paths.py $(HOLD_PATHS_OUT)/hold_paths.$$mode.json --name "mode $$mode, FF" \
+	    --slack-max $(HOLD_PATHS_SLACK) | tee $(HOLD_PATHS_OUT)/hold_paths.$$mode.txt || exit 1; \
+	done

@@ -149,6 +149,9 @@ estimate_parasitics -placement
 report_tree_arrivals $::env(REPORTS_DIR)/5_1_cts.tree.rpt
 puts "clock tree: [llength $clock_nets] nets"
 
+# the chains follow the clock leaves, so that few hops need hold cells
+puts "scan chains by leaf (flops/leaves): [scan_order_by_leaf $::env(LANE_SCAN_CHAINS) $::env(SCAN_OUT_PORT)]"
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -156,7 +159,8 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+source $::env(HOLD_REPAIR_TCL)
 detailed_placement
 check_placement -verbose
 check_supply_pins

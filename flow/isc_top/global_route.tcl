@@ -17,7 +17,8 @@ report_stage 5_2_grt_before_repair
 global_route -start_incremental
 source $::env(FLOW_DIR)/balance.tcl
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
+source $::env(HOLD_REPAIR_TCL)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -173,6 +173,152 @@ proc scan_stitch_lanes {lane_chains band_um scan_in scan_out} {
   return $lengths
 }
 
+# the scan source of a pin's net: the flop or lane pin behind any buffers that repair put in
+proc scan_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "scan net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# after the clock tree, each chain's share of the top's flops is ordered again so that a hop stays under one clock
+# leaf where it can: hops between leaves see their skew and the derate below the branch point, and need hold cells.
+# the leaves keep the order of their flops' mean place in the old thread, and the flops in a leaf their old order
+proc scan_order_by_leaf {lane_chains scan_out} {
+  set block [ord::get_db_block]
+  set successor [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    set key "[[$source getInst] getName]/[[$source getMTerm] getName]"
+    if {[dict exists $successor $key]} {
+      error "two scan inputs follow $key"
+    }
+    dict set successor $key $inst
+  }
+
+  set hops {}
+  set lanes [lanes_in_order]
+  for {set index 0} {$index < [llength $lanes]} {incr index} {
+    set lane [lindex $lanes $index]
+    for {set j 0} {$j < $lane_chains} {incr j} {
+      set chain [expr {$lane_chains * $index + $j}]
+      set lane_out [$lane findITerm "$scan_out\[$j\]"]
+      set tail [$block findBTerm "$scan_out\[$chain\]"]
+      set last [scan_source [$tail getNet]]
+
+      # the share as stitched
+      set share {}
+      set key "[$lane getName]/$scan_out\[$j\]"
+      while {[dict exists $successor $key]} {
+        set inst [dict get $successor $key]
+        lappend share $inst
+        set key "[$inst getName]/QN"
+      }
+      if {$key ne "[[$last getInst] getName]/[[$last getMTerm] getName]"} {
+        error "chain $chain does not end at $scan_out\[$chain\]"
+      }
+
+      # leaves by their flops' mean position
+      set leaves [dict create]
+      set position 0
+      foreach inst $share {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+        incr position
+      }
+      set groups {}
+      dict for {leaf members} $leaves {
+        set sum 0
+        foreach member $members {
+          incr sum [lindex $member 0]
+        }
+        lappend groups [list [expr {double($sum) / [llength $members]}] $members]
+      }
+      set ordered {}
+      foreach group [lsort -real -index 0 $groups] {
+        foreach member [lindex $group 1] {
+          lappend ordered [lindex $member 1]
+        }
+      }
+
+      # thread again from the lane's scan output; the port buffer takes the new last flop
+      set dropped {}
+      set previous [$lane_out getNet]
+      foreach inst $ordered {
+        set input [$inst findITerm SI]
+        set old [$input getNet]
+        if {$old ne $previous} {
+          $input disconnect
+          $input connect $previous
+          lappend dropped $old
+        }
+        set previous [[$inst findITerm QN] getNet]
+      }
+      set buffer_input [$tail getNet]
+      set driver [scan_source_driver $buffer_input]
+      if {$driver ne ""} {
+        set input [[$driver getInst] findITerm A]
+        if {[$input getNet] ne $previous} {
+          lappend dropped [$input getNet]
+          $input disconnect
+          $input connect $previous
+        }
+      } elseif {$buffer_input ne $previous} {
+        $tail disconnect
+        $tail connect $previous
+      }
+      foreach net [lsort -unique $dropped] {
+        remove_dangling_buffers $net
+      }
+      lappend hops "$chain:[llength $ordered]/[dict size $leaves]"
+    }
+  }
+  return $hops
+}
+
+# the port buffer that drives a scan output, if there is one
+proc scan_source_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# buffers left with no loads go, and so on back along their inputs
+proc remove_dangling_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # a net left without loads or ports goes, with the cells that only drove it
 proc remove_dangling {net} {
   if {[llength [$net getBTerms]] > 0} return
