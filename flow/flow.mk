@@ -63,7 +63,7 @@ LANE_VIEWS = $(LANE)/isc_lane.lef $(LANE)/isc_lane_ss.lib $(LANE)/isc_lane_tt.li
 LANE_SCRIPTS = $(LANE_FLOW)/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(LANE_FLOW)/settings/design.env tools/tools.mk $(LANE_SDC)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-repair lane-routed-eco lane-final lane-gds lane-views \
-  lane-eco lane-picture lane-route-picture lane-check lane-early lane-eqcheck lane-signoff ci-lane
+  lane-eco lane-picture lane-route-picture lane-check lane-early lane-equivalence lane-signoff ci-lane
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -232,8 +232,8 @@ lane-signoff: $(LANE)/6_final.gds
 lane-early: $(LANE)/3_place.odb
 	signoff run signoff/isc_lane.toml --early $(LANE)/3_place.def
 
-lane-eqcheck: $(LANE)/3_place.odb
-	$(call equivalence,$(LANE),$(LANE)/3_place.v,$(LANE_RTL),$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB),isc_lane,tools/eqcheck_lane.yaml,1_synth_stages,scan_out)
+lane-equivalence: $(LANE)/3_place.odb
+	$(call equivalence,$(LANE),$(LANE)/3_place.v,$(LANE_RTL),$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB),isc_lane,$(EQUIVALENCE_LANE_JOB),1_synth_stages,scan_out)
 
 # the continuous-integration leg: placement, then the constraints, the floorplan, the early sign-off and equivalence
 ci-lane: $(LANE)/3_place.odb
@@ -242,4 +242,4 @@ ci-lane: $(LANE)/3_place.odb
 	  { echo "ci-lane: a constraint matches nothing"; exit 1; }
 	@test ! -s $(LANE)/reports/3_place.check_setup.rpt || \
 	  { cat $(LANE)/reports/3_place.check_setup.rpt; echo "ci-lane: unconstrained endpoints or ports"; exit 1; }
-	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory lane-check lane-eqcheck lane-early
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory lane-check lane-equivalence lane-early
