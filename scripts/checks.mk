@@ -26,6 +26,7 @@ CHECK_LANE_PREFIX = u_lane
 CHECK_BANK_MODULE = fakeram_256x128
 CHECK_BANK_ADDRESS = addr_in
 CHECK_BANKS = 8
+CHECK_LANE_WORD_REGISTER = u_decompress.word
 CHECK_CLOCK_PORT = clk
 CHECK_DESIGN = design.json
 CHECK_SDC_func = constraints/isc_top.func.sdc
@@ -44,12 +45,6 @@ CHECK_LANE_SPEF_FF ?= build/signoff/isc_lane/parasitics/FF.spef
 # netlists or DEFs for the threshold mix
 CHECK_VT_TOP ?= $(CHECK_TOP_FINAL)
 CHECK_VT_LANE ?= $(CHECK_LANE_FINAL)
-
-# synthesized netlists for the reset simulation, stitched ones for the scan shift
-CHECK_TOP_SYNTH ?= build/isc_top/1_synth.v
-CHECK_LANE_SYNTH ?= build/isc_lane/1_synth.v
-CHECK_TOP_SCAN ?= build/isc_top/4_place.v
-CHECK_LANE_SCAN ?= build/isc_lane/3_place.v
 
 # views and models
 check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_, \
@@ -100,8 +95,15 @@ scan_shift = scripts/scan_shift --name '$(1)' --run '$(CHECK_SIM_NETLIST)' --out
   $(if $(strip $(6)),--lane-prefix $(strip $(6)) --lane-chains $(CHECK_LANE_CHAINS)) \
   $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS))
 
+# $(1) name, $(2) folder, $(3) the top's netlist, then the lane's
+bank_latency = scripts/bank_latency --name '$(1)' --run '$(CHECK_SIM_NETLIST)' --run-label check-bank-latency --out $(2) \
+  --bench tests/bank_latency_tb.sv --timeout $(CHECK_TIMEOUT) $(addprefix --netlist ,$(3)) --top $(CHECK_TOP_MODULE) \
+  --lane-module $(CHECK_LANE_MODULE) --lane-prefix $(CHECK_LANE_PREFIX) --lanes $(CHECK_LANES) \
+  --bank-module $(CHECK_BANK_MODULE) --banks $(CHECK_BANKS) --word-register $(CHECK_LANE_WORD_REGISTER) \
+  --latency $(CHECK_BANK_STAGES) $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS))
+
 CHECK_TARGETS = check-flat-timing check-clock-tree check-bank-paths check-vt-mix check-reset-rtl check-reset-netlist \
-  check-scan-lane check-scan-top check-faults
+  check-scan-lane check-scan-top check-bank-latency check-faults
 .PHONY: checks $(CHECK_TARGETS)
 $(CHECK_TARGETS): NUM_CORES = $(CHECK_THREADS)
 
@@ -135,14 +137,17 @@ check-reset-rtl:
 	@$(call reset_rtl,reset xcheck rtl,$(CHECKS)/reset_rtl,$(CHECK_DESIGN))
 
 check-reset-netlist:
-	@$(call reset_netlist,reset xcheck netlist,$(CHECKS)/reset_netlist,$(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH))
+	@$(call reset_netlist,reset xcheck netlist,$(CHECKS)/reset_netlist,$(CHECK_TOP_FINAL) $(CHECK_LANE_FINAL))
 
 check-scan-lane:
-	@$(call scan_shift,scan shift lane,$(CHECKS)/scan_lane,$(CHECK_LANE_SCAN),$(CHECK_LANE_MODULE),$(CHECK_LANE_CHAINS))
+	@$(call scan_shift,scan shift lane,$(CHECKS)/scan_lane,$(CHECK_LANE_FINAL),$(CHECK_LANE_MODULE),$(CHECK_LANE_CHAINS))
 
 check-scan-top:
-	@$(call scan_shift,scan shift top,$(CHECKS)/scan_top,$(CHECK_TOP_SCAN) $(CHECK_LANE_SCAN),$(CHECK_TOP_MODULE), \
+	@$(call scan_shift,scan shift top,$(CHECKS)/scan_top,$(CHECK_TOP_FINAL) $(CHECK_LANE_FINAL),$(CHECK_TOP_MODULE), \
 	  $(CHECK_TOP_CHAINS),$(CHECK_LANE_PREFIX))
+
+check-bank-latency:
+	@$(call bank_latency,bank latency,$(CHECKS)/bank_latency,$(CHECK_TOP_FINAL) $(CHECK_LANE_FINAL))
 
 # each deliberate fault must fail its check with the given message
 FAULTS = $(CHECKS)/faults
@@ -168,15 +173,21 @@ check-faults:
 	$(call fault_run,vt_mix,^FAIL: $(CHECK_LANE_MODULE) .*over the limit, \
 	  python3 tests/faults/vt_mix_fast_lane.py $(CHECK_VT_LANE) $(FAULTS)/vt_mix/lane.v && \
 	  $(check_again) check-vt-mix CHECK_VT_LANE=$(FAULTS)/vt_mix/lane.v) \
-	$(call fault_run,reset,pix_out_valid is X or Z, \
+	$(call fault_run,reset,reset_xcheck: pix_out_valid is X or Z at [1-9], \
 	  python3 tests/faults/reset_unreset_valid.py $(CHECK_DESIGN) $(FAULTS)/reset && \
 	  $(check_again) check-reset-rtl CHECKS=$(FAULTS)/reset CHECK_DESIGN=$(FAULTS)/reset/design.json) \
+	$(call fault_run,reset_netlist,reset_xcheck: pix_out_valid is X or Z at [1-9], \
+	  python3 tests/faults/reset_hold_output.py $(CHECK_TOP_FINAL) $(FAULTS)/reset_netlist/top.v pix_out_valid && \
+	  $(check_again) check-reset-netlist CHECKS=$(FAULTS)/reset_netlist CHECK_TOP_FINAL=$(FAULTS)/reset_netlist/top.v) \
 	$(call fault_run,scan_enable,scan_shift: chain [0-9]+ (of [0-9]+ flops )?gives, \
-	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_SCAN) $(FAULTS)/scan_enable/lane.v enable 100 && \
-	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_enable CHECK_LANE_SCAN=$(FAULTS)/scan_enable/lane.v) \
+	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_FINAL) $(FAULTS)/scan_enable/lane.v enable 100 && \
+	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_enable CHECK_LANE_FINAL=$(FAULTS)/scan_enable/lane.v) \
 	$(call fault_run,scan_cut,^FAIL: chain [0-9]+ ends after, \
-	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_SCAN) $(FAULTS)/scan_cut/lane.v cut 100 && \
-	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_cut CHECK_LANE_SCAN=$(FAULTS)/scan_cut/lane.v) \
+	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_FINAL) $(FAULTS)/scan_cut/lane.v cut 100 && \
+	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_cut CHECK_LANE_FINAL=$(FAULTS)/scan_cut/lane.v) \
+	$(call fault_run,bank_latency,lane 2 group [0-9]+ slot [01] at edge [0-9]+: 8 cycles from bank, \
+	  python3 tests/faults/bank_latency_late_return.py $(CHECK_TOP_FINAL) $(FAULTS)/bank_latency/top.v u_lane2 && \
+	  $(check_again) check-bank-latency CHECKS=$(FAULTS)/bank_latency CHECK_TOP_FINAL=$(FAULTS)/bank_latency/top.v) \
 	exit $$status
 
 # every check, run to the end, failing if any fails

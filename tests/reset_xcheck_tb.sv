@@ -1,6 +1,7 @@
 module reset_xcheck_tb;
 
   localparam int RESET_CYCLES = 32;
+  localparam int READY_AFTER_RELEASE = 9;
 
   int check_cycles = 256;
 
@@ -32,56 +33,80 @@ module reset_xcheck_tb;
 
   always #5 clk = ~clk;
 
-  int first_unknown [string];
-  int unknown_cycles [string];
+  string names [$];
+  int    unknown [string];
+  int    wrong [string];
+  int    first_bad [string];
+  int    samples [string];
+  int    scan_unknown;
 
-  task automatic sample(string name, logic value, int cycle);
-    if ($isunknown(value)) begin
-      if (!first_unknown.exists(name)) begin
-        first_unknown[name] = cycle;
-        unknown_cycles[name] = 0;
+  // one sample of a port at an edge against the value the reset table gives there
+  task automatic expect_value(string name, logic value, logic expected, int edge_index);
+    if (!samples.exists(name)) begin
+      names.push_back(name);
+      samples[name] = 0;
+      unknown[name] = 0;
+      wrong[name] = 0;
+      first_bad[name] = -1;
+    end
+    samples[name]++;
+    if ($isunknown(value) || value !== expected) begin
+      if ($isunknown(value)) begin
+        unknown[name]++;
+      end else begin
+        wrong[name]++;
       end
-      unknown_cycles[name]++;
+      if (first_bad[name] < 0) begin
+        first_bad[name] = edge_index;
+      end
     end
   endtask
 
   initial begin
+    int release_edge;
+    int last_edge;
+    int failed;
+
     void'($value$plusargs("cycles=%d", check_cycles));
+    release_edge = RESET_CYCLES;
+    last_edge = release_edge + check_cycles;
 
     // the design's assertions see X until the reset pipeline fills, so they start at release
     $assertoff;
 
-    // edge R is the first edge, edge S the one after the last low sample
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk) rst_n = 1'b1;
-    $asserton;
-
-    // cycle 0 is the half cycle between release and edge S, then one sample in each later cycle
-    for (int cycle = 0; cycle <= check_cycles; cycle++) begin
-      if (cycle > 0) begin
-        @(negedge clk);
-      end
-      sample("pix_in_ready", pix_in_ready, cycle);
-      sample("pix_out_valid", pix_out_valid, cycle);
-      sample("pix_out_sof", pix_out_sof, cycle);
-      sample("pix_out_eol", pix_out_eol, cycle);
-      sample("fill_credit", fill_credit, cycle);
-      sample("drain_valid", drain_valid, cycle);
-      sample("drain_sof", drain_sof, cycle);
-      for (int chain = 0; chain < 8; chain++) begin
-        sample($sformatf("scan_out[%0d]", chain), scan_out[chain], cycle);
+    // edge 0 is edge R; a sample taken at the falling edge is what the neighbour samples at the next rising one
+    @(posedge clk);
+    for (int edge_index = 1; edge_index <= last_edge; edge_index++) begin
+      @(negedge clk);
+      expect_value("pix_in_ready", pix_in_ready, edge_index >= release_edge + READY_AFTER_RELEASE, edge_index);
+      expect_value("pix_out_valid", pix_out_valid, 1'b0, edge_index);
+      expect_value("pix_out_sof", pix_out_sof, 1'b0, edge_index);
+      expect_value("pix_out_eol", pix_out_eol, 1'b0, edge_index);
+      expect_value("fill_credit", fill_credit, 1'b0, edge_index);
+      expect_value("drain_valid", drain_valid, 1'b0, edge_index);
+      expect_value("drain_sof", drain_sof, 1'b0, edge_index);
+      scan_unknown += $isunknown(scan_out);
+      if (edge_index == release_edge) begin
+        rst_n = 1'b1;
+        $asserton;
       end
     end
 
-    foreach (first_unknown[name]) begin
-      $error("reset_xcheck: %s is X or Z in %0d of %0d cycles after release, first in cycle %0d",
-        name, unknown_cycles[name], check_cycles + 1, first_unknown[name]);
+    failed = 0;
+    foreach (names[i]) begin
+      if (first_bad[names[i]] >= 0) begin
+        $error("reset_xcheck: %s is X or Z at %0d and wrong at %0d of %0d edges, first at edge R+%0d",
+          names[i], unknown[names[i]], wrong[names[i]], samples[names[i]], first_bad[names[i]]);
+        failed++;
+      end
     end
-    if (first_unknown.size() == 0) begin
-      $display("reset_xcheck: PASS, rst_n low for %0d cycles, 15 control outputs known in all %0d cycles after release",
-        RESET_CYCLES, check_cycles + 1);
+    $display("reset_xcheck: note, scan_out is not in the reset table and is not judged; X or Z at %0d of %0d edges",
+      scan_unknown, last_edge);
+    if (failed == 0) begin
+      $display("reset_xcheck: PASS, rst_n low from edge R to R+%0d, %0d outputs as the reset table gives at every edge from R+1 to S+%0d",
+        release_edge - 1, names.size(), check_cycles);
     end else begin
-      $display("reset_xcheck: FAIL, %0d control outputs X or Z after release", first_unknown.size());
+      $display("reset_xcheck: FAIL, %0d of %0d outputs not as the reset table gives", failed, names.size());
     end
     $finish;
   end
