@@ -33,25 +33,16 @@ ci-top:
 	$(MAKE) --no-print-directory top-check
 	$(SIGNOFF) run signoff/isc_top.toml --early build/isc_top/4_place.def
 
-# every level from the sources to GDS, the sign-off command on each, then the project's own checks
+# every level from the sources to GDS, the sign-off command on each, then the project's own checks on the final
+# data and the floorplan checks; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory lane-gds lane-views
-	$(SIGNOFF) run signoff/isc_lane.toml
-	$(MAKE) --no-print-directory top-gds
-	$(SIGNOFF) run signoff/isc_top.toml
-	$(MAKE) --no-print-directory -k checks
+	$(SIGNOFF) run signoff/isc_lane.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory top-gds top-views
+	$(SIGNOFF) run signoff/isc_top.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -k checks check-faults lane-check top-check
 
 # the views handed to chip integration
-HANDOFF = build/handoff
-
-.PHONY: handoff
-handoff:
-	$(MAKE) --no-print-directory lane-gds lane-views top-gds
-	mkdir -p $(HANDOFF)
-	cp build/isc_top/6_final.gds $(HANDOFF)/isc_top.gds
-	cp build/isc_top/6_final.v $(HANDOFF)/isc_top.v
-	cp build/isc_top/6_final.spef $(HANDOFF)/isc_top.spef
-	cp build/isc_lane/6_final.v $(HANDOFF)/isc_lane.v
-	cp build/isc_lane/6_final.spef $(HANDOFF)/isc_lane.spef
-	cp build/isc_lane/isc_lane.lef build/isc_lane/isc_lane_ss.lib build/isc_lane/isc_lane_tt.lib build/isc_lane/isc_lane_ff.lib $(HANDOFF)/
-	cp constraints/isc_top.func.sdc constraints/isc_top.shift.sdc $(HANDOFF)/
+include flow/handoff.mk

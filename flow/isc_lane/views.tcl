@@ -6,6 +6,9 @@ read_spef $::env(STAGE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# the views serve shift mode too, so scan_en is freed from the functional case analysis and keeps its arcs
+unset_case_analysis [get_ports scan_en]
+
 if {[info exists ::env(VIEW_LIB)]} {
   write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
 }

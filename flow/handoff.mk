@@ -1,0 +1,122 @@
+# the set handed to chip integration, gathered afresh from both levels' final layouts and views
+HANDOFF ?= build/handoff
+HANDOFF_CHECKS ?= $(CHECKS)/handoff
+HANDOFF_FLOW ?= lane-gds lane-views top-gds top-views
+HANDOFF_LEVELS = isc_lane isc_top
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
+handoff_corner = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+
+# the Liberty view may read this much more or less slack at a port group than its layout under the same constraints
+HANDOFF_VIEW_MARGIN_PS = 5
+
+HANDOFF_GROUPS_isc_lane = pixel_in {pix_in_*} pixel_out {pix_out_*} state_read {rd_*} write_back {wr_*} \
+  configuration {cfg_*} reset {rst_n} scan {scan_*}
+HANDOFF_GROUPS_isc_top = pixel_in {pix_in_*} pixel_out {pix_out_*} fill {fill_*} drain {drain_*} reset {rst_n} \
+  scan {scan_*}
+HANDOFF_SCAN_PINS = 'scan_en' 'scan_in\[\d+\]' 'scan_out\[\d+\]'
+
+# the lane is timed alone, the top flat over both levels as sign-off reads it: $(1) corner, $(2) log stem
+handoff_flat = CHECK_LIBERTY='$(call ASAP7_LIBS,$(1)) $(TOP_BANK_LIB) $(LANE_MACRO_LIB)' \
+  CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_LANE_NETLIST=$(LANE)/6_final.v CHECK_TOP_SPEF=$(TOP)/6_final.spef \
+  CHECK_LANE_SPEF=$(LANE)/6_final.spef CHECK_TOP_MODULE=$(CHECK_TOP_MODULE) CHECK_LANE_MODULE=$(CHECK_LANE_MODULE) \
+  CHECK_LANES=$(CHECK_LANES) CHECK_REPORT=$(2).flat.rpt CHECK_DETAILS=$(2).flat.details
+handoff_read_isc_lane = SDC_READ=layout TIMING_READ=layout LIB_FILES='$(call ASAP7_LIBS,$(1)) $(LANE_MACRO_LIB)' \
+  STAGE_INPUT=$(LANE)/6_final.odb STAGE_SPEF=$(LANE)/6_final.spef
+handoff_read_isc_top = SDC_READ=flat TIMING_READ=flat $(call handoff_flat,$(1),$(2))
+handoff_view_libs_isc_lane = $(call ASAP7_LIBS,$(1)) $(LANE_MACRO_LIB)
+handoff_view_libs_isc_top = $(call ASAP7_LIBS,$(1)) $(TOP_BANK_LIB)
+
+HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(level).$(mode).$(call handoff_corner,$(corner)).sdc)))
+
+.PHONY: handoff handoff-set handoff-check
+
+handoff:
+	$(if $(strip $(HANDOFF_FLOW)),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(HANDOFF_FLOW))
+	rm -rf $(HANDOFF)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-set
+
+handoff-set: $(HANDOFF)/isc_top.gds $(HANDOFF_SDC)
+	cp $(TOP)/6_final.gds $(HANDOFF)/isc_top_flat.gds
+	cp $(LANE)/6_final.gds $(HANDOFF)/isc_lane.gds
+	cp $(TOP)/isc_top.lef $(TOP)/isc_top_ss.lib $(TOP)/isc_top_tt.lib $(TOP)/isc_top_ff.lib $(HANDOFF)/
+	cp $(LANE)/isc_lane.lef $(LANE)/isc_lane_ss.lib $(LANE)/isc_lane_tt.lib $(LANE)/isc_lane_ff.lib $(HANDOFF)/
+	cp $(TOP)/6_final.v $(HANDOFF)/isc_top.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/isc_top.spef
+	cp $(LANE)/6_final.v $(HANDOFF)/isc_lane.v
+	cp $(LANE)/6_final.spef $(HANDOFF)/isc_lane.spef
+	cd $(HANDOFF) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF) | grep -vc logs) files in $(HANDOFF)"
+
+# the top streamed again as the flow streams it before the merge, so that each lane is a reference to an empty
+# isc_lane cell, which the lane's own GDS fills
+$(HANDOFF)/isc_top.gds: FORCE
+	@mkdir -p $(@D)/logs
+	$(call run_stage,$(call stream_gds,$(TOP)/6_final.def,$(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(abspath $(TOP_LANE_LEF)),\
+	  $(ASAP7_CELL_GDS),$(TOP_BLACK_BOXES)|$(LANE_MASTER_NAME)),GDS with the lanes as references,isc_top_gds)
+
+# port budgets on the mean clock arrival, resolved to numbers for each mode and corner
+define handoff_sdc
+$(HANDOFF)/$(1).$(2).$(call handoff_corner,$(3)).sdc: FORCE
+	@mkdir -p $$(@D)/logs
+	$$(call run_stage,$$(call handoff_read_$(1),$(3),$$(@D)/logs/$$(notdir $$@)) SDC_FILE=constraints/$(1).$(2).sdc \
+	  SDC_OUT=$$@ VIEW_CORNER=$(3) DESIGN_NAME=$(1) $(PNR) flow/handoff/resolve_sdc.tcl,constraints $(2) $(3),$$(notdir $$@))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# each view read once by what consumes it; a check that cannot run fails
+handoff_lef = $(2) TECH_LEF=$(ASAP7_TECH_LEF) CELL_LEFS='$(ASAP7_CELL_LEFS)' TRACKS_TCL=$(ASAP7)/openRoad/make_tracks.tcl \
+  PLACE_SITE=asap7sc7p5t BLOCK_LEF=$(HANDOFF)/$(1).lef BLOCK=$(1) LEF_REPORT=$(HANDOFF_CHECKS)/$(1).lef.rpt \
+  timeout $(CHECK_TIMEOUT) $(PNR) flow/handoff/check_lef.tcl > $(HANDOFF_CHECKS)/$(1).lef.log 2>&1 || status=1; \
+  grep -E '^(FAIL|abstract)' $(HANDOFF_CHECKS)/$(1).lef.rpt || { echo "abstract $(1): FAIL, see $(HANDOFF_CHECKS)/$(1).lef.log"; status=1; };
+handoff_spef = LIB_FILES='$(2)' NETLIST=$(HANDOFF)/$(1).v MODULE=$(1) SPEF=$(HANDOFF)/$(1).spef \
+  CHECK_REPORT=$(HANDOFF_CHECKS)/$(1).spef.rpt CHECK_DETAILS=$(HANDOFF_CHECKS)/$(1).spef.details \
+  timeout $(CHECK_TIMEOUT) $(PNR) flow/handoff/check_spef.tcl > $(HANDOFF_CHECKS)/$(1).spef.log 2>&1 || status=1; \
+  grep -E '^(FAIL|parasitics)' $(HANDOFF_CHECKS)/$(1).spef.rpt || { echo "parasitics $(1): FAIL, see $(HANDOFF_CHECKS)/$(1).spef.log"; status=1; };
+
+# one port timing session: $(1) level, $(2) stem, $(3) how it reads the design and constraints, $(4) timer
+handoff_session = $(3) PORT_GROUPS='$(HANDOFF_GROUPS_$(1))' TIMING_TABLE=$(2).tsv TIMING_REPORT=$(2).rpt \
+  TIMING_NAME=$(notdir $(2)) timeout $(CHECK_TIMEOUT) $(4) flow/handoff/port_timing.tcl > $(2).log 2>&1 || \
+  { tail -5 $(2).log; status=1; };
+handoff_timing = \
+  $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).written,$(call handoff_read_$(1),$(3),$(HANDOFF_CHECKS)/$(1).$(2).$(3).written) \
+    SDC_FILE=constraints/$(1).$(2).sdc,$(PNR)) \
+  $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).resolved,$(call handoff_read_$(1),$(3),$(HANDOFF_CHECKS)/$(1).$(2).$(3).resolved) \
+    SDC_FILE=$(HANDOFF)/$(1).$(2).$(call handoff_corner,$(3)).sdc,$(PNR)) \
+  $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).view,TIMING_READ=model \
+    LIB_FILES='$(call handoff_view_libs_$(1),$(3)) $(HANDOFF)/$(1)_$(call handoff_corner,$(3)).lib' \
+    WRAPPER=$(HANDOFF_CHECKS)/$(1)_wrapper.v WRAPPER_TOP=$(1)_wrapper SDC_FILE=$(HANDOFF)/$(1).$(2).$(call handoff_corner,$(3)).sdc,\
+    sta -no_splash -exit) \
+  python3 flow/handoff/compare_timing.py --name "port timing $(1) $(2) $(3)" --margin $(HANDOFF_VIEW_MARGIN_PS) \
+    --written $(HANDOFF_CHECKS)/$(1).$(2).$(3).written.tsv --resolved $(HANDOFF_CHECKS)/$(1).$(2).$(3).resolved.tsv \
+    --model $(HANDOFF_CHECKS)/$(1).$(2).$(3).view.tsv > $(HANDOFF_CHECKS)/$(1).$(2).$(3).compare.txt 2>&1 || status=1; \
+  tail -1 $(HANDOFF_CHECKS)/$(1).$(2).$(3).compare.txt;
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	python3 flow/handoff/check_gds.py --top $(HANDOFF)/isc_top.gds --flat $(HANDOFF)/isc_top_flat.gds \
+	  --block $(HANDOFF)/isc_lane.gds --top-cell isc_top --block-cell $(LANE_MASTER_NAME) --copies $(CHECK_LANES) \
+	  > $(HANDOFF_CHECKS)/gds.txt 2>&1 || status=1; grep -E '^(FAIL|hand-off)' $(HANDOFF_CHECKS)/gds.txt || \
+	  { tail -3 $(HANDOFF_CHECKS)/gds.txt; status=1; }; \
+	$(call handoff_lef,isc_top,SUPPLY_LAYERS='M8 M9' OBSTRUCTION_TOP=M7 ORIENTATIONS=R0) \
+	$(call handoff_lef,isc_lane,SUPPLY_LAYERS=M6 OBSTRUCTION_TOP=M6 ORIENTATIONS='R0 MX') \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  python3 flow/handoff/liberty_arcs.py $(HANDOFF)/$(level)_$(call handoff_corner,$(corner)).lib \
+	    --ports $(HANDOFF_SCAN_PINS) > $(HANDOFF_CHECKS)/$(level)_$(call handoff_corner,$(corner)).arcs.txt 2>&1 || status=1; \
+	  echo "scan arcs $(level) $(corner): $$(tail -1 $(HANDOFF_CHECKS)/$(level)_$(call handoff_corner,$(corner)).arcs.txt)";)) \
+	! grep -l 'source\|at_mean_arrival\|reference_pin' $(HANDOFF)/*.sdc || { echo "constraints: some lean on the sign-off helper"; status=1; }; \
+	$(call handoff_spef,isc_lane,$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB)) \
+	$(call handoff_spef,isc_top,$(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(HANDOFF)/isc_lane_ss.lib) \
+	$(foreach level,$(HANDOFF_LEVELS),python3 flow/handoff/wrapper.py $(HANDOFF)/$(level)_ss.lib --cell $(level) \
+	  --module $(level)_wrapper --out $(HANDOFF_CHECKS)/$(level)_wrapper.v || status=1;) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_timing,$(level),$(mode),$(corner))))) \
+	$(foreach corner,SS FF,$(call handoff_session,isc_top,$(HANDOFF_CHECKS)/isc_top.shift.$(corner).lanes,TIMING_READ=layout \
+	  LIB_FILES='$(call ASAP7_LIBS,$(corner)) $(TOP_BANK_LIB) $(HANDOFF)/isc_lane_$(call handoff_corner,$(corner)).lib' \
+	  STAGE_INPUT=$(TOP)/6_final.odb STAGE_SPEF=$(TOP)/6_final.spef SDC_FILE=constraints/isc_top.shift.sdc \
+	  THROUGH_PINS='u_lane*/scan_in[*] u_lane*/scan_out[*]',$(PNR)) \
+	  tail -1 $(HANDOFF_CHECKS)/isc_top.shift.$(corner).lanes.rpt;) \
+	echo "hand-off checks: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
