@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/isc_top.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/docs.mk
 
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff

@@ -2,8 +2,14 @@ Integration notes
 =================
 
 The engine is delivered as one hard macro, ``isc_top``, with the four lanes
-and the eight state banks inside it. This note gives what chip integration
-needs beyond the interface specification.
+and the eight state banks inside it. This note gives as figures what chip
+integration must meet or match beyond the interface specification. The
+layout itself is described in *Floorplan and power grid*.
+
+Tables whose first line says they are generated are written by ``make
+doc-tables`` from the final netlists, parasitics and reports of the last
+sign-off runs, and that line names the commit and the runs. Other figures
+name their run in the text.
 
 Hand-off views
 --------------
@@ -28,44 +34,142 @@ Hand-off views
    * - constraints by mode
      - ``isc_top.func.sdc``, ``isc_top.shift.sdc``
 
-An abstract and timing views of the top itself are not built yet.
-
-The lane's timing views are written each in a session with that corner alone, from
-the functional constraints without the ports' driving cell, so that the
-clock-to-output of one corner does not leak into another.
+``make top-views`` writes the top's own abstract and timing views
+(``isc_top.lef`` and one Liberty file a corner), which the hand-off does not
+copy yet. The lane's timing views are written each in a session with that
+corner alone, from the functional constraints without the ports' driving
+cell, so that the clock-to-output of one corner does not leak into another.
 
 Clock
 -----
 
-``clk`` enters at the south-west corner. The engine's port budgets count from
-the mean clock arrival at its port registers (see the interface
-specification, section "Port timing"). The chip's clock tree must deliver the
-clock to the scaler, the timing controller and the memory fabric with the
-same latency as to the engine's port registers at every corner, within the
-skew that the chip's own budget allows. The engine's insertion delay per
-corner is given with the routed views.
+``clk`` enters on the south edge, 8.124 um from the south-west corner. The
+engine's port budgets count from the mean clock arrival at its registers,
+midway between early and late (see the interface specification, section
+"Port timing"), and not from the pin. The neighbours (scaler, timing
+controller and memory fabric) must therefore clock their interface registers
+with the same latency from the engine's ``clk`` pin as the reference of the
+budgets, at every corner. Any difference comes out of the interface's budget
+one for one, on setup in one direction of transfer and on hold in the other.
+
+.. include:: tables/port_clock.rst
+
+The neighbours' interface registers must see the clock at the latency of the
+row "reference of the port budgets", the mean over every register of both
+levels, which the flat timing of the final netlists counts from. The
+engine's sign-off times the lanes by their views and counts from the mean over
+the top's own registers, given in the last row, which lies within a few ps of
+it. The engine's port registers spread around the reference as the table
+gives, and that spread is already inside the engine's timing. The constraints
+find the reference with sign-off's helper ``at_mean_arrival``, which takes the
+mean over every register of the session. In a session of the whole chip it
+would take the chip's registers, so there the engine's interfaces must be
+constrained against the latency that the table gives for each corner.
+
+Interface budgets
+-----------------
+
+The interface specification (section "Port timing") gives each interface its
+budget in both directions, counted from the reference above, with a
+``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The
+engine meets its own part of each with the slack below, in mode ``func``. In
+mode ``shift`` every port has 40% of the 10 ns period.
+
+.. include:: tables/port_slack.rst
+
+Fill and drain
+--------------
+
+The fill FIFO (16 words) and the drain credits (at most 16 outstanding) are
+sized for a fabric that answers within 8 cycles at the engine's ports: a fill
+word at most 8 cycles after its credit, and a drain credit at most 8 cycles
+after the word that it frees. At that bound the engine sustains four pixels
+per offered cycle. Beyond it the rate falls and ``pix_in_ready`` is held low;
+nothing is lost. The bench measured the rate with the fabric model answering
+after a set delay (*Bench against the drawn mutants*, section "Fabric answer
+latency", bench of commit c13f0e0).
+
+.. list-table:: Pixels per offered cycle against the fabric's answer delay, bench of commit c13f0e0
+   :header-rows: 1
+
+   * - Delay (cycles)
+     - ``workload``
+     - ``back_to_back``
+     - ``pause``
+   * - 8
+     - 4.00
+     - 4.00
+     - 4.00
+   * - 9
+     - 3.60
+     - 4.00
+     - 3.77
+   * - 12
+     - 3.25
+     - 4.00
+     - 3.17
+   * - 16
+     - 2.72
+     - 3.28
+     - 2.59
+   * - 20
+     - 2.33
+     - 2.84
+     - 2.23
+
+The fabric must therefore answer within 8 cycles whenever it is not pausing
+its stream, counted from the edge at which the credit or word is sampled at
+the engine's port to the edge at which its answer is sampled.
 
 Reset
 -----
 
-``rst_n`` is synchronous and must be held low for at least 32 cycles with the
-clock running. The fill and drain endpoints of the memory fabric must be reset
-together with the engine, so that neither side keeps credits or words in
-flight across a reset of the other.
+``rst_n`` is synchronous and active low, and must be sampled low for at least
+32 consecutive edges with the clock running (S - R of at least 32, with R the
+first edge at which it is sampled low and S the first at which it is sampled
+high again). Its budget is half the period (470 ps) in mode ``func``, and it
+goes directly to the port handshake and credit registers.
+
+The fabric's fill and drain endpoints must be reset together with the
+engine, because a reset clears every credit that the engine holds or has
+granted and the engine cannot detect a fabric that keeps running through it.
+The endpoints must be in reset over the same edges: the engine does not count
+a fill credit pulse that it drives at edge R, it ignores ``drain_credit`` and
+``fill_valid`` from edge R to edge S - 1, and it counts credits from edge S.
+A drain word that the engine sends at edge R is the last before the reset.
+The engine leaves reset in bypass and grants no fill credit before edge S + 9,
+and ``pix_in_ready`` is first sampled high at edge S + 9.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, with ``scan_en``
-high in mode ``shift`` at 10 ns. Chains 2k and 2k + 1 begin with lane k's two
-chains and continue through an even share of the top's own flops. ASAP7's scan
-flops have only an inverted output, so a chain may invert end to end; the
-chain order and the inversion of each chain are written with the netlist.
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` with ``scan_en``
+high, in mode ``shift`` at 10 ns. Chains 2k and 2k + 1 begin with lane k's
+two chains and continue through an even share of the top's own flops, each
+share taken in the quadrant of its lane. ASAP7's scan flop drives only an
+inverted output, so every flop inverts the chain. A chain with an odd number
+of flops returns its input inverted and one with an even number as shifted
+in. The tester must shift each chain as long as its flop count and apply the
+inversion that the table gives.
+
+.. include:: tables/scan_chains.rst
 
 Power
 -----
 
-The top carries VDD and VSS on M8 and M9 and is fed from bumps of 16 um on a
-50 um lattice per rail. Signals route up to M7, and M8 and M9 carry power
-only. The static drop inside the engine is held to 2.0% at the top and 1.0%
-in each lane.
+The engine takes VDD and VSS at 0.7 V on its M9 straps, 1.5 um wide in pairs
+every 5 um over the whole height of the die, which are its supply pins. It is
+fed from 25 VDD and 25 VSS bumps of 16 um on a 50 um lattice per rail, the two
+lattices a half pitch apart (*Floorplan and power grid*, section "Power
+grid", gives the centres). Signals route up to M7, and M8 and M9 carry power
+only.
+
+The specification holds the engine's static drop to 3% of the supply
+(21 mV), 2.0% at the top and 1.0% in each lane. This is the engine's share of
+the chip's budget, and the chip's grid must deliver the supply at the bumps
+within the rest. Sign-off measures the top's drop with ideal supplies at the
+bumps and the lane's with ideal supplies at its own pins, so a cell in a lane
+sees at most the sum of the two figures below; the worst points of the two
+levels need not coincide.
+
+.. include:: tables/supply.rst

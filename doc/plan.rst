@@ -13,7 +13,7 @@ The engine is built in ASAP7 at a 940 ps clock (1.064 GHz) in two levels: the
 lane partition ``isc_lane``, hardened once and placed four times, and the top
 ``isc_top``. The ports, registers and ordering rules are given in the
 interface specification; this document gives the structure, the arithmetic,
-the clocking and the floorplan.
+and the clocking.
 
 Pixel and state format
 ----------------------
@@ -200,164 +200,8 @@ partial-product rows and the residual sums are the only wide adder trees. No
 logic is added to reach the planned size. The record of these runs is kept in
 runs/.
 
-Lane partition floorplan
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The lane's outline follows from its area at 54% utilization.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Area (um2)
-   * - cells after synthesis
-     - 2,697.1
-   * - scan flops (3,525 flops, 0.0729 um2 more each)
-     - 257.0
-   * - clock tree and repair (3% and 8% of the above)
-     - 324.9
-   * - three ``fakeram7_64x28`` macros
-     - 263.3
-   * - total
-     - 3,542.3
-
-At 54% this needs a core of about 6,560 um2, built as 416 rows of 1,082 sites:
-a core of 58.43 x 112.32 um (ratio 1.92) inside a die of 59.508 x 113.400 um.
-The die height keeps the M4 pin tracks and the M5 and M6 strap pairs symmetric
-about the lane's mid-line, so the pins and supply pins fall on the same grid in
-all four orientations (R0, MY, MX and R180).
-
-The three tables stand on the west edge, mirrored so that their pins (all on
-the macro's left edge, on M4) face east into the logic. Each has a keep-out of
-2.16 x 1.08 um and a 3 um soft blockage in front of its pins for hold buffers.
-All 391 signal pins are on the east edge on M4. The clock pin is at the edge's
-midpoint, the 384 pixel, state and configuration pins are grouped south of it,
-towards the die's mid-line when the lane is placed R0 in the north-west
-corner, and reset and scan lie north of it. The grid uses M1, M2, M5 and M6,
-with the supply pins on the M6 straps, and signals route on M2 to M6. The M5
-straps stand every 2.7 um: at 5.4 um the middle table, which draws 3.6 mW
-through three straps, gave a static drop of 1.0014% against the lane's share
-of 1.0%, and at 2.7 um the worst drop is 0.79%. Taps are
-placed every 25 um.
-
-Lane port budgets
-~~~~~~~~~~~~~~~~~
-
-Every lane port is registered inside the lane, and the register on the other
-side at the top also sits beside the lane: the request capture and return
-registers of the bank stages, and the last pixel and configuration stages. A
-path across the lane's edge therefore runs from one register to the other with
-no logic, through the port buffers and a short wire on each side, and the
-period is split evenly. In mode ``func`` the lane's input and output delays
-are 50% of the period (470 ps), counted from the mean clock arrival at the
-registers. In mode ``shift`` every port gets 40% of the 10 ns period, as at the
-top. Minimum delays are 0, which leaves hold to the register on each side. The
-budgets are set in the lane's own sign-off configuration and checked flat over
-both levels.
-
-Top floorplan
-~~~~~~~~~~~~~
-
-The data crosses the die from west to east through its middle, state comes
-from the north, and the clock pin sits at the south-west corner. The four
-lanes take the corners: ``u_lane0`` R0 (north-west), ``u_lane1`` MY
-(north-east), ``u_lane2`` MX (south-west) and ``u_lane3`` R180 (south-east).
-Their pins all lie on the inner edge, so every lane's state pins face the middle
-of the bank column and the four lane clock pins are symmetric about the die
-centre. The central column holds the eight banks and the crossbar.
-
-The die follows from the lane outline and the column.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Width (um)
-     - Height (um)
-   * - edge margins, rounded to the M4 track step
-     - 2 x 5.424
-     - 2 x 5.424
-   * - two lanes
-     - 2 x 59.508
-     - 2 x 113.400
-   * - crossbar strips beside the lanes
-     - 2 x 10.00
-     -
-   * - two bank pairs (bank, 12 um channel, bank)
-     - 2 x 45.44
-     -
-   * - gap between the pairs (clock trunk)
-     - 6.00
-     -
-   * - channel between the north and south lanes
-     -
-     - 11.976
-   * - die
-     - 246.78
-     - 249.624
-
-The die ratio is 1.012, and the plain channels between the lanes are 11.976 um
-wide, carrying only the pixel buses. Banks stand upright in mirrored pairs
-(MY, R0) whose pin edges face a shared 12 um channel that holds the pair's bank
-registers. Banks 0 to 3 form the north row and banks 4 to 7 the south row, with
-a 43.4 um band across the middle of the column for the pixel path, a 17.7 um
-band along the north edge for the fabric port and an 18.4 um band along the
-south edge. Rows are cut by hard blockages in the lane channels and in every
-margin except the south-west one, which carries the clock trunk, and soft
-blockages reserve the trunk's route along the south margin and up the gap
-between the pairs. The farthest lane-to-bank route, from a lane's state pins to
-the farthest pin of a bank, is 256.6 um (lane 2 to bank 3, lane 3 to bank 0),
-within the 300 um of the requirements.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Orientation
-     - Lower-left corner (um)
-   * - ``u_lane0``
-     - R0
-     - 5.424, 130.800
-   * - ``u_lane1``
-     - MY
-     - 181.848, 130.800
-   * - ``u_lane2``
-     - MX
-     - 5.424, 5.424
-   * - ``u_lane3``
-     - R180
-     - 181.848, 5.424
-   * - banks 0 and 4
-     - MY
-     - 74.950, 146.88 and 19.44
-   * - banks 1 and 5
-     - R0
-     - 103.670, 146.88 and 19.44
-   * - banks 2 and 6
-     - MY
-     - 126.390, 146.88 and 19.44
-   * - banks 3 and 7
-     - R0
-     - 155.110, 146.88 and 19.44
-
-The clock pin is on the south edge 8.1 um from the south-west corner, with
-``rst_n`` and the scan ports on the west half of the south edge. The pixel
-ports enter and leave through the lane channels on the west and east edges, and
-the fill and drain ports lie on the north edge over the column.
-
-Power grid
-~~~~~~~~~~
-
-The top carries power on M8 (horizontal) and M9 (vertical) straps, 1.5 um
-wide, in pairs every 10 um on M8 and every 5 um on M9. M7 straps of 0.544 um
-every 5.4 um join the mesh to the lanes' M6 straps, and M5 straps of 0.216 um
-every 2.4 um join it to the banks' M4 rails. Standard cells at the top take
-M1 and M2 rails and M5 straps in pairs every 4.32 um. The mesh is fed from 25
-VDD and 25 VSS bumps of 16 um on a 50 um lattice per rail, the two rails offset
-by 25 um in both directions. Before routing, with 40 mW per lane (the routed
-lane at TT with default activity), 2.5 mW per bank and 210 mW in all, the
-static drop was estimated at 1.05% on VDD and 0.93% on VSS, against the top's
-share of 2.0%. The sign-off figure replaces this estimate.
+The floorplans of both levels, the lane port budgets and the power grid are
+derived in the floorplan note (*Floorplan and power grid*).
 
 RTL freeze
 ----------
@@ -371,5 +215,5 @@ core (3,252.1 um2 of cells, the taps and the three tables over 6,562.6 um2).
 At 54% the same areas need a core of 6,575 um2, within 0.2% of the one built,
 so the lane keeps its core of 58.428 x 112.32 um and its die of
 59.508 x 113.400 um (6,748.2 um2). The top's die follows from the lane
-outline and the bank column as derived under "Top floorplan": 246.78 x
-249.624 um (61,602 um2).
+outline and the bank column as derived in *Floorplan and power grid*,
+section "Top floorplan": 246.78 x 249.624 um (61,602 um2).
