@@ -29,6 +29,9 @@ PNR_HOLD_REPAIR = tools/hooks/hold_repair.tcl
 # simulation
 SIM = poppy
 
+# every bench run in the simulator, one of them from a random start
+include tools/sim_bench.mk
+
 # equivalence of a placed netlist with the RTL, scan outputs taken off both: $(1) folder, $(2) netlist, $(3) RTL,
 # $(4) liberty files, $(5) top module, $(6) job file, $(7) synthesis stages, $(8) ports taken off
 define equivalence
