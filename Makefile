@@ -6,6 +6,7 @@ include flow/isc_top.mk
 -include model/model.mk
 include scripts/checks.mk
 include scripts/docs.mk
+include formal/formal.mk
 
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
@@ -43,7 +44,7 @@ signoff:
 	$(SIGNOFF) run signoff/isc_lane.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-gds top-views
 	$(SIGNOFF) run signoff/isc_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -k checks check-faults lane-check top-check
+	$(MAKE) --no-print-directory -k checks check-faults formal-mutants formal-fault lane-check top-check
 
 # the views handed to chip integration
 include flow/handoff.mk

@@ -1,14 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it,
-working concrete cases through the requirements and the plan. A second reading
-of the plan and the requirements added R12 to R14. A fourth case of that
-reading, that a 180-cycle fabric pause with the plan's bank map leaves a fill
-deficit that grows line after line, did not hold in the cycle model of the
-arbiter: the fill fell from two lines ahead to one and stayed there, with no
-throttling. The design uses the striped map of the interface specification
-anyway, with which the fill returns to two lines ahead. Each row gives the failing
+Rows R1 to R11 are faults found in the plan before design work, by working
+concrete cases through the requirements and the plan, and R12 to R14 come from
+a second such reading. A fourth case of that reading, that a 180-cycle fabric
+pause with the plan's bank map leaves a fill deficit that grows line after
+line, did not hold in the cycle model of the arbiter: the fill fell from two
+lines ahead to one and stayed there, with no throttling. The design uses the
+striped map of the interface specification anyway, with which the fill
+returns to two lines ahead. Rows from R15 on were found in the implementation
+by the runs and checks that they name. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the test or run that
 covers it. A row whose test or run does not exist yet says so.
 
@@ -149,5 +150,94 @@ covers it. A row whose test or run does not exist yet says so.
        clock latency, equal to the engine's insertion per corner, an
        integration requirement, and sign-off checks that the port registers
        lie within 30 ps of the mean.
-     - sign-off timing of both modes (clocks and slack): not run yet, it
-       needs the routed pass
+     - sign-off timing of both modes (checks ``clocks`` and ``slack``) on the
+       routed top: port registers within 17.6 ps of the mean in the run of
+       commit 40ac8fc
+   * - R15
+     - The routed top carried 14,778 hold cells, 23% of its cells. Before
+       repair 4,236 scan inputs lay under the repair's reach, every one on a
+       hop between two clock leaves, where the capture clock reads about
+       44 ps after the launch (skew and the derate below the branch point).
+       A 10 ps repair margin came on top of the 10 ps hold uncertainty, and
+       the router's hold repair also padded ends that already met it.
+     - medium
+     - After the clock tree each chain's share of the top's flops is ordered
+       again by clock leaf. Hold is mended only at ends that miss the margin,
+       and the margins follow the measured correlation: none on placement
+       estimates, 5 ps on routes and 6 ps in the routed change, since
+       sign-off read the worst end 1.7 ps and flat timing 4.8 ps below the
+       flow. Hold cells fell to 2,709. The lane's 1,549 hold cells (9% of its
+       cells) lie mostly on its port inputs and table pins and were left as
+       they are.
+     - ``make top-hold-paths``; the top's whole sign-off run and flat timing
+       (record ``runs/top_hold.rst``)
+   * - R16
+     - The top's ``static`` crossing named the lanes' whole ``wr_data`` bus,
+       though only bits 31:30 of each slice are constant.
+     - low
+     - The entry names the eight tied bits. A crossings run with one bit
+       named takes only that bit's 8 crossings, so the entry cannot hide a
+       bit that loses its arc.
+     - sign-off check ``crossings``
+   * - R17
+     - Four drawn mutants survived the bench (11, 95, 96 and 102) and were
+       only argued unobservable.
+     - low
+     - Three bench runs were added (``reset_traffic``, ``reset_random``,
+       ``coefficients``), none of which catches them. Mutant 96 is proved
+       unobservable under the minimum reset, and 102 and 11 within the
+       proof's bound (to edge S+19 and S+15). Mutant 95 is argued from the
+       equal length of the configuration and pixel paths, not proved. The
+       design is not changed for them.
+     - ``make formal-mutants`` and ``make formal-fault``; sign-off check
+       ``mutants`` (record ``runs/bench_mutants.rst``)
+   * - R18
+     - The four-state reset simulation ran on the RTL only.
+     - medium
+     - It runs on the final netlists of both levels from an all-X start with
+       the reset at its minimum length, and judges every output of the reset
+       table at each sampled edge.
+     - ``make check-reset-netlist``; fault ``reset_netlist`` in
+       ``make check-faults``
+   * - R19
+     - The lane's timing views were written under the functional case
+       analysis, so ``scan_en`` had no timing group and the top's shift mode
+       read the lanes without it.
+     - medium
+     - The views of both levels free ``scan_en`` before they are written. No
+       other table of the views changed.
+     - ``make handoff-check`` (scan arcs at every corner, and the top's shift
+       mode through the lanes' scan pins)
+   * - R20
+     - The top's abstract put blanket obstructions on M8 and M9 over its own
+       supply pins.
+     - medium
+     - The abstract leaves the supply layers free of obstructions and keeps
+       them on M1 to M7.
+     - ``make handoff-check`` (abstract read by the placer)
+   * - R21
+     - The hand-off constraints sourced the sign-off command's helper file to
+       find the port reference, which an integrator's timer does not have.
+     - medium
+     - ``make handoff`` writes stand-alone constraints per level, mode and
+       corner, with the port delays resolved to numbers from the final
+       layouts.
+     - ``make handoff-check`` (constraints read with the views, port timing
+       compared with flat timing)
+   * - R22
+     - Several lane port groups take more than their budget on the top's
+       side: ``wr_valid`` passes a buffer tree into the write queue, the
+       lanes' ``scan_in`` is fed straight from the engine's scan ports, and
+       hold on the top's side of the pixel output, reset and scan ports is
+       negative at FF.
+     - low
+     - None. The budgets are the lane's own constraints; flat timing over
+       both levels passes in both modes at SS and FF, so the paths meet the
+       clock. The split is given in the floorplan note.
+     - ``make doc-tables`` (lane boundary tables); ``make check-flat-timing``
+   * - R23
+     - A make target outside the tool layer named the equivalence tool.
+     - low
+     - The target is ``lane-equivalence``; the job file is named by a
+       variable of the tool layer.
+     - ``git grep`` outside ``tools/``

@@ -394,6 +394,9 @@ module isc_top_tb;
   bit offered_since_reset = 1'b0;
   int resets = 0;
   longint ready_edge = -1;
+  longint reset_length = 0;
+  longint first_taken_edge = -1;
+  longint first_credit_edge = -1;
 
   // protocol tracking
   bit out_hold = 1'b0;
@@ -927,6 +930,10 @@ module isc_top_tb;
       fill_check_words++;
     end
     if (fill_credit === 1'b1) begin
+      if (first_credit_edge < 0) begin
+        first_credit_edge = cycle - start_edge;
+        $display("CHECK reset %0d: first fill credit at edge S+%0d", resets, first_credit_edge);
+      end
       fill_credit_cycle[fill_check_pulses % ANSWER_QUEUE] = cycle;
       fill_check_pulses++;
       fill_held++;
@@ -970,6 +977,10 @@ module isc_top_tb;
     tag = scaler_tag[slot];
     if (tag >= 0) line_offered[tag % LINE_TAGS]++;
     if (pix_in_ready !== 1'b1) return;
+    if (keep && first_taken_edge < 0) begin
+      first_taken_edge = cycle - start_edge;
+      $display("CHECK reset %0d: first transfer taken at edge S+%0d", resets, first_taken_edge);
+    end
     if (tag >= 0) line_taken[tag % LINE_TAGS]++;
     if (scaler_mark[slot] > 0) mark_cycle[scaler_mark[slot]] = cycle;
     if (keep) begin
@@ -1038,6 +1049,7 @@ module isc_top_tb;
         ready_phase = (ready_phase + 1) % (ready_on + ready_off);
         next_out_ready = ready_phase < ready_on;
       end
+      3: next_out_ready = 1'b0;
       default: next_out_ready = 1'b1;
     endcase
 
@@ -1099,6 +1111,8 @@ module isc_top_tb;
           $display("CHECK reset %0d at edge R (cycle %0d): input transfer taken %0d, output transfer taken %0d, drained word sent %0d",
                    resets, cycle, pix_in_valid === 1'b1 && pix_in_ready === 1'b1,
                    pix_out_valid === 1'b1 && pix_out_ready === 1'b1, drain_valid === 1'b1);
+          $display("CHECK reset %0d at edge R: output offered %0d, fill word sent %0d, fabric drops %0d fill credits and %0d drain credits",
+                   resets, pix_out_valid === 1'b1, fill_valid === 1'b1, fill_held, drain_granted - drain_received);
         end
         scaler_sample(1'b0);
         model_reset();
@@ -1112,6 +1126,12 @@ module isc_top_tb;
       if (in_reset) begin
         in_reset = 1'b0;
         start_edge = cycle;
+        reset_length = cycle - reset_edge;
+        if (reset_length < longint'(RESET_CYCLES))
+          scenario_error($sformatf("reset %0d held for %0d edges, the specification's minimum is %0d", resets, reset_length, RESET_CYCLES));
+        $display("CHECK reset %0d: S - R = %0d edges", resets, reset_length);
+        first_taken_edge = -1;
+        first_credit_edge = -1;
         reset_seen = 1'b1;
         taken_since_reset = 1'b0;
         drained_since_reset = 1'b0;
@@ -1812,7 +1832,7 @@ module isc_top_tb;
 
   task automatic run_reset();
     int first;
-    $display("RUN reset: power-up reset from a random state, then a 32-cycle reset in mid-frame with a transfer offered at every edge,");
+    $display("RUN reset: power-up reset, then a 32-cycle reset in mid-frame with a transfer offered at every edge,");
     $display("RUN reset: ports checked edge by edge (R, R+1 to S, S to S+9), noise on fill_valid and drain_credit during reset,");
     $display("RUN reset: a transfer and a drain credit at edge S, the fabric granting only the drain credits that are needed,");
     $display("RUN reset: then bypass with reset values and three bypass frames, in which pix_in_ready must stay high,");
@@ -1887,6 +1907,201 @@ module isc_top_tb;
     finish_run();
   endtask
 
+  // reset at the next edge, held for the minimum, with noise on the fabric inputs
+  task automatic reset_at_next_edge(string what);
+    $display("RESET %0d: %s at edge R = cycle %0d", resets + 1, what, cycle + 1);
+    reset_garbage = 1'b1;
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count < RESET_CYCLES; edge_count++) begin
+      @(negedge clk);
+      fill_valid = 1'(random32());
+      fill_data = random_word();
+      fill_sof = 1'(random32());
+      drain_credit = 1'(random32());
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    fill_valid = 1'b0;
+    drain_credit = 1'b1;
+    reset_garbage = 1'b0;
+  endtask
+
+  // At a falling edge the ports hold what the next rising edge samples.
+  bit drain_before = 1'b0;
+
+  function automatic bit traffic_at(int interface_index, int first, int last);
+    int slot = scaler_read & (QUEUE - 1);
+    bit taking = pix_in_valid === 1'b1 && pix_in_ready === 1'b1;
+    bit burst = drain_valid === 1'b1 && drain_before;
+    drain_before = drain_valid === 1'b1;
+    case (interface_index)
+      0: return taking && in_frame && frame_compensated && line > 0 && !scaler_sof[slot] && !scaler_eol[slot];
+      1: return pix_out_valid === 1'b1 && pix_out_ready === 1'b0 && pix_in_ready === 1'b0 && in_frame;
+      2: return fill_valid === 1'b1 && fill_held > 0 && in_frame;
+      3: return burst && in_frame;
+      default: return taking && scaler_read >= first && scaler_read < last;
+    endcase
+  endfunction
+
+  task automatic reset_in_traffic(int interface_index, string what, int first = 0, int last = 0);
+    longint start = cycle;
+    drain_before = 1'b0;
+    while (!traffic_at(interface_index, first, last)) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        scenario_error($sformatf("no %s traffic to reset into", what));
+        return;
+      end
+    end
+    reset_at_next_edge(what);
+  endtask
+
+  task automatic restart(int width_value, int height_value);
+    load_coefficients(4);
+    set_mode(32'd1, width_value, height_value, 2);
+  endtask
+
+  task automatic run_reset_traffic();
+    int first;
+    int taken;
+    logic [27:0] kept_entry;
+    $display("RUN reset_traffic: five 32-cycle resets at W 256, each at an edge where one interface is busy: a pixel taken");
+    $display("RUN reset_traffic: mid-line, an output held by pix_out_ready low with the input stalled, a fill word with more");
+    $display("RUN reset_traffic: credits held, a drain burst, and a table packet mid-payload; ports checked edge by edge against");
+    $display("RUN reset_traffic: the reset table, the fabric model dropping its credits and words at R; after each reset the");
+    $display("RUN reset_traffic: engine is configured again and runs compensated frames, checked against the model");
+    watchdog = 60000;
+    reset_engine(40);
+    configure(256, 3);
+    push_frame(256, 3, 4, 300, 1'b0);
+    wait_quiet("first frame");
+
+    // pixel input
+    first = scaler_write;
+    push_frame(256, 3, 4, 20, 1'b0);
+    while (scaler_read < first + 80) @(negedge clk);
+    reset_in_traffic(0, "pixel input");
+    wait_quiet("after the reset at the pixel input");
+
+    // pixel output
+    restart(256, 3);
+    push_frame(256, 3, 4, 300, 1'b0);
+    first = scaler_write;
+    push_frame(256, 3, 4, 20, 1'b0);
+    while (scaler_read < first + 30) @(negedge clk);
+    ready_mode = 3;
+    reset_in_traffic(1, "pixel output");
+    ready_mode = 0;
+    wait_quiet("after the reset at the pixel output");
+
+    // fill
+    restart(256, 3);
+    push_frame(256, 3, 4, 300, 1'b0);
+    first = scaler_write;
+    push_frame(256, 3, 4, 20, 1'b0);
+    while (scaler_read < first + 40) @(negedge clk);
+    reset_in_traffic(2, "fill");
+    wait_quiet("after the reset at the fill");
+
+    // drain
+    restart(256, 3);
+    push_frame(256, 3, 4, 300, 1'b0);
+    first = scaler_write;
+    push_frame(256, 3, 4, 20, 1'b0);
+    while (scaler_read < first + 100) @(negedge clk);
+    reset_in_traffic(3, "drain");
+    wait_quiet("after the reset at the drain");
+
+    // configuration: the payload taken at R is discarded, its entry keeps the old value
+    restart(256, 3);
+    push_frame(256, 3, 4, 300, 1'b0);
+    first = scaler_write + 1;
+    for (int i = 0; i < 192; i++) packet_values[i] = {4'(random32()), random_entry()};
+    push_packet(16'h0100, 192, 40);
+    reset_in_traffic(4, "configuration", first + 20, first + 150);
+    taken = scaler_read - first;
+    kept_entry = table_entry[taken / 64][taken % 64];
+    $display("CHECK reset_traffic: table payload %0d taken at R, TABLE[%0d][%0d] must keep %h", taken, taken / 64, taken % 64,
+             kept_entry);
+    // writes of the payloads taken before R may or may not have landed, so they are written again
+    for (int i = 0; i < taken; i++) begin
+      packet_values[i] = {4'(random32()), random_entry()};
+      table_written[i / 64][i % 64] = 1'b0;
+    end
+    push_packet(16'h0100, taken, 4);
+    restart(256, 3);
+    push_frame(256, 3, 4, 300, 1'b0);
+    push_frame(256, 3, 4, 20, 1'b0);
+    wait_quiet("reset_traffic");
+    if (table_entry[taken / 64][taken % 64] !== kept_entry)
+      scenario_error("the discarded table payload reached the bench model");
+    expect_frames(11, 6, 0);
+    finish_run();
+  endtask
+
+  task automatic run_reset_random();
+    logic [247:0] start_values;
+    $display("RUN reset_random: power-up from a random state (Verilator +verilator+rand+reset+2 with --x-initial unique),");
+    $display("RUN reset_random: a reset of exactly 32 edges, the scaler offering a table packet from edge S and the fabric");
+    $display("RUN reset_random: granting a drain credit at edge S and answering fill credits after 1 cycle; the first");
+    $display("RUN reset_random: transfer must be taken at S+9, the first payload at S+10, then two compensated frames");
+    watchdog = 30000;
+    if (!$value$plusargs("fabric_latency=%d", fabric_latency)) fabric_latency = 1;
+
+    // data outputs have no reset, so they show the start state
+    #(period_ns / 4.0);
+    start_values = {pix_out_data, drain_data};
+    if ($isunknown(start_values) || start_values == '0)
+      fail($sformatf("the start state is not random (pix_out_data and drain_data %h before reset): run with a random start", start_values));
+    else
+      $display("CHECK reset_random: outputs before reset show a random start (drain_data %h)", drain_data);
+
+    load_tables(0);
+    load_coefficients(0);
+    set_mode(32'd1, 256, 2, 0);
+    push_frame(256, 2, 4, 100, 1'b0);
+    push_frame(256, 2, 4, 20, 1'b0);
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    drain_credit = 1'b1;
+    while (cycle < start_edge + longint'(READY_AFTER_RESET) + 1 || start_edge == 0) @(negedge clk);
+    if (taken_total != 2)
+      fail($sformatf("%0d transfers taken by edge S+%0d, the header and the first payload were offered from S",
+                     taken_total, READY_AFTER_RESET + 1));
+    wait_quiet("reset_random");
+    if (first_taken_edge != longint'(READY_AFTER_RESET))
+      fail($sformatf("first transfer after reset taken at edge S+%0d, offered from S and expected at S+%0d",
+                     first_taken_edge, READY_AFTER_RESET));
+    expect_frames(2, 1, 0);
+    finish_run();
+  endtask
+
+  task automatic run_coefficients();
+    $display("RUN coefficients: W 256, H 2; coefficient packets directly behind a frame's last active transfer, a second");
+    $display("RUN coefficients: write of the same registers with other values, a table packet after them, and the frame");
+    $display("RUN coefficients: start directly behind the last payload; each frame must use the last values written");
+    watchdog = 30000;
+    reset_engine(40);
+    configure(256, 2);
+    push_frame(256, 2, 4, 300, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      load_coefficients(0);
+      if (round % 2 == 1) begin
+        for (int i = 0; i < 8; i++) packet_values[i] = {4'(random32()), random_entry()};
+        push_packet(16'h0100 + 16'(8 * round), 8, 0);
+      end
+      for (int i = 0; i < 48; i++) packet_values[i] = {20'(random32()), 12'(random_below(4096))};
+      push_packet(16'h0010 + 16'(round), 48 - round, 0);
+      push_frame(256, 2, 4, 0, 1'b0);
+    end
+    // a single last write just ahead of the frame start
+    write_one(16'h0021, 32'h0000_0fff, 0);
+    push_frame(256, 2, 4, 0, 1'b0);
+    wait_quiet("coefficients");
+    expect_frames(6, 1, 0);
+    finish_run();
+  endtask
+
   task automatic run_case();
     $display("RUN case: case %s from %s, outputs and drained words against the model and the case files", case_name,
              case_folder);
@@ -1909,6 +2124,9 @@ module isc_top_tb;
       "edges": run_edges();
       "reset": run_reset();
       "pause": run_pause();
+      "reset_traffic": run_reset_traffic();
+      "reset_random": run_reset_random();
+      "coefficients": run_coefficients();
       "case": run_case();
       default: begin
         fail({"unknown test ", test_name});

@@ -1,0 +1,267 @@
+Verification plan
+=================
+
+The engine is verified at the ports of ``isc_top`` by one self-checking
+testbench, ``isc_top_tb``, with the RTL of both levels and the SRAM models.
+The testbench plays the scaler, the timing controller and the memory fabric.
+It keeps its own model of the engine, written from the *Interface
+specification* and from section "Arithmetic" of *Image-sticking compensation
+engine: specification*, and compares every output transfer and every drained
+word with it, value, flags and order. The workload, modes and edges runs also
+compare with case files written by the reference model, so the two models are
+checked against each other.
+
+The fabric model answers each fill credit and each drained word after a set
+delay, by default the specification's bound of 8 cycles (``+fabric_latency=N``
+changes it). It counts credits on both streams and fails a fill word that the
+engine did not grant, a drained word without a held credit and more than 16
+drain credits outstanding. The pixel output must keep its transfer and flags
+while ``pix_out_ready`` is low.
+
+Runs
+----
+
+A run is chosen by ``+test=NAME``. The sign-off command builds the testbench in
+Verilator and runs every entry of the bench's ``plusargs`` in ``design.json``.
+Together the twelve runs take about 25 seconds in Verilator; the sign-off's
+bench check took 60 s including its own work. ``make sim-bench`` (in
+``tools/sim_bench.mk``) runs the same twelve in the simulator, in about 15
+seconds, and all pass there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+     - Specification (interface unless named)
+   * - ``workload``
+     - case ``workload``: W 3840, H 8, five compensated frames, tables and
+       coefficients loaded by packets, 20 idle cycles a line
+     - every value against the model and the case files; sustained rate of 4
+       pixels per offered cycle
+     - "Frames and lines", "Fill and drain streams"; "Arithmetic"
+   * - ``stalls``
+     - W 1024, H 5, random input gaps, random and patterned ``pix_out_ready``,
+       a 20-cycle fabric, random fill and drain pauses, 16 drain credits held
+       with none granted for 600 cycles
+     - values, flags and order; exactly 16 words on 16 held credits; rate
+       not judged
+     - "Fill and drain streams", "Top ports"
+   * - ``config``
+     - blanking transfers, empty and unlisted packets, every register with its
+       ignored bits, a table packet as the first blanking transfer, a packet
+       cut by ``pix_in_sof``, ``WIDTH`` 0 and ``HEIGHT`` 0
+     - pass-through of blanking, table writes held 32 cycles, decoded
+       registers through the outputs
+     - "Configuration registers", "Configuration packets"
+   * - ``back_to_back``
+     - W 3840 lines with no idle cycles
+     - values; rate printed
+     - "Frames and lines"
+   * - ``modes``
+     - case ``modes``: W 3840 to 1920 and back, H 6 to 4, leaving and
+       entering compensation, ``CLEAR_STATE``, from random fabric memory
+     - frames that must start from zero state, word by word
+     - "Mode and geometry changes"
+   * - ``odd_height``
+     - H 5 at W 1920, then H 1
+     - the slot of each frame's line 0 alternating
+     - "Ordering in the state buffer"
+   * - ``edges``
+     - case ``edges``, early frame starts after and inside a line, a fill
+       word without ``fill_sof``, two 5-transfer lines before a frame start,
+       a line of 4,100 transfers
+     - uncompensated frames, discarded fill words, resumption with the
+       drained state
+     - "Frames and lines", "Resynchronisation of the streams"
+   * - ``reset``
+     - a power-up reset, then a 32-edge reset in mid-frame with input,
+       output and drain transfers at edge R, noise on ``fill_valid`` and
+       ``drain_credit``, a transfer and a drain credit at edge S
+     - the reset table edge by edge; bypass frames with ``pix_in_ready``
+       high; tables kept, registers at their reset values
+     - "Reset"
+   * - ``pause``
+     - W 3840, H 16, a 180-cycle fill pause inside line 4
+     - rate back to 4 from line 7
+     - "Fill and drain streams"
+   * - ``reset_traffic``
+     - five 32-edge resets at W 256, each at an edge where one interface is
+       busy (below), each followed by a new configuration and compensated
+       frames
+     - the reset table edge by edge; the table payload taken at edge R
+       discarded; frames after each reset against the model
+     - "Reset", "Fill and drain streams"
+   * - ``reset_random``
+     - a start from random state, a reset of exactly 32 edges, a table packet
+       offered from edge S, a drain credit at edge S, fill credits answered
+       after 1 cycle
+     - the start was random; first transfer at S+9, first payload at S+10;
+       two compensated frames
+     - "Reset"
+   * - ``coefficients``
+     - coefficient packets directly behind a frame's last active transfer,
+       the same registers written again with other values, a table packet
+       after them, the frame start directly behind the last payload
+     - each frame uses the last values written before its ``pix_in_sof``
+     - "Configuration registers", "Ordering in the state buffer"
+
+Reset cases
+-----------
+
+The reset table of section "Reset" is checked in every run that resets, at
+edge R, at every edge from R+1 to S, and from edge S on: ``pix_in_ready`` low
+to S+8 and high at S+9 in bypass, ``pix_out_valid`` low until a transfer is
+taken after reset (so nothing left in the output FIFO can leave),
+``fill_credit`` low to S+8 and never high in bypass, no drained word before
+the fabric has granted a credit after S, and the three flags low from R+1
+until the first transfer or word. The testbench also checks that each of its
+resets lasts at least 32 edges and prints S - R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - How
+   * - reset asserted in mid-traffic, on each interface alone
+     - ``reset_traffic``
+     - R falls on an edge at which a pixel is taken mid-line (pixel input),
+       at which ``pix_out_valid`` is high with ``pix_out_ready`` held low and
+       the input stalled (pixel output), at which a fill word arrives with
+       more credits held (fill), inside a drain burst (drain), and at which a
+       table payload is taken (configuration)
+   * - reset with every interface busy at once
+     - ``reset``
+     - input, output and drain transfers at edge R
+   * - access in the first cycle that the specification allows
+     - ``reset_random``, and every run for the pixel input
+     - a transfer offered from edge S is taken at S+9, the next at S+10; a
+       drain credit at edge S is counted; the first fill credit is answered
+       at the next edge. A fill word cannot come earlier, because no credit
+       is granted in bypass
+   * - minimum reset from a random start
+     - ``reset_random``
+     - exactly 32 edges from a random state; every reset of
+       ``reset_traffic`` is also exactly 32 edges, from states reached in
+       traffic
+   * - fabric endpoints reset with the engine
+     - ``reset``, ``reset_traffic``
+     - at edge R the fabric model drops its fill credits, its words in flight
+       and its drain credits, and restarts at word 0 with ``fill_sof``; the
+       run prints what it dropped
+
+A random start needs the simulator's help. The sign-off command builds the
+testbench in Verilator with ``--x-initial unique``, and the run's entry adds
+``+verilator+rand+reset+2``, so the sign-off's own run starts from random
+state. The run fails if ``pix_out_data`` and ``drain_data``, which have no
+reset, read all zeros or unknown before the first edge. In the simulator the
+same run needs its two-state random start on ``isc_top`` (see tools/).
+
+Configuration writes from payloads taken before edge R may or may not land,
+which the specification leaves open. ``reset_traffic`` writes those entries
+again after the reset and checks only the entry of the payload taken at R.
+
+Models
+------
+
+The reference model (``model/isc_ref.py``) computes the pixel output and the
+drain stream bit for bit at transaction level. Its self-tests
+(``python3 -m pytest -q model/test_isc_ref.py``) cover the arithmetic for
+``TIME_CONSTANTS`` of 2, 3 and 4 and regenerate the case files byte for
+byte. The Murphi models (``model/murphi``) check the ordering rules of the
+state buffer: ``pointers.m`` over every interleaving of the four pointers,
+``arbiter.m`` as a cycle model of the banks, the arbiter and both credit loops
+at W 3840 (``make -f model/model.mk model``).
+
+Coverage and mutants
+--------------------
+
+Figures from the sign-off command's run ``bench2`` (checks lock, design,
+bench, coverage and mutants), on commit 05e711c with this testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Bar
+   * - lines covered
+     - 100% (986 of 986)
+     - 90%
+   * - branches covered
+     - 100% (314 of 314)
+     - 90%
+   * - mutants caught over all modules
+     - 29 of 30 (one more proved equivalent by the command)
+     - 26
+   * - mutants caught in control logic
+     - 17 of 20
+     - 14
+
+The four survivors (11, 95, 96 and 102) were each applied to a copy of the RTL,
+and all twelve runs pass on every copy. Three of them are answered by proofs,
+which ``formal/formal.mk`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Proves
+     - Time
+   * - ``formal-mutants``
+     - for mutants 96, 102 and 11, that no output that the specification
+       defines changes
+     - about 10 minutes
+   * - ``formal-fault``
+     - the proof of mutant 96 with a one-edge reset, at which the mutant is
+       seen; the target passes only if that proof finds a counterexample
+     - about 5 seconds
+
+Each proof is a bounded model check of ``isc_top`` with the SRAM macros and the
+lanes cut to free outputs (for mutant 11 only the lanes' data path is cut, so
+that their read requests follow the pixels). The mutant's changed register is built beside the
+original as a shadow from the same start state, and the proof asserts that the
+shadow differs only where no defined output sees it: mutant 96's decoder never
+issues a lane write while its own reset is low, mutant 102's pipeline differs
+only while ``rst_n`` holds ``drain_valid`` low and ``drain_data`` agrees
+whenever ``drain_valid`` is high, and bank 2's output register under mutant 11
+agrees whenever the crossbar takes it. The start state is free apart
+from ``rst_n``: it is high for three edges before R with the reset pipeline
+settled, which covers a reset that begins 6 or more edges after the previous
+one, and a second run of each proof starts inside a first reset and puts R 1
+to 10 edges after its end. Every reset lasts at least 32 edges. The bounds
+reach S+19 and S+15.
+
+Known weaknesses
+----------------
+
+* Survivor 95 is argued and not proved. The inverted gate loads the decay
+  coefficients in every cycle except at a frame start, which differs only if a
+  coefficient write reaches lane 1 in the cycle of the frame's first pixel or
+  between that pixel and a later compensated pixel of the frame. The
+  configuration path to the lanes has exactly the pixel path's length and a
+  packet's first payload follows its header, so a write reaches a lane at
+  least two cycles after the frame's last active pixel and at least one cycle
+  before the next frame's first. The ``coefficients`` run sits at that
+  margin.
+* The proofs of mutants 102 and 11 are bounded. Beyond the bound the argument
+  is structural: the data registers that the mutants load extra are loaded
+  again, in order, by the next drained word or the next read of bank 2 before
+  any output uses them.
+* The proofs cover the top's own logic; the memories and the lanes (or their
+  data path) are cut. They start both the mutant and the original from one
+  state.
+* ``drain_data`` and ``pix_out_data`` are not checked while their valid is
+  low, where the specification gives them no value. The sign-off's mutant
+  draw counts every output in every cycle, so a mutant that changes only those
+  cycles survives it.
+* Only ``reset_random`` starts from random state in Verilator; the power-up
+  reset of the other runs starts from zeros.
+* ``edges`` fails from a fabric latency of 11 cycles on, where its early frame
+  start behind two short lines finds line 2 drained only up to the fill's
+  word, which the specification allows. Why ``back_to_back`` keeps a rate of
+  4 up to 12 cycles while ``workload`` drops at 9 was not looked into.
+* A fabric that keeps running through the engine's reset is not tested; the
+  engine cannot detect it.

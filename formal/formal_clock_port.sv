@@ -1,0 +1,2 @@
+module formal_clock (input logic clk);
+endmodule
