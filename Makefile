@@ -35,8 +35,9 @@ ci-top:
 	$(MAKE) --no-print-directory top-check
 	$(SIGNOFF) run signoff/isc_top.toml --early build/isc_top/4_place.def
 
-# every level from the sources to GDS, the sign-off command on each, then the project's own checks on the final
-# data and the floorplan checks; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+# every level from the sources to GDS, the sign-off command on each, then the project's own checks and proofs on
+# the final data, the floorplan checks, the hand-off set read back, and the documents' tables; SIGNOFF_FLAGS
+# takes --record, which writes the figures to runs/signoff.csv, or --release
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -44,7 +45,8 @@ signoff:
 	$(SIGNOFF) run signoff/isc_lane.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-gds top-views
 	$(SIGNOFF) run signoff/isc_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -k checks check-faults formal-mutants formal-fault lane-check top-check
+	$(MAKE) --no-print-directory -k checks check-faults formal-mutants formal-fault lane-check top-check \
+	  handoff handoff-check doc-tables doc-faults
 
 # the views handed to chip integration
 include flow/handoff.mk

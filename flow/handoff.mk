@@ -16,6 +16,9 @@ HANDOFF_GROUPS_isc_top = pixel_in {pix_in_*} pixel_out {pix_out_*} fill {fill_*}
   scan {scan_*}
 HANDOFF_SCAN_PINS = 'scan_en' 'scan_in\[\d+\]' 'scan_out\[\d+\]'
 
+# write-back bits 31:30 of each slice, which the lane ties low
+HANDOFF_TIED_isc_lane = wr_data[30] wr_data[31] wr_data[62] wr_data[63] wr_data[94] wr_data[95] wr_data[126] wr_data[127]
+
 # the lane is timed alone, the top flat over both levels as sign-off reads it: $(1) corner, $(2) log stem
 handoff_flat = CHECK_LIBERTY='$(call ASAP7_LIBS,$(1)) $(TOP_BANK_LIB) $(LANE_MACRO_LIB)' \
   CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_LANE_NETLIST=$(LANE)/6_final.v CHECK_TOP_SPEF=$(TOP)/6_final.spef \
@@ -85,7 +88,7 @@ handoff_timing = \
     SDC_FILE=constraints/$(1).$(2).sdc,$(PNR)) \
   $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).resolved,$(call handoff_read_$(1),$(3),$(HANDOFF_CHECKS)/$(1).$(2).$(3).resolved) \
     SDC_FILE=$(HANDOFF)/$(1).$(2).$(call handoff_corner,$(3)).sdc,$(PNR)) \
-  $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).view,TIMING_READ=model \
+  $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).view,TIMING_READ=model TIED_OUTPUTS='$(HANDOFF_TIED_$(1))' \
     LIB_FILES='$(call handoff_view_libs_$(1),$(3)) $(HANDOFF)/$(1)_$(call handoff_corner,$(3)).lib' \
     WRAPPER=$(HANDOFF_CHECKS)/$(1)_wrapper.v WRAPPER_TOP=$(1)_wrapper SDC_FILE=$(HANDOFF)/$(1).$(2).$(call handoff_corner,$(3)).sdc,\
     sta -no_splash -exit) \

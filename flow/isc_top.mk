@@ -211,6 +211,7 @@ HOLD_PATHS_SLACK = 10
 
 .PHONY: top-hold-paths
 top-hold-paths:
+	@mkdir -p $(HOLD_PATHS_OUT)
 	@for mode in func shift; do \
 	  HOLD_LIBERTY='$(call ASAP7_LIBS,FF) $(ASAP7)/lib/NLDM/fakeram7_64x28.lib $(TOP_BANK_LIB) $(TOP_LANE_FAST_LIB)' \
 	  HOLD_DB=$(HOLD_PATHS_DB) HOLD_SDC=constraints/isc_top.$$mode.sdc HOLD_KIT=$(ASAP7) \

@@ -140,10 +140,18 @@ if {[catch {
     }
   }
 
-  # no unconstrained port or endpoint, no unclocked register
+  # no unconstrained port or endpoint, no unclocked register; the outputs that the interface ties low have no arc
+  # in a timing view, so there they must be exactly the unconstrained ends
   with_output_to_variable text {check_setup -verbose}
   set text [string trim $text]
-  if {$text ne ""} {
+  set tied {}
+  if {[info exists ::env(TIED_OUTPUTS)]} {
+    set tied [lsort $::env(TIED_OUTPUTS)]
+  }
+  if {[llength $tied] && [regexp {^Warning: There are (\d+) unconstrained endpoints\.\s+(.*)$} $text -> count ends]
+      && [lsort [regexp -all -inline {\S+} $ends]] eq $tied && $count == [llength $tied]} {
+    report_line "tied outputs without arcs: [join $tied { }]"
+  } elseif {$text ne ""} {
     report_line $text
     fail "check_setup: [lindex [split $text "\n"] 0]"
   }
