@@ -15,30 +15,41 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the committed sources into
-``build/handoff/``.
+``build/handoff/``, and ``make handoff-check`` reads each one back with the
+tool that consumes it (*Hand-off set and the reading of its views*, in runs/).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - layout of the top with the lanes and banks merged
-     - ``isc_top.gds``
+   * - layout of the top, each lane a reference to the ``isc_lane`` cell
+     - ``isc_top.gds``, with ``isc_lane.gds``
+   * - layout of the top with the lanes merged
+     - ``isc_top_flat.gds``
+   * - abstracts: the top's with its pins on the edges, obstructions on M1 to
+       M7 and VDD and VSS on M8 and M9; the lane's with supply pins on M6
+     - ``isc_top.lef``, ``isc_lane.lef``
+   * - timing views, one corner per file
+     - ``isc_top_ss.lib``, ``isc_top_tt.lib``, ``isc_top_ff.lib``,
+       ``isc_lane_ss.lib``, ``isc_lane_tt.lib``, ``isc_lane_ff.lib``
    * - netlists of the top and of the lane
      - ``isc_top.v``, ``isc_lane.v``
    * - parasitics of the top and of the lane (ASAP7 has one set of RC rules)
      - ``isc_top.spef``, ``isc_lane.spef``
-   * - the lane's abstract and timing views, one corner per file
-     - ``isc_lane.lef``, ``isc_lane_ss.lib``, ``isc_lane_tt.lib``,
-       ``isc_lane_ff.lib``
-   * - constraints by mode
-     - ``isc_top.func.sdc``, ``isc_top.shift.sdc``
+   * - constraints for each level, mode and corner, with the port delays
+       resolved to numbers
+     - ``isc_top.func.ss.sdc`` and the other eleven
+   * - checksums of the set
+     - ``SHA256SUMS``
 
-``make top-views`` writes the top's own abstract and timing views
-(``isc_top.lef`` and one Liberty file a corner), which the hand-off does not
-copy yet. The lane's timing views are written each in a session with that
-corner alone, from the functional constraints without the ports' driving
-cell, so that the clock-to-output of one corner does not leak into another.
+Each timing view is written in a session with its corner alone, from the
+functional constraints without the ports' driving cell and with ``scan_en``
+free, so that the views serve both modes and the clock-to-output of one
+corner does not leak into another. The eight write-back bits that the lane
+ties low (bits 31:30 of each slice) have no timing arc in the lane's views.
+The constraints stand alone: they source nothing and name the clock
+reference of each corner as numbers.
 
 Clock
 -----
