@@ -130,3 +130,36 @@ uncertainty unless the record says otherwise.
      - 0
      - 61,602 die, 10,028 of cells
      - ``top_route.rst``, ``top_signoff.rst``
+   * - top routed, chains by clock leaf, hold margins of 3 ps
+     - e2d5fae
+     - top
+     - timing checks of sign-off, flat timing
+     - +54.2
+     - 0
+     - +1.5 (FF); flat -1.6 at 5 ends
+     - 0
+     - -
+     - 2,595 hold cells (from 14,778)
+     - ``top_hold.rst``
+   * - top routed, hold margins of 5 and 6 ps
+     - 6d3f5e4
+     - top
+     - timing checks of sign-off, flat timing
+     - +51.7
+     - 0
+     - +3.8 (FF); flat +3.3
+     - 0
+     - -
+     - 2,709 hold cells
+     - ``top_hold.rst``
+   * - both levels from a clean checkout, ``make signoff`` with ``--record``
+     - 457d1e7
+     - lane and top
+     - whole sign-off of both, SIGNOFF PASS; every own check
+     - +38.5 lane, +51.7 top
+     - 0
+     - +10.3 lane, +3.8 top (FF)
+     - 0
+     - 0
+     - 6,748.2 and 61,602 die; 9,053.4 of cells at the top
+     - ``signoff_clean.rst``

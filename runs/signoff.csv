@@ -1,7 +1,7 @@
 name,figure,value
 isc_lane,bench_back_to_back_pixels_per_offered_cycle,4
-isc_lane,bench_cycles,43675
-isc_lane,bench_frames_end_ns,40678.5
+isc_lane,bench_cycles,45581
+isc_lane,bench_frames_end_ns,42470.1
 isc_lane,bench_frames_start_ns,2722.2
 isc_lane,bench_pause_pixels_per_offered_cycle,4
 isc_lane,bench_pixels_per_offered_cycle,4
@@ -12,7 +12,7 @@ isc_lane,excepted_endpoints,0
 isc_lane,exceptions,2
 isc_lane,hold_slack_ns,0.010312
 isc_lane,period_ns,0.94
-isc_lane,power_mw,19.9311
+isc_lane,power_mw,19.5774
 isc_lane,setup_slack_ns,0.038465
 isc_lane,synth_cells,18707
 isc_lane,timed_endpoints,14366
@@ -23,16 +23,16 @@ isc_top,bench_frames_end_ns,42470.1
 isc_top,bench_frames_start_ns,2722.2
 isc_top,bench_pause_pixels_per_offered_cycle,4
 isc_top,bench_pixels_per_offered_cycle,4
-isc_top,cell_area_um2,10028.1
+isc_top,cell_area_um2,9053.42
 isc_top,core_area_um2,44700.1
 isc_top,die_area_um2,61602.2
 isc_top,excepted_endpoints,0
 isc_top,exceptions,2
-isc_top,hold_slack_ns,0.009573
+isc_top,hold_slack_ns,0.003798
 isc_top,period_ns,0.94
 isc_top,pixel_rate_gpixel_s,4.25532
-isc_top,power_mw,151.108
-isc_top,setup_slack_ns,0.036646
+isc_top,power_mw,149.324
+isc_top,setup_slack_ns,0.051711
 isc_top,synth_cells,31888
 isc_top,timed_endpoints,56708
-isc_top,wire_length_um,665671
+isc_top,wire_length_um,679695
