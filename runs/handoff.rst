@@ -214,16 +214,46 @@ Deliberate faults
      - the lane's extraction without one loaded net
      - fail: 1 loaded net has no parasitics
 
+On the release layout
+---------------------
+
+The same set was built and read again by ``make signoff`` from a clean
+checkout at commit 457d1e7 (``runs/signoff_clean.rst``), on the layouts of
+that run, with ``make handoff`` rebuilding nothing and ``make handoff-check``
+ending with ``hand-off checks: PASS``. Every check above passed, at every
+level, mode and corner. The lane's view check now accepts as ends without
+arcs exactly the eight write-back bits that the interface specification ties
+low, and fails otherwise: with ``wr_data[127]`` left off that list it failed
+at every corner (``FAIL: check_setup: Warning: There are 8 unconstrained
+endpoints``).
+
+.. list-table:: Largest differences over all groups on the release layout, in ps, both modes alike
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Resolved against written, outputs
+     - Liberty against flat, both resolved
+   * - top
+     - SS / TT / FF
+     - -41.91 / -22.82 / -30.44
+     - -1.46 / +1.30 / -1.45
+   * - lane
+     - SS / TT / FF
+     - -13.35 / -9.34 / -3.18
+     - -1.11 / -0.71 / -0.59
+
+The largest loss of the resolved constraints is now on the top's fill credit
+output (41.9 ps at SS); it is pessimistic, as before, and the Liberty views
+agree with the flat timing within 1.5 ps.
+
 Open
 ----
 
-- The lane's Liberty has no timing group on the eight write-back bits that
-  are tied (``wr_data[30]``, ``[31]``, ``[62]``, ``[63]``, ``[94]``, ``[95]``,
-  ``[126]``, ``[127]``), so the timer reports 8 unconstrained endpoints on the
-  lane's view in every mode and corner. The lane's view check fails on that
-  and stays in. The matching ``rd_data`` bits have no group either.
+- The matching ``rd_data`` bits of the lane (31:30 of each slice, unread by
+  the lane) have no timing group in its views either.
 - OpenSTA stopped with a segmentation fault in the SPEF check of the lane, so
   the check runs in the router's timer; the annotation proc of
   ``scripts/flat_timing.tcl`` also stopped there on the lane alone.
-- The whole set was not gathered from the rebuilt ``build/``, nor from a
-  clean checkout; the fault runs were made by hand and have no target.
+- The deliberate faults of the first run were made by hand and have no make
+  target.
