@@ -53,7 +53,10 @@
       "+test=odd_height",
       "+test=edges",
       "+test=reset",
-      "+test=pause"
+      "+test=pause",
+      "+test=reset_traffic",
+      "+test=reset_random +verilator+rand+reset+2",
+      "+test=coefficients"
     ]
   },
   "spec": "doc/plan.rst",

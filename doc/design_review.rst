@@ -180,15 +180,19 @@ covers it. A row whose test or run does not exist yet says so.
        bit that loses its arc.
      - sign-off check ``crossings``
    * - R17
-     - Four drawn mutants survived the bench (11, 95, 96 and 102) and were
-       only argued unobservable.
+     - Four drawn mutants survived the top's bench draw (11, 95, 96 and 102)
+       and were only argued unobservable; the lane's draw left four more (2,
+       17, 30 and 100).
      - low
      - Three bench runs were added (``reset_traffic``, ``reset_random``,
        ``coefficients``), none of which catches them. Mutant 96 is proved
        unobservable under the minimum reset, and 102 and 11 within the
        proof's bound (to edge S+19 and S+15). Mutant 95 is argued from the
-       equal length of the configuration and pixel paths, not proved. The
-       design is not changed for them.
+       equal length of the configuration and pixel paths, not proved. Of
+       the lane's, 2 and 30 are now caught by run ``reset`` (a lone write to
+       the first decay term, and red sums held just above a carry), and 17
+       and 100 are proved unobservable within the proof's bound. The design
+       is not changed for them.
      - ``make formal-mutants`` and ``make formal-fault``; sign-off check
        ``mutants`` (record ``runs/bench_mutants.rst``)
    * - R18

@@ -23,9 +23,9 @@ Runs
 
 A run is chosen by ``+test=NAME``. The sign-off command builds the testbench in
 Verilator and runs every entry of the bench's ``plusargs`` in ``design.json``.
-Together the twelve runs take about 25 seconds in Verilator; the sign-off's
-bench check took 60 s including its own work. ``make sim-bench`` (in
-``tools/sim_bench.mk``) runs the same twelve in the simulator, in about 15
+Together the twelve runs take 25 to 30 seconds in Verilator; the sign-off's
+bench check took 65 s including its own work. ``make sim-bench`` (in
+``tools/sim_bench.mk``) runs the same twelve in the simulator, in about 20
 seconds, and all pass there too.
 
 .. list-table::
@@ -78,9 +78,12 @@ seconds, and all pass there too.
    * - ``reset``
      - a power-up reset, then a 32-edge reset in mid-frame with input,
        output and drain transfers at edge R, noise on ``fill_valid`` and
-       ``drain_credit``, a transfer and a drain credit at edge S
+       ``drain_credit``, a transfer and a drain credit at edge S; then a
+       zero-state frame with every red code in one bin and red weighted sums
+       28 above a multiple of 4096, and a lone write of ``DECAY[0][0]``
      - the reset table edge by edge; bypass frames with ``pix_in_ready``
-       high; tables kept, registers at their reset values
+       high; tables kept, registers at their reset values; the red residual
+       one below a step, and term 0's write kept out of term 2
      - "Reset"
    * - ``pause``
      - W 3840, H 16, a 180-cycle fill pause inside line 4
@@ -105,7 +108,6 @@ seconds, and all pass there too.
        the same registers written again with other values, a table packet
        after them, the frame start directly behind the last payload
      - each frame uses the last values written before its ``pix_in_sof``
-     - "Configuration registers", "Ordering in the state buffer"
 
 Reset cases
 -----------
@@ -200,9 +202,34 @@ bench, coverage and mutants), on commit 05e711c with this testbench:
      - 17 of 20
      - 14
 
-The four survivors (11, 95, 96 and 102) were each applied to a copy of the RTL,
-and all twelve runs pass on every copy. Three of them are answered by proofs,
-which ``formal/formal.mk`` runs:
+The top's draw repeated as the sign-off command's run ``lanemut_top`` on
+commit cdb17df with this testbench gave the same figures and the same four
+survivors.
+
+The lane's own draw (``signoff/isc_lane.toml``) mutates the lane's RTL in all
+four lanes and runs the nine runs that the lane's design file lists. Figures
+from the sign-off command's run ``lanemut`` (same checks), on commit cdb17df
+with this testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Bar
+   * - lines and branches covered
+     - 100%
+     - 90%
+   * - mutants caught over all modules
+     - 29 of 30
+     - 26
+   * - mutants caught in control logic
+     - 19 of 20
+     - 14
+
+The top's four survivors (11, 95, 96 and 102) and the lane's two (17 and 100)
+were each applied to a copy of the RTL, and all twelve runs pass on every
+copy. Five of them are answered by proofs, which ``formal/formal.mk`` runs:
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +238,17 @@ which ``formal/formal.mk`` runs:
      - Proves
      - Time
    * - ``formal-mutants``
-     - for mutants 96, 102 and 11, that no output that the specification
-       defines changes
-     - about 10 minutes
+     - for the top's mutants 96, 102 and 11 (``formal-top-mutants``) and the
+       lane's mutants 17 and 100 (``formal-lane-mutants``), that no output
+       that the specification defines changes
+     - about 10 and 4 minutes
    * - ``formal-fault``
-     - the proof of mutant 96 with a one-edge reset, at which the mutant is
-       seen; the target passes only if that proof finds a counterexample
-     - about 5 seconds
+     - the proof of mutant 96 with a one-edge reset, of mutant 17 with the
+       lanes' own reset stage cut free and of mutant 100 with the decoder's
+       address to the lanes cut free, at each of which the mutant is seen;
+       the target passes only if every one of these proofs finds a
+       counterexample
+     - about 1.5 minutes
 
 Each proof is a bounded model check of ``isc_top`` with the SRAM macros and the
 lanes cut to free outputs (for mutant 11 only the lanes' data path is cut, so
@@ -227,7 +258,11 @@ shadow differs only where no defined output sees it: mutant 96's decoder never
 issues a lane write while its own reset is low, mutant 102's pipeline differs
 only while ``rst_n`` holds ``drain_valid`` low and ``drain_data`` agrees
 whenever ``drain_valid`` is high, and bank 2's output register under mutant 11
-agrees whenever the crossbar takes it. The start state is free apart
+agrees whenever the crossbar takes it. For the lane's mutants only the lanes'
+data path is cut: mutant 17's read request differs only while the crossbar's
+reset for that lane is low, and the crossbar's row and bank registers that it
+loads agree whenever a bank or the return mux takes them, and under mutant 100
+no lane holds a table write for color 3 from its own reset on. The start state is free apart
 from ``rst_n``: it is high for three edges before R with the reset pipeline
 settled, which covers a reset that begins 6 or more edges after the previous
 one, and a second run of each proof starts inside a first reset and puts R 1
@@ -246,10 +281,15 @@ Known weaknesses
   least two cycles after the frame's last active pixel and at least one cycle
   before the next frame's first. The ``coefficients`` run sits at that
   margin.
-* The proofs of mutants 102 and 11 are bounded. Beyond the bound the argument
-  is structural: the data registers that the mutants load extra are loaded
-  again, in order, by the next drained word or the next read of bank 2 before
-  any output uses them.
+* The lane's draw runs nine of the twelve runs (the lane's design file lists
+  neither ``reset_traffic``, ``reset_random`` nor ``coefficients``), so a
+  check that the lane's mutants need must sit in one of the nine.
+* The proof of mutant 100 was not run for a reset closely behind another.
+* The proofs of mutants 102, 11, 17 and 100 are bounded. Beyond the bound the
+  argument is structural. The data registers that mutants 102, 11 and 17 load
+  extra are loaded again, in order, by the next drained word, the next read of
+  bank 2 or the next read request before any output uses them. Mutant 100
+  needs a table address for color 3, which the decoder never sends.
 * The proofs cover the top's own logic; the memories and the lanes (or their
   data path) are cut. They start both the mutant and the original from one
   state.

@@ -139,4 +139,85 @@ module isc_top_formal #(
       if (checking && (lane_use != 4'd0 || drain_use)) assert (rdata == dut.u_state_buffer.g_bank[2].u_bank.rdata);
     end
   end
+
+  // mutant 17: each lane's read request also loaded in the first cycle of the lane's reset, and the crossbar's
+  // request registers that it loads
+  if (MUTANT == 17) begin : g_17
+    logic [3:0] group_start;
+
+    assign group_start[0] = dut.u_lane0.u_control.in_valid && dut.u_lane0.u_control.in_comp
+                            && (dut.u_lane0.u_control.position[1:0] == 2'd0);
+    assign group_start[1] = dut.u_lane1.u_control.in_valid && dut.u_lane1.u_control.in_comp
+                            && (dut.u_lane1.u_control.position[1:0] == 2'd0);
+    assign group_start[2] = dut.u_lane2.u_control.in_valid && dut.u_lane2.u_control.in_comp
+                            && (dut.u_lane2.u_control.position[1:0] == 2'd0);
+    assign group_start[3] = dut.u_lane3.u_control.in_valid && dut.u_lane3.u_control.in_comp
+                            && (dut.u_lane3.u_control.position[1:0] == 2'd0);
+
+    always @(posedge clk)
+      if (!BACK_TO_BACK && edges == 8'd0)
+        assume ({dut.u_lane3.reset_n, dut.u_lane2.reset_n, dut.u_lane1.reset_n, dut.u_lane0.reset_n} == 4'hf);
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      logic       request;
+      logic [7:0] row;
+      logic [7:0] bank;
+      logic [7:0] bank_a;
+      logic [7:0] bank_b;
+      logic [7:0] bank_c;
+      logic [7:0] row_used;
+
+      for (genvar b = 0; b < 8; b++) begin : g_use
+        assign row_used[b] = dut.u_crossbar.g_bank[b].select[k];
+      end
+
+      always @(posedge clk) begin
+        if (edges == 8'd0) begin
+          assume (request == dut.lane_rd_valid[k]);
+          assume (row == dut.u_crossbar.read_row[k]);
+          assume (bank == dut.u_crossbar.read_bank[k]);
+          assume (bank_a == dut.u_crossbar.g_lane[k].return_bank_a);
+          assume (bank_b == dut.u_crossbar.g_lane[k].return_bank_b);
+          assume (bank_c == dut.u_crossbar.g_lane[k].return_bank_c);
+        end
+        request <= group_start[k];
+        if (request) begin
+          row <= dut.u_crossbar.g_lane[k].rd_row_next;
+          bank <= 8'(1) << {dut.u_crossbar.lane_rd_group[k][0], dut.u_crossbar.g_lane[k].rd_bank_column};
+        end
+        bank_a <= bank;
+        bank_b <= bank_a;
+        bank_c <= bank_b;
+        if (checking) begin
+          if (request != dut.lane_rd_valid[k]) assert (!dut.u_crossbar.g_lane[k].reset_n);
+          if (row_used != 8'd0) assert (row == dut.u_crossbar.read_row[k]);
+          if (dut.u_crossbar.g_lane[k].return_valid[2]) assert (bank_c == dut.u_crossbar.g_lane[k].return_bank_c);
+        end
+      end
+    end
+  end
+
+  // mutant 100: a lane table write for color 3, checked in each lane from its own reset on
+  if (MUTANT == 100) begin : g_100
+    logic [3:0] color_3;
+    logic [3:0] lane_reset_n;
+    logic [3:0] lane_reset_seen = 4'd0;
+
+    assign color_3[0] = dut.u_lane0.u_control.cfg_valid_q && !dut.u_lane0.u_control.cfg_addr_q[8]
+                        && (dut.u_lane0.u_control.cfg_addr_q[7:6] == 2'd3);
+    assign color_3[1] = dut.u_lane1.u_control.cfg_valid_q && !dut.u_lane1.u_control.cfg_addr_q[8]
+                        && (dut.u_lane1.u_control.cfg_addr_q[7:6] == 2'd3);
+    assign color_3[2] = dut.u_lane2.u_control.cfg_valid_q && !dut.u_lane2.u_control.cfg_addr_q[8]
+                        && (dut.u_lane2.u_control.cfg_addr_q[7:6] == 2'd3);
+    assign color_3[3] = dut.u_lane3.u_control.cfg_valid_q && !dut.u_lane3.u_control.cfg_addr_q[8]
+                        && (dut.u_lane3.u_control.cfg_addr_q[7:6] == 2'd3);
+    assign lane_reset_n = {dut.u_lane3.reset_n, dut.u_lane2.reset_n, dut.u_lane1.reset_n, dut.u_lane0.reset_n};
+
+    always @(posedge clk) begin
+      if (!BACK_TO_BACK && edges == 8'd0) assume (lane_reset_n == 4'hf);
+      if (checking) lane_reset_seen <= lane_reset_seen | ~lane_reset_n;
+      for (int k = 0; k < 4; k++)
+        if (lane_reset_seen[k]) assert (!color_3[k]);
+    end
+  end
 endmodule

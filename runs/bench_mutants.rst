@@ -193,3 +193,159 @@ early frame start behind two 5-transfer lines finds line 2 drained only up to
 the word that the fill had reached, which the specification allows; the
 bench expects the whole line. At the bound it passes with two cycles to
 spare. This is a limit of the bench, listed here.
+
+Lane draw
+---------
+
+The lane's own sign-off configuration draws its mutants from the lane's RTL
+and runs them in the top's testbench, in all four lanes at once. The draw
+recorded in the lane's last sign-off run caught 27 of 30 over all modules and
+19 of 20 in control logic (bars 26 and 14), and left four survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+     - Now
+   * - 2
+     - a red ``DECAY`` write to term 0 also lands in term 2 of the lane's
+       pending coefficients
+     - ``DECAY[0][0]`` written alone, after the other red terms, ahead of a
+       frame (run ``reset``)
+     - caught
+   * - 30
+     - a lost carry at bit 4 of the first adder row of red term 2 in the
+       weighted sum, so the sum is 32 short when it acts
+     - a zero-state frame in which every red weighted sum lies 28 above a
+       multiple of 4096 (run ``reset``)
+     - caught
+   * - 17
+     - the read request is loaded in the first cycle of the lane's reset
+       instead of cleared
+     - proof ``m17`` (``formal-lane-mutants``)
+     - survives; proved unobservable within the bound
+   * - 100
+     - a table write to color 3 (``cfg_addr`` 0x0C0 to 0x0FF) is not
+       filtered in the lane
+     - proof ``m100`` (``formal-lane-mutants``)
+     - survives; proved unobservable within the bound
+
+Each mutant was applied by hand to a copy of the RTL. Both new checks fail on
+their mutant and pass on the design, and all twelve runs pass on the copies of
+mutants 17 and 100. The lane's draw was then run again as the sign-off
+command's run ``lanemut`` (checks lock, design, bench, coverage and mutants)
+on commit cdb17df with the extended bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - mutants caught over all modules (bar 26)
+     - 27 of 30
+     - 29 of 30
+   * - mutants caught in control logic (bar 14)
+     - 19 of 20
+     - 19 of 20
+   * - lines and branches covered
+     - 100%
+     - 100%
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 120 s
+           note: survivor 17 (all): rtl/lane/isc_lane_control.sv:142: ...
+           note: survivor 100 (control): rtl/lane/isc_lane_control.sv:236: ...
+
+The lane's configuration runs nine of the bench's twelve runs (not
+``reset_traffic``, ``reset_random`` or ``coefficients``), so both new checks
+are placed at the end of run ``reset``, after its last compensated frame at
+W 3840 and H 3.
+
+Mutant 2 survived because every coefficient packet of the bench writes the
+red terms in address order, so term 2 was always written again after term 0
+in the same blanking and the wrong value never reached a frame. The run now
+writes ``DECAY[0][0]`` = 4000 alone before its last frame, while term 2 holds
+256. The copy fails from that frame's first transfer on:
+
+.. code-block:: text
+
+   ERROR cycle 23766: output 16591 (frame 9 line 0 transfer 0): got sof 1 eol 0 data cffc673294d47790000023b5d8a2e8, expected sof 1 eol 0 data d2bc673297d47790000023b658a2e8
+
+Mutant 30 lowers the weighted sum by 32 only when the term's weight bits 0 to
+2 and its update bits 4 to 2 meet in one pattern, and the residual only moves
+when the true sum lies less than 32 above a multiple of 4096. A gain below 512
+then turns the residual's step into a step of the code in at most one case of
+eight, so random values reach it too rarely. The new frames set every red
+decay to 256 and every red weight to 883, and a ``CLEAR_STATE`` gives one of
+them zero state, so that each red term equals the stress of its table bin.
+All red codes of these frames lie in bin 40, whose entry has stress 29, gain
+511 and offset 0. The sum is then 4 x 883 x 29 = 102428, 28 above 25 x 4096,
+and the mutant takes the residual from 25 to 24 and the code up by one in
+every pixel of the zero-state frame. The copy already fails in the frame
+before it, whose state is not zero:
+
+.. code-block:: text
+
+   ERROR cycle 13298: output 7951 (frame 6 line 0 transfer 0): got sof 1 eol 0 data 003daaec88338004735ef9687618b2, expected sof 1 eol 0 data 003daaec88338004735ef9686618b2
+
+The extended ``reset`` run takes eight compensated frames, three of them from
+zero state, instead of four and two, and 27,566 cycles instead of 13,912 (2.3
+s in Verilator). The other eleven runs are unchanged, and ``workload`` prints
+the same figures as before (45,581 cycles, frames from 2,722.2 to 42,470.1 ns,
+4.0000 pixels per offered cycle).
+
+Mutants 17 and 100 cannot be seen at the top's ports, and the proofs of
+``formal-lane-mutants`` in ``formal/formal.mk`` show it in the style of the
+top's proofs, with the lanes' data path and the memories cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What differs
+     - Proved
+   * - 17
+     - in the first cycle of a lane's own reset, the request follows the
+       pixel in the lane's input register, and the crossbar's request row and
+       bank registers load it
+     - the shadow request differs only while the crossbar's reset for that
+       lane is low, so no read is issued, and the shadow row and bank agree
+       whenever a bank takes the row or the return mux takes the bank
+   * - 100
+     - a lane table write for color 3 changes the table address registers
+       and the table clock gate
+     - from each lane's own reset on, no lane holds a valid table write for
+       color 3, because the decoder sends a table address to the lanes only
+       for colors 0 to 2
+
+Both proofs use the top's default bound of 110 steps (two a clock cycle),
+which reaches S+19 after a 32-edge reset, and mutant 17 is also proved for a
+reset closely behind another, to the bound of 180 steps. The three took 4
+minutes together. ``formal-fault`` runs each of them once on an input at
+which the mutant is seen, and only a counterexample passes there: mutant 17
+with the lanes' own reset stage cut free, so that a lane can enter reset
+while the crossbar is running, and mutant 100 with the decoder's address to
+the lanes cut free. A one-edge reset, as for mutant 96, does not show mutant
+17: that proof found no counterexample up to step 95 before it was stopped
+after 20 minutes. Within that bound no pixel is left in a lane's input
+register when the lane's reset arrives, which fits the input slots being held
+empty from edge R.
+
+.. code-block:: text
+
+   summary:   failed assertion isc_top_formal._witness_.check_8191 at isc_top_formal.sv:192.48-192.91 step 9
+   mutant 17: counterexample with a 32-edge reset as it must be
+   summary:   failed assertion isc_top_formal._witness_.check_8173 at isc_top_formal.sv:220.33-220.54 step 99
+   mutant 100: counterexample with a 32-edge reset as it must be
+
+The proof of mutant 100 was not run for a reset closely behind another, and
+neither proof reaches beyond its bound. Beyond the bound the argument is
+structural. Mutant 17 can differ only at the lane's reset edge, and the
+crossbar's request registers that it loads are loaded again by the next
+request before ``read_valid`` is high. For mutant 100, ``is_table`` in the
+decoder excludes color 3 in every cycle, and the lane's ``cfg_addr_q`` is
+loaded at every edge at which ``cfg_valid_q`` is loaded high.

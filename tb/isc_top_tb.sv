@@ -11,6 +11,7 @@ module isc_top_tb;
   localparam int RESET_CYCLES = 32;
   localparam int READY_AFTER_RESET = 9;
   localparam int TABLE_HOLD = 32;
+  localparam int RESIDUAL_BIN = 40;
   localparam int FABRIC_LATENCY_BOUND = 8;
   localparam int SLOW_FABRIC_LATENCY = 20;
   localparam int ANSWER_QUEUE = 64;
@@ -139,10 +140,15 @@ module isc_top_tb;
     return 10'(random32());
   endfunction
 
+  // a red bin of 0 or more keeps every red code inside that table bin
+  int red_bin = -1;
+
   function automatic logic [119:0] random_transfer();
     logic [119:0] data;
-    for (int pixel = 0; pixel < 4; pixel++)
+    for (int pixel = 0; pixel < 4; pixel++) begin
       data[30 * pixel +: 30] = {random_code(), random_code(), random_code()};
+      if (red_bin >= 0) data[30 * pixel + 20 +: 10] = {6'(red_bin), 4'(random32())};
+    end
     if (data[119:96] == SIGNATURE) data[96] = ~data[96];
     return data;
   endfunction
@@ -1830,13 +1836,31 @@ module isc_top_tb;
     finish_run();
   endtask
 
+  // Red residual sums just above a multiple of 4096, then DECAY[0][0] written alone after the other red terms.
+  // From zero state with decay 256 every red term equals the stress of its bin. With stress 29 and all four
+  // weights 883 the sum is 102428, 28 above 25 x 4096, so a carry lost in the weighted sum lowers the residual
+  // by one, which gain 511 turns into a step of the code. CLEAR_STATE lands on the second or third frame after
+  // the packet, depending on how far the fill has run ahead, so all three keep their red codes in the bin.
+  task automatic residual_frames(int width_value, int lines);
+    for (int i = 0; i < 12; i++) packet_values[i] = (i < 4) ? 32'd256 : (i >= 8) ? 32'd883 : random32();
+    push_packet(16'h0010, 12, 4);
+    write_one(16'h0100 + 16'(RESIDUAL_BIN), {4'(random32()), 10'd29, 9'd511, 9'd0}, 0);
+    write_one(16'h0000, 32'd3, 0);
+    red_bin = RESIDUAL_BIN;
+    for (int frame = 0; frame < 3; frame++) push_frame(width_value, lines, 20, 100, 1'b0);
+    red_bin = -1;
+    write_one(16'h0010, 32'h0000_0fa0, 4);
+    push_frame(width_value, lines, 20, 100, 1'b0);
+  endtask
+
   task automatic run_reset();
     int first;
     $display("RUN reset: power-up reset, then a 32-cycle reset in mid-frame with a transfer offered at every edge,");
     $display("RUN reset: ports checked edge by edge (R, R+1 to S, S to S+9), noise on fill_valid and drain_credit during reset,");
     $display("RUN reset: a transfer and a drain credit at edge S, the fabric granting only the drain credits that are needed,");
     $display("RUN reset: then bypass with reset values and three bypass frames, in which pix_in_ready must stay high,");
-    $display("RUN reset: tables kept, WIDTH 3840 and zero coefficients by default");
+    $display("RUN reset: tables kept, WIDTH 3840 and zero coefficients by default; then a zero-state frame whose red");
+    $display("RUN reset: residual sums lie 28 above a multiple of 4096, and a frame after a lone write of DECAY[0][0]");
     watchdog = 100000;
     reset_engine(40);
     configure(1024, 4);
@@ -1875,8 +1899,9 @@ module isc_top_tb;
     push_frame(3840, 3, 20, 2100, 1'b0);
     load_coefficients(4);
     push_frame(3840, 3, 20, 100, 1'b0);
+    residual_frames(3840, 3);
     wait_quiet("reset");
-    expect_frames(4, 2, 3);
+    expect_frames(8, 3, 3);
     finish_run();
   endtask
 
