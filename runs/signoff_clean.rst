@@ -110,3 +110,17 @@ lane's 72 (see "DRC on other windows" below). The top's mutant survivor 95 is
 argued and not proved, the proofs of 102 and 11 hold within their bound, and
 the lane's draw left four survivors (``runs/bench_mutants.rst``). Paths and
 power that involve the SRAMs rest on their typical-only views.
+
+DRC on other windows
+--------------------
+
+On the same layouts, ``signoff run ... --only drc --seed N`` drew other
+windows: seeds 2 to 5 at the top (125 of 625 windows each) and seed 2 at the
+lane (36 of 72). Every draw passed with no judged marker. The draws overlap,
+so together with the whole run they cover more of each die than one run, but
+not every window was shown to be drawn.
+
+.. code-block:: text
+
+   isc_top seed 2..5   PASS  drc  3 of 3 items passed; the deck ran on 125 of the die's 625 windows
+   isc_lane seed 2     PASS  drc  3 of 3 items passed; the deck ran on 36 of the die's 72 windows

@@ -29,13 +29,15 @@ run passed on the final data (record in [runs/signoff_clean.rst](runs/signoff_cl
 `signoff/pending` is empty. The release run (`make signoff
 SIGNOFF_FLAGS=--release` at the tagged commit) is recorded in the same file.
 The layout of commit 457d1e7 is the layout of the release: later commits
-change documents, records and the bench only.
+change documents, records, the bench and the mutant proofs only.
 
 Open, and listed in the records: the mutant survivor 95 of the top's draw is
-argued, not proved, and the proofs of survivors 102 and 11 hold within their
-bound only (runs/bench_mutants.rst); the DRC deck runs on a sample of windows
-(125 of the top's 625, 36 of the lane's 72); figures that involve the SRAMs
-rest on their typical-only views (10% derate) and are estimates in that sense.
+argued, not proved, and the proofs of the top's survivors 102 and 11 and of
+the lane's 17 and 100 hold within their bound only (runs/bench_mutants.rst);
+the DRC deck runs on a sample of windows (125 of the top's 625 and 36 of the
+lane's 72 in a run; four more draws of the top's and one of the lane's passed
+too); figures that involve the SRAMs rest on their typical-only views (10%
+derate) and are estimates in that sense.
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
