@@ -124,3 +124,27 @@ not every window was shown to be drawn.
 
    isc_top seed 2..5   PASS  drc  3 of 3 items passed; the deck ran on 125 of the die's 625 windows
    isc_lane seed 2     PASS  drc  3 of 3 items passed; the deck ran on 36 of the die's 72 windows
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran at the commit tagged ``v1.0``
+(f6c48e9), in the same clone after a pull. Nothing was rebuilt, since no
+input of a stage had changed, so the run judged the layouts above. Both levels
+passed with the release bars, and ``record`` now compared every figure with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS isc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   isc_lane record      20 of 20 items passed
+   isc_top record       21 of 21 items passed
+   isc_top mutants      2 of 2 items passed (29 of 30 over all modules, 17 of 20 in control logic)
+   isc_lane mutants     2 of 2 items passed (29 of 30 over all modules, 19 of 20 in control logic)
+
+Every own check, the nine proofs of mutants 96, 102, 11, 17 and 100 with
+their three fault proofs, the floorplan checks, the hand-off read-back and the
+documents' tables passed in the same call, which ended with status 0 after
+32 minutes. The regenerated tables differ from those of commit 457d1e7 only
+in their first line, which names the run.
