@@ -26,8 +26,11 @@ checkout with an empty build folder, at commit 457d1e7, rebuilt both levels to
 GDS and gave `SIGNOFF PASS isc_lane: 28 passed` and `SIGNOFF PASS isc_top: 29
 passed` (both modes, with `--record`), and every own check, proof and fault
 run passed on the final data (record in [runs/signoff_clean.rst](runs/signoff_clean.rst)).
-`signoff/pending` is empty. The release run (`make signoff
-SIGNOFF_FLAGS=--release` at the tagged commit) is recorded in the same file.
+`signoff/pending` is empty. The release run, `make signoff
+SIGNOFF_FLAGS=--release` at the tagged commit f6c48e9, gave `SIGNOFF PASS
+isc_lane: 29 passed` and `SIGNOFF PASS isc_top: 30 passed` with every figure
+within its record, and every own check passed again; it is recorded in the
+same file.
 The layout of commit 457d1e7 is the layout of the release: later commits
 change documents, records, the bench and the mutant proofs only.
 
