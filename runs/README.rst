@@ -163,3 +163,14 @@ uncertainty unless the record says otherwise.
      - 0
      - 6,748.2 and 61,602 die; 9,053.4 of cells at the top
      - ``signoff_clean.rst``
+   * - release run at ``v1.0``, ``make signoff`` with ``--release``
+     - f6c48e9
+     - lane and top
+     - whole sign-off of both with the release bars, SIGNOFF PASS; every own check
+     - +38.5 lane, +51.7 top
+     - 0
+     - +10.3 lane, +3.8 top (FF)
+     - 0
+     - 0
+     - as the run before
+     - ``signoff_clean.rst``
