@@ -157,7 +157,10 @@ Scan
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` with ``scan_en``
 high, in mode ``shift`` at 10 ns. Chains 2k and 2k + 1 begin with lane k's
 two chains and continue through an even share of the top's own flops, each
-share taken in the quadrant of its lane. ASAP7's scan flop drives only an
+share taken in the quadrant of its lane. Within a share the flops are ordered
+by clock leaf once the clock tree is built, so that a hop stays under one
+leaf where it can and needs no hold cell; the order is the final netlist's.
+ASAP7's scan flop drives only an
 inverted output, so every flop inverts the chain. A chain with an odd number
 of flops returns its input inverted and one with an even number as shifted
 in. The tester must shift each chain as long as its flop count and apply the

@@ -187,7 +187,9 @@ about 32 registers or more.
 
 The top has eight scan chains. Lane k's two chains form the first part of top
 chains 2k and 2k + 1, and the top's own registers are shared evenly among the
-eight chains.
+eight chains. Each share is threaded by place after global placement and
+ordered again by clock leaf after the clock tree, so that hops between leaves,
+which need hold cells, are few.
 
 Sizes
 -----
