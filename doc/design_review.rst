@@ -187,8 +187,9 @@ covers it. A row whose test or run does not exist yet says so.
      - Three bench runs were added (``reset_traffic``, ``reset_random``,
        ``coefficients``), none of which catches them. Mutant 96 is proved
        unobservable under the minimum reset, and 102 and 11 within the
-       proof's bound (to edge S+19 and S+15). Mutant 95 is argued from the
-       equal length of the configuration and pixel paths, not proved. Of
+       proof's bound (to edge S+19 and S+15). Mutant 95 is proved
+       unobservable within the proof's bound (to edge S+49) and argued
+       beyond it from the equal length of the configuration and pixel paths. Of
        the lane's, 2 and 30 are now caught by run ``reset`` (a lone write to
        the first decay term, and red sums held just above a carry), and 17
        and 100 are proved unobservable within the proof's bound. The design

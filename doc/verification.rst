@@ -108,6 +108,7 @@ seconds, and all pass there too.
        the same registers written again with other values, a table packet
        after them, the frame start directly behind the last payload
      - each frame uses the last values written before its ``pix_in_sof``
+     - "Lane partition ports", "Configuration packets"
 
 Reset cases
 -----------
@@ -229,7 +230,7 @@ with this testbench:
 
 The top's four survivors (11, 95, 96 and 102) and the lane's two (17 and 100)
 were each applied to a copy of the RTL, and all twelve runs pass on every
-copy. Five of them are answered by proofs, which ``formal/formal.mk`` runs:
+copy. All six are answered by proofs, which ``formal/formal.mk`` runs:
 
 .. list-table::
    :header-rows: 1
@@ -238,17 +239,19 @@ copy. Five of them are answered by proofs, which ``formal/formal.mk`` runs:
      - Proves
      - Time
    * - ``formal-mutants``
-     - for the top's mutants 96, 102 and 11 (``formal-top-mutants``) and the
-       lane's mutants 17 and 100 (``formal-lane-mutants``), that no output
-       that the specification defines changes
-     - about 10 and 4 minutes
+     - for the top's mutants 96, 102 and 11 (``formal-top-mutants``), and
+       for the lane's mutants 17 and 100 and the top's mutant 95, which lies
+       in the lane's control (``formal-lane-mutants``), that no output that
+       the specification defines changes
+     - about 10 and 12 minutes
    * - ``formal-fault``
      - the proof of mutant 96 with a one-edge reset, of mutant 17 with the
-       lanes' own reset stage cut free and of mutant 100 with the decoder's
-       address to the lanes cut free, at each of which the mutant is seen;
-       the target passes only if every one of these proofs finds a
+       lanes' own reset stage cut free, of mutant 100 with the decoder's
+       address to the lanes cut free and of mutant 95 with the decoder's
+       ``cfg_valid`` cut free, at each of which the mutant is seen; the
+       target passes only if every one of these proofs finds a
        counterexample
-     - about 1.5 minutes
+     - about 2 minutes
 
 Each proof is a bounded model check of ``isc_top`` with the SRAM macros and the
 lanes cut to free outputs (for mutant 11 only the lanes' data path is cut, so
@@ -262,30 +265,36 @@ agrees whenever the crossbar takes it. For the lane's mutants only the lanes'
 data path is cut: mutant 17's read request differs only while the crossbar's
 reset for that lane is low, and the crossbar's row and bank registers that it
 loads agree whenever a bank or the return mux takes them, and under mutant 100
-no lane holds a table write for color 3 from its own reset on. The start state is free apart
+no lane holds a table write for color 3 from its own reset on. Under mutant
+95 a shadow of lane 1's active decay coefficients agrees with them, from the
+lane's own reset on, in every cycle in which a compensated pixel is at the
+state stage. The start state is free apart
 from ``rst_n``: it is high for three edges before R with the reset pipeline
 settled, which covers a reset that begins 6 or more edges after the previous
 one, and a second run of each proof starts inside a first reset and puts R 1
 to 10 edges after its end. Every reset lasts at least 32 edges. The bounds
-reach S+19 and S+15.
+reach S+19 and S+15, and S+49 for mutant 95, whose first compensated pixel
+at lane 1's state stage comes at S+29 at the earliest.
 
 Known weaknesses
 ----------------
 
-* Survivor 95 is argued and not proved. The inverted gate loads the decay
-  coefficients in every cycle except at a frame start, which differs only if a
-  coefficient write reaches lane 1 in the cycle of the frame's first pixel or
-  between that pixel and a later compensated pixel of the frame. The
-  configuration path to the lanes has exactly the pixel path's length and a
-  packet's first payload follows its header, so a write reaches a lane at
-  least two cycles after the frame's last active pixel and at least one cycle
-  before the next frame's first. The ``coefficients`` run sits at that
-  margin.
+* Survivor 95 is proved only to S+49, which holds about 20 cycles of
+  compensated pixels, and not for a reset closely behind another. Beyond the
+  bound it is argued. The inverted gate loads the decay coefficients in every
+  cycle except at a frame start, which differs only if a coefficient write
+  reaches lane 1 in the cycle of the frame's first pixel or between that pixel
+  and a later compensated pixel of the frame. The configuration path to the
+  lanes has exactly the pixel path's length and a packet's first payload
+  follows its header, so a write reaches a lane at least two cycles after the
+  frame's last active pixel and at least one cycle before the next frame's
+  first. Both margins lie inside the proof's bound, and the ``coefficients``
+  run sits at them.
 * The lane's draw runs nine of the twelve runs (the lane's design file lists
   neither ``reset_traffic``, ``reset_random`` nor ``coefficients``), so a
   check that the lane's mutants need must sit in one of the nine.
 * The proof of mutant 100 was not run for a reset closely behind another.
-* The proofs of mutants 102, 11, 17 and 100 are bounded. Beyond the bound the
+* The proofs of mutants 102, 11, 17, 100 and 95 are bounded. Beyond the bound the
   argument is structural. The data registers that mutants 102, 11 and 17 load
   extra are loaded again, in order, by the next drained word, the next read of
   bank 2 or the next read request before any output uses them. Mutant 100

@@ -6,18 +6,19 @@ FORMAL_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('de
 FORMAL_OWN := formal/formal_clock_port.sv formal/formal_clock.v tests/clock_gate_model.sv formal/isc_top_formal.sv
 FORMAL_DEPTH ?= 110
 FORMAL_DEPTH_CLOSE ?= 180
+FORMAL_DEPTH_COEFFICIENT ?= 170
 FORMAL_RESET ?= 32
 FORMAL_TIMEOUT ?= 3600
 FORMAL_BOXES_TOP := isc_lane fakeram_256x128 fakeram7_64x28
 FORMAL_BOXES_LANE := fakeram_256x128 fakeram7_64x28 isc_decompress isc_stress_lookup isc_update isc_predistort isc_recompress
 
 # $(1) mutant, $(2) black boxes, $(3) minimum reset, $(4) folder, $(5) 1 for a reset closely behind another,
-# $(6) not empty where the proof must fail, $(7) nets cut to free values
+# $(6) not empty where the proof must fail, $(7) nets cut to free values, $(8) depth other than the default
 define formal_proof
 	@rm -rf $(4) && mkdir -p $(4)
 	@python3 formal/strip_assertions.py $(4)/sources $(FORMAL_RTL)
 	@cp $(FORMAL_OWN) $(4)/sources/
-	@sed -e "s|@DEPTH@|$(if $(filter 1,$(5)),$(FORMAL_DEPTH_CLOSE),$(FORMAL_DEPTH))|" -e "s|@MUTANT@|$(1)|" -e "s|@RESET@|$(3)|" -e "s|@BACK@|$(5)|" -e "s|@HIGH@|$(if $(filter 1,$(5)),10,3)|" \
+	@sed -e "s|@DEPTH@|$(or $(8),$(if $(filter 1,$(5)),$(FORMAL_DEPTH_CLOSE),$(FORMAL_DEPTH)))|" -e "s|@MUTANT@|$(1)|" -e "s|@RESET@|$(3)|" -e "s|@BACK@|$(5)|" -e "s|@HIGH@|$(if $(filter 1,$(5)),10,3)|" \
 	  -e "s|@SOURCES@|formal_clock_port.sv $(notdir $(FORMAL_RTL)) clock_gate_model.sv isc_top_formal.sv|" \
 	  -e "s|@BLACKBOXES@|$(addprefix --blackboxed-module ,$(2))|" -e "s|@CUT@|$(if $(7),cutpoint $(7))|" \
 	  -e "s|@FILES@|$$(ls -d $$(realpath $(4)/sources)/* | tr '\n' ' ' | sed 's/ /\\n/g')|" formal/mutant.sby > $(4)/mutant.sby
@@ -43,10 +44,13 @@ formal-lane-mutants:
 	$(call formal_proof,17,$(FORMAL_BOXES_LANE),$(FORMAL_RESET),$(FORMAL_BUILD)/m17,0)
 	$(call formal_proof,17,$(FORMAL_BOXES_LANE),$(FORMAL_RESET),$(FORMAL_BUILD)/m17_close,1)
 	$(call formal_proof,100,$(FORMAL_BOXES_LANE),$(FORMAL_RESET),$(FORMAL_BUILD)/m100,0)
+	$(call formal_proof,95,$(FORMAL_BOXES_LANE),$(FORMAL_RESET),$(FORMAL_BUILD)/m95,0,,,$(FORMAL_DEPTH_COEFFICIENT))
 
 # proofs on inputs at which the mutant is seen, where only a counterexample passes: mutant 96 with a one-edge
-# reset, mutant 17 with the lanes' own reset stage cut free and mutant 100 with the decoder's lane address cut free
+# reset, mutant 17 with the lanes' own reset stage cut free, mutant 100 with the decoder's lane address cut free
+# and mutant 95 with the decoder's lane write valid cut free
 formal-fault:
 	$(call formal_proof,96,$(FORMAL_BOXES_TOP),1,$(FORMAL_BUILD)/fault,0,fail)
 	$(call formal_proof,17,$(FORMAL_BOXES_LANE),$(FORMAL_RESET),$(FORMAL_BUILD)/fault_m17,0,fail,isc_top_formal/dut.u_lane?.reset_n)
 	$(call formal_proof,100,$(FORMAL_BOXES_LANE),$(FORMAL_RESET),$(FORMAL_BUILD)/fault_m100,0,fail,isc_top_formal/dut.u_config_decoder.cfg_addr)
+	$(call formal_proof,95,$(FORMAL_BOXES_LANE),$(FORMAL_RESET),$(FORMAL_BUILD)/fault_m95,0,fail,isc_top_formal/dut.u_config_decoder.cfg_valid,$(FORMAL_DEPTH_COEFFICIENT))

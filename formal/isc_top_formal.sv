@@ -220,4 +220,26 @@ module isc_top_formal #(
         if (lane_reset_seen[k]) assert (!color_3[k]);
     end
   end
+
+  // mutant 95: lane 1's active decay coefficients loaded at every edge but the one at which a frame start
+  // leaves the stage ahead of the state stage, compared from the lane's own reset on wherever a compensated
+  // pixel takes them
+  if (MUTANT == 95) begin : g_95
+    logic                  frame_start;
+    logic                  reset_seen = 1'b0;
+    logic [2:0][3:0][11:0] decay;
+
+    assign frame_start = dut.u_lane1.u_control.stage_valid[7] && dut.u_lane1.u_control.stage_pixel[7].sof;
+
+    always @(posedge clk) begin
+      if (edges == 8'd0) begin
+        if (!BACK_TO_BACK) assume (dut.u_lane1.reset_n);
+        assume (decay == dut.u_lane1.u_control.decay);
+      end
+      if (!dut.u_lane1.u_control.rst_n) decay <= '0;
+      else if (!frame_start) decay <= dut.u_lane1.u_control.pending_decay;
+      if (checking && !dut.u_lane1.reset_n) reset_seen <= 1'b1;
+      if (reset_seen && dut.u_lane1.u_control.state_comp) assert (decay == dut.u_lane1.u_control.decay);
+    end
+  end
 endmodule

@@ -42,7 +42,7 @@ before, 29 of 30 and 17 of 20 after. The bars are 26 and 14.
      - coefficient writes directly behind a frame and directly ahead of the
        next frame start, rewritten with other values and followed by a table
        packet (run ``coefficients``)
-     - survives; argued, not proved
+     - survives; proved unobservable within the proof's bound
    * - 96
      - ``cfg_valid`` not reset
      - a reset while a table packet is taken, the payload at edge R
@@ -56,8 +56,8 @@ before, 29 of 30 and 17 of 20 after. The bars are 26 and 14.
 
 The survivors were first answered by reasoning from the RTL. Each was then
 applied to a copy of the RTL and run against the extended bench, which passes
-all twelve runs on every one of the four copies. The proofs and the argument
-for the one left unproved are given under "Survivors" below.
+all twelve runs on every one of the four copies. The proofs are given under
+"Survivors" below.
 
 Coverage after the change is 100% of lines (986) and of branches (314),
 including the transfer counter's stop at 4,095, reached by a line of 4,100
@@ -135,18 +135,62 @@ The development runs showed the shadow
 checks of 102 and 11 failing too, from start states in which the reset
 pipeline was still low, which is why the start is settled.
 
-Mutant 95 is not proved. The inverted gate reloads lane 1's decay coefficients
-from the pending ones in every cycle except the one in which a frame's first
-pixel passes, where it holds. That differs from the original only if a
-coefficient write reaches the lane in the cycle of the frame's first pixel, or
-after it and before a later compensated pixel of the same frame. The
-configuration path to the lanes is exactly as long as the pixel path, a
-payload follows its header, and packets are decoded only in vertical blanking,
-so a write reaches a lane at least two cycles after the last active pixel and
-at least one cycle before the next frame's first. The run ``coefficients``
-writes at both margins and passes on the mutant. A proof would need the top's
-pixel input, its decoder and lane 1's control together by induction, which
-was not tried.
+Mutant 95 is proved within a bound by proof ``m95`` of ``formal-lane-mutants``.
+The inverted gate reloads lane 1's decay coefficients from the pending ones at
+every edge except the one at which a frame's first pixel leaves the stage
+ahead of the state stage, where it holds. The proof builds that register as a
+shadow from the lane's own start state and asserts, from the lane's own reset
+on, that the two agree in every cycle in which a compensated pixel is at the
+state stage, where the update's product registers take the coefficients. Only
+the lanes' data path and the memories are cut, so the pixel input, the decoder
+and the lanes' control run together, and the solver chooses the packets, the
+geometry and the fill. The check waits for the lane's reset because a free
+start state can hold a write in the lane's write pipeline while compensated
+pixels are in its delay line, and a first run that checked from edge R failed
+there at step 9.
+
+On commit f6c48e9 the bound is 170 steps, which reaches S+49. A cover run of
+the same model with cover statements added (not part of the targets) reached the first compensated pixel of lane 1 at
+the state stage at step 131 (S+29) at the earliest, so without the deeper
+bound the proof would have checked no compensated pixel at all. The same run
+reached a frame start at the stage ahead of the state stage with written,
+nonzero coefficients in the shadow at step 129 (S+28), and a decay write
+reaching lane 1's pending coefficients while the compensated pixels of a
+one-line frame were still in the stages behind the state stage at step 137
+(S+32), with the packet's header directly behind the frame's last transfer.
+Both margins of the argument below therefore lie inside the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Time
+   * - ``m95`` (170 steps)
+     - pass, S+49
+     - 9 to 10.5 minutes
+   * - ``fault_m95`` (the decoder's ``cfg_valid`` cut free, so that a write
+       can reach the lane inside a frame)
+     - counterexample at step 131
+     - 1 minute
+
+.. code-block:: text
+
+   summary:   failed assertion isc_top_formal._witness_.check_8154 at isc_top_formal.sv:242.59-242.105 step 131
+   mutant 95: counterexample with a 32-edge reset as it must be
+
+Beyond the bound the argument from the RTL stands, and it is not proved. A
+payload taken by the decoder in cycle c changes the lane's pending
+coefficients from cycle c+10, and a pixel issued in cycle i is at the stage
+ahead of the state stage in cycle i+10. The original loads the pending
+coefficients of cycle i+10 at a frame start and the mutant those of cycle i+9.
+Both hold every write with c before i, because the payload and the frame
+start are separate transfers of the input register. Payloads are taken only in
+vertical blanking and compensated pixels are issued only outside it, so no
+write lands between a frame start and the frame's last compensated pixel, and
+a write after the frame changes the mutant's coefficients two cycles after
+that pixel was at the state stage at the earliest. The proof was not run for
+a reset closely behind another.
 
 Fabric answer latency
 ---------------------

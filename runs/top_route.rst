@@ -1,5 +1,5 @@
 Top clock tree, routing and sign-off at 940 ps
-=============================================
+==============================================
 
 The top was taken from its placement to GDS in six stages on 8 threads: the
 clock tree with timing repair, global route with the clock balanced again and
