@@ -34,9 +34,11 @@ same file.
 The layout of commit 457d1e7 is the layout of the release: later commits
 change documents, records, the bench and the mutant proofs only.
 
-Open, and listed in the records: the mutant survivor 95 of the top's draw is
-argued, not proved, and the proofs of the top's survivors 102 and 11 and of
-the lane's 17 and 100 hold within their bound only (runs/bench_mutants.rst);
+Open, and listed in the records: the proofs that the top's mutant survivors
+95, 102 and 11 and the lane's 17 and 100 change no defined output hold within
+their bound only (to edge S+49 for 95, S+15 to S+19 for the others), and are
+argued beyond it (runs/bench_mutants.rst; the proof of 95 came after the
+release tag);
 the DRC deck runs on a sample of windows (125 of the top's 625 and 36 of the
 lane's 72 in a run; four more draws of the top's and one of the lane's passed
 too); figures that involve the SRAMs rest on their typical-only views (10%
