@@ -106,9 +106,11 @@ Not covered
 -----------
 
 The DRC deck runs on a sample of windows, 125 of the top's 625 and 36 of the
-lane's 72 (see "DRC on other windows" below). The top's mutant survivor 95 is
-argued and not proved, the proofs of 102 and 11 hold within their bound, and
-the lane's draw left four survivors (``runs/bench_mutants.rst``). Paths and
+lane's 72 (see "DRC on other windows" below). At this commit the top's mutant
+survivor 95 was argued and not proved, the proofs of 102 and 11 held within
+their bound, and the lane's draw left four survivors; later commits caught two
+of the lane's and proved the other two and 95 within their bounds
+(``runs/bench_mutants.rst``). Paths and
 power that involve the SRAMs rest on their typical-only views.
 
 DRC on other windows
