@@ -393,3 +393,8 @@ crossbar's request registers that it loads are loaded again by the next
 request before ``read_valid`` is high. For mutant 100, ``is_table`` in the
 decoder excludes color 3 in every cycle, and the lane's ``cfg_addr_q`` is
 loaded at every edge at which ``cfg_valid_q`` is loaded high.
+
+At commit 3f6f299, in a clean clone beside the release run's build, ``make
+formal-mutants formal-fault`` passed: the ten proofs of mutants 96, 102, 11,
+17, 100 and 95 changed no defined output within their bounds, and the four
+fault proofs found their counterexamples (about 21 minutes in all).
