@@ -155,37 +155,43 @@ $(LANE)/6_final.odb: $(LANE)/6_final.stamp
 
 $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
 
-# the table macros have no layout in the kit and stay black boxes
-$(LANE)/6_final.gds.stamp: $(LANE)/6_final.def FORCE
-	$(call stamp,,$< flow/lib/stream_gds.py $(ASAP7_LAYER_MAP) $(LANE_LEFS) $(ASAP7_CELL_GDS))
+# the GDS, abstract and timing views of a routed lane in folder $(1); the table macros have no layout in the kit and
+# stay black boxes; each view is made in a session of its own from the routed lane and its extraction, and the
+# constraints lose their driving cell, which the timing model would count into every arc
+lane_view_env = $(ASAP7_KIT_ENV) DESIGN_NAME=isc_lane STAGE_INPUT=$(1)/6_final.odb STAGE_SPEF=$(1)/6_final.spef \
+  SDC_FILE=$(1)/isc_lane.views.sdc
 
-$(LANE)/6_final.gds: $(LANE)/6_final.gds.stamp
-	$(call run_stage,$(call stream_gds,$(LANE)/6_final.def,$(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF),$(ASAP7_CELL_GDS),fakeram7_64x28),GDS,6_final_gds)
+define lane_outputs
+$(1)/6_final.gds.stamp: $(1)/6_final.def FORCE
+	$$(call stamp,,$$< flow/lib/stream_gds.py $$(ASAP7_LAYER_MAP) $$(LANE_LEFS) $$(ASAP7_CELL_GDS))
 
-# the abstract and one timing view a corner, each in a session of its own, from the routed lane and its extraction;
-# the constraints lose their driving cell, which the timing model would count into every arc
-LANE_VIEW_SDC = $(LANE)/isc_lane.views.sdc
-LANE_VIEW_ENV = $(ASAP7_KIT_ENV) DESIGN_NAME=isc_lane STAGE_INPUT=$(LANE)/6_final.odb STAGE_SPEF=$(LANE)/6_final.spef \
-  SDC_FILE=$(LANE_VIEW_SDC)
+$(1)/6_final.gds: $(1)/6_final.gds.stamp
+	$$(call run_stage,$$(call stream_gds,$(1)/6_final.def,$$(ASAP7_CELL_LEFS) $$(LANE_MACRO_LEF),$$(ASAP7_CELL_GDS),fakeram7_64x28),GDS,6_final_gds)
 
-$(LANE_VIEW_SDC): $(LANE_SDC)
-	grep -v '^ *set_driving_cell' $< > $@
+$(1)/isc_lane.views.sdc: $$(LANE_SDC)
+	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(LANE)/views.stamp: $(LANE)/6_final.odb $(LANE_VIEW_SDC) FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE)/6_final.spef $(LANE_VIEW_SDC) $(LANE_FLOW)/views.tcl $(LANE_MACRO_LIB) tools/tools.mk)
+$(1)/views.stamp: $(1)/6_final.odb $(1)/isc_lane.views.sdc FORCE
+	$$(call stamp,$$(NUM_CORES),$$< $(1)/6_final.spef $(1)/isc_lane.views.sdc $$(LANE_FLOW)/views.tcl $$(LANE_MACRO_LIB) tools/tools.mk)
 
-define lane_view
-$(LANE)/isc_lane_$(1).lib: $(LANE)/views.stamp
-	$$(call run_stage,$(LANE_VIEW_ENV) LIB_FILES='$$(call ASAP7_LIBS,$(2)) $(LANE_MACRO_LIB)' VIEW_NAME=isc_lane_$(1) \
-	  VIEW_LIB=$$@ $(PNR) $(LANE_FLOW)/views.tcl,timing view $(2))
+$(1)/isc_lane_ss.lib: $(1)/views.stamp
+	$$(call run_stage,$$(call lane_view_env,$(1)) LIB_FILES='$$(call ASAP7_LIBS,SS) $$(LANE_MACRO_LIB)' VIEW_NAME=isc_lane_ss \
+	  VIEW_LIB=$$@ $$(PNR) $$(LANE_FLOW)/views.tcl,timing view SS)
+
+$(1)/isc_lane_tt.lib: $(1)/views.stamp
+	$$(call run_stage,$$(call lane_view_env,$(1)) LIB_FILES='$$(call ASAP7_LIBS,TT) $$(LANE_MACRO_LIB)' VIEW_NAME=isc_lane_tt \
+	  VIEW_LIB=$$@ $$(PNR) $$(LANE_FLOW)/views.tcl,timing view TT)
+
+$(1)/isc_lane_ff.lib: $(1)/views.stamp
+	$$(call run_stage,$$(call lane_view_env,$(1)) LIB_FILES='$$(call ASAP7_LIBS,FF) $$(LANE_MACRO_LIB)' VIEW_NAME=isc_lane_ff \
+	  VIEW_LIB=$$@ $$(PNR) $$(LANE_FLOW)/views.tcl,timing view FF)
+
+$(1)/isc_lane.lef: $(1)/views.stamp
+	$$(call run_stage,$$(call lane_view_env,$(1)) LIB_FILES='$$(call ASAP7_LIBS,SS) $$(LANE_MACRO_LIB)' VIEW_LEF=$$@ \
+	  $$(PNR) $$(LANE_FLOW)/views.tcl,abstract)
 endef
-$(eval $(call lane_view,ss,SS))
-$(eval $(call lane_view,tt,TT))
-$(eval $(call lane_view,ff,FF))
 
-$(LANE)/isc_lane.lef: $(LANE)/views.stamp
-	$(call run_stage,$(LANE_VIEW_ENV) LIB_FILES='$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB)' VIEW_LEF=$@ \
-	  $(PNR) $(LANE_FLOW)/views.tcl,abstract)
+$(eval $(call lane_outputs,$(LANE)))
 
 # an engineering change on any stage's database, as OpenROAD commands in ECO_SCRIPT; a routed one is routed again
 ECO_FROM ?= 4_cts
