@@ -1,14 +1,17 @@
-# every bench run of design.json in the simulator; reset_random starts the design from a two-state random state
+# every bench run of a design file in the simulator, with the memory models and the clock gate's stand-in from
+# the tree that holds its RTL; reset_random starts the design from a two-state random state
 SIM_BENCH ?= build/sim_bench
+SIM_BENCH_DESIGN ?= design.json
 SIM_BENCH_THREADS ?= 2
 SIM_RANDOM_START = --two-state=random:1 --two-state-module isc_top
 
 .PHONY: sim-bench
 sim-bench:
 	@mkdir -p $(SIM_BENCH) && rm -f $(SIM_BENCH)/failed
-	@{ ls rtl/models/*.sv tests/clock_gate_model.sv; \
-	   python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"; } > $(SIM_BENCH)/files.f
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | sed 's/ *+verilator+[^ ]*//g' | \
+	@root=$$(python3 -c "import json; print(json.load(open('$(SIM_BENCH_DESIGN)'))['files'][0].rpartition('rtl/')[0])"); \
+	 { ls $${root}rtl/models/*.sv $${root}tests/clock_gate_model.sv; \
+	   python3 -c "import json; d = json.load(open('$(SIM_BENCH_DESIGN)')); print('\n'.join(d['files'] + d['bench']['files']))"; } > $(SIM_BENCH)/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('$(SIM_BENCH_DESIGN)'))['bench']['plusargs']))" | sed 's/ *+verilator+[^ ]*//g' | \
 	  while read args; do \
 	    name=$$(echo $$args | sed 's/^+test=//; s/ .*//'); \
 	    options=$$(case $$name in reset_random) echo "$(SIM_RANDOM_START)";; esac); \
