@@ -50,3 +50,4 @@ signoff:
 
 # the views handed to chip integration
 include flow/handoff.mk
+include eco/eco1/src.mk
