@@ -51,3 +51,4 @@ signoff:
 # the views handed to chip integration
 include flow/handoff.mk
 include eco/eco1/src.mk
+include eco/eco1/layout.mk

@@ -60,7 +60,8 @@ of a compensated pixel, with input code x:
    0 .. 16383, where k is the term's ``DECAY`` value.
 #. Residual: R = floor((sum over the terms of u * w_i) / 4096), where w_i is
    the term's ``WEIGHT`` value. R is at most 16 bits.
-#. Predistortion: y = x - floor(G * R / 4096) - O, clamped to 0 .. 1023.
+#. Predistortion: y = x - floor((G * R + 2048) / 4096) - O, clamped to
+   0 .. 1023. Release 1.0 takes the correction as floor(G * R / 4096).
 #. Recompress: with f = 14 - w, the term's new code is
    min(2^w - 1, floor((u + r) / 2^f)), where r is the top f bits of the
    16-bit value {e, e} and e = (j + 37 * F) mod 256. Here j is the lane's
@@ -72,9 +73,18 @@ The dither r keeps a term from sticking when its change in one frame is less
 than one code step, and it varies from frame to frame so that the rounding
 error of one pixel averages out over time.
 
+Revision 1.1 rounds the correction to the nearest code. The floor of
+release 1.0 leaves a compensated code between zero and one code above the
+exact value x - G * R / 4096 - O, half a code on average, so the residual
+image is under-cancelled by that much in every compensated pixel. The offset
+O is an integer and cannot take the half code out. With the rounding the
+error lies within half a code either way and averages out.
+
 Pixels that are not compensated leave with y = x. The reference model in
 ``model/`` computes every step above bit-exactly, and the testbench compares
-every output pixel and every drained word with it.
+every output pixel and every drained word with it. Release 1.0's RTL, model
+and testbench stay as they are; revision 1.1 applies the patches in
+``eco/eco1/`` to a copy of them.
 
 Lane partition
 --------------
@@ -219,3 +229,13 @@ so the lane keeps its core of 58.428 x 112.32 um and its die of
 59.508 x 113.400 um (6,748.2 um2). The top's die follows from the lane
 outline and the bank column as derived in *Floorplan and power grid*,
 section "Top floorplan": 246.78 x 249.624 um (61,602 um2).
+
+Revision 1.1 is the first change after release 1.0 and is made as an
+engineering change order. Its RTL change is one constant of the
+predistortion (``eco/eco1/rtl.patch``). Make applies it, with the patches of
+the model and the testbench, to a copy in the build folder, synthesizes the
+changed lane, copies the fan-in cones of the registers whose next state
+differs into release 1.0's routed lane and routes the touched nets again
+(``eco/eco1/layout.mk``). The outlines, pins and the top's layout do not
+change. Its record in runs/ is *Engineering change 1: correction rounded to
+nearest*.
