@@ -2,7 +2,11 @@ ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
-CHECKS ?= build/checks
+# release 1.0 with an empty revision, revision 1.1 with eco1; the revision picks the data that the checks read
+CHECK_REVISION ?=
+CHECK_SUFFIX = $(if $(CHECK_REVISION),_$(CHECK_REVISION))
+
+CHECKS ?= build/checks$(CHECK_SUFFIX)
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
 CHECK_KIT ?= $(FLOW_HOME)/platforms/asap7
@@ -28,19 +32,21 @@ CHECK_BANK_ADDRESS = addr_in
 CHECK_BANKS = 8
 CHECK_LANE_WORD_REGISTER = u_decompress.word
 CHECK_CLOCK_PORT = clk
-CHECK_DESIGN = design.json
+CHECK_DESIGN ?= $(if $(CHECK_REVISION),designs/isc_top_$(CHECK_REVISION).json,design.json)
 CHECK_SDC_func = constraints/isc_top.func.sdc
 CHECK_SDC_shift = constraints/isc_top.shift.sdc
 CHECK_MODES = func shift
 CHECK_CORNERS = SS FF
 
 # final netlists and parasitics, as the sign-off command exports them
-CHECK_TOP_FINAL ?= build/signoff/isc_top/layout/final.v
-CHECK_LANE_FINAL ?= build/signoff/isc_lane/layout/final.v
-CHECK_TOP_SPEF_SS ?= build/signoff/isc_top/parasitics/SS.spef
-CHECK_TOP_SPEF_FF ?= build/signoff/isc_top/parasitics/FF.spef
-CHECK_LANE_SPEF_SS ?= build/signoff/isc_lane/parasitics/SS.spef
-CHECK_LANE_SPEF_FF ?= build/signoff/isc_lane/parasitics/FF.spef
+CHECK_TOP_SIGNOFF ?= build/signoff/isc_top$(CHECK_SUFFIX)
+CHECK_LANE_SIGNOFF ?= build/signoff/isc_lane$(CHECK_SUFFIX)
+CHECK_TOP_FINAL ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_LANE_FINAL ?= $(CHECK_LANE_SIGNOFF)/layout/final.v
+CHECK_TOP_SPEF_SS ?= $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
+CHECK_TOP_SPEF_FF ?= $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
+CHECK_LANE_SPEF_SS ?= $(CHECK_LANE_SIGNOFF)/parasitics/SS.spef
+CHECK_LANE_SPEF_FF ?= $(CHECK_LANE_SIGNOFF)/parasitics/FF.spef
 
 # netlists or DEFs for the threshold mix
 CHECK_VT_TOP ?= $(CHECK_TOP_FINAL)
@@ -104,27 +110,46 @@ bank_latency = scripts/bank_latency --name '$(1)' --run '$(CHECK_SIM_NETLIST)' -
 
 CHECK_TARGETS = check-flat-timing check-clock-tree check-bank-paths check-vt-mix check-reset-rtl check-reset-netlist \
   check-scan-lane check-scan-top check-bank-latency check-faults
-.PHONY: checks $(CHECK_TARGETS)
-$(CHECK_TARGETS): NUM_CORES = $(CHECK_THREADS)
 
-check-flat-timing:
+# one target a timing session, so that make -j runs them side by side
+FLAT_TIMING_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner)))
+CLOCK_TREE_SESSIONS = $(addprefix check-clock-tree-,$(CHECK_CORNERS))
+BANK_PATH_SESSIONS = $(addprefix check-bank-paths-,$(CHECK_CORNERS))
+CHECK_SESSIONS = $(FLAT_TIMING_SESSIONS) $(CLOCK_TREE_SESSIONS) $(BANK_PATH_SESSIONS)
+
+.PHONY: checks own-checks $(CHECK_TARGETS) $(CHECK_SESSIONS)
+$(CHECK_TARGETS) $(CHECK_SESSIONS): NUM_CORES = $(CHECK_THREADS)
+
+# a session target succeeds whatever the session did, and leaves the verdict to its check; the old report goes
+# first, because a session that stops early would leave it to be read again
+session_run = rm -f $(4).rpt $(4).tsv $(4).details $(4).exit; $(call check_session,$(1),$(2),$(3),$(4))
+session_mode = $(word 1,$(subst -, ,$(1)))
+session_corner = $(lastword $(subst -, ,$(1)))
+
+$(FLAT_TIMING_SESSIONS): check-flat-timing-%:
 	@mkdir -p $(CHECKS)/flat_timing
+	@$(call session_run,scripts/flat_timing.tcl,$(call session_mode,$*),$(call session_corner,$*),$(CHECKS)/flat_timing/$(subst -,_,$*))
+
+$(CLOCK_TREE_SESSIONS): check-clock-tree-%:
+	@mkdir -p $(CHECKS)/clock_tree
+	@$(call session_run,scripts/clock_tree.tcl,func,$*,$(CHECKS)/clock_tree/$*)
+
+$(BANK_PATH_SESSIONS): check-bank-paths-%:
+	@mkdir -p $(CHECKS)/bank_paths
+	@$(call session_run,scripts/bank_paths.tcl,func,$*,$(CHECKS)/bank_paths/$*)
+
+check-flat-timing: $(FLAT_TIMING_SESSIONS)
 	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_session,scripts/flat_timing.tcl,$(mode),$(corner),$(CHECKS)/flat_timing/$(mode)_$(corner)); \
 	  $(call check_verdict,$(CHECKS)/flat_timing/$(mode)_$(corner),flat timing $(mode) $(corner));)) \
 	$(call check_total,flat timing)
 
-check-clock-tree:
-	@mkdir -p $(CHECKS)/clock_tree
+check-clock-tree: $(CLOCK_TREE_SESSIONS)
 	@status=0; $(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_session,scripts/clock_tree.tcl,func,$(corner),$(CHECKS)/clock_tree/$(corner)); \
 	  $(call check_verdict,$(CHECKS)/clock_tree/$(corner),clock tree $(corner));) \
 	$(call check_total,clock tree)
 
-check-bank-paths:
-	@mkdir -p $(CHECKS)/bank_paths
+check-bank-paths: $(BANK_PATH_SESSIONS)
 	@status=0; $(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_session,scripts/bank_paths.tcl,func,$(corner),$(CHECKS)/bank_paths/$(corner)); \
 	  $(call check_verdict,$(CHECKS)/bank_paths/$(corner),bank paths $(corner));) \
 	tclsh scripts/bank_paths.tcl table $(CHECKS)/bank_paths/table.rst \
 	  $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/bank_paths/$(corner).tsv) || status=1; \
@@ -157,40 +182,73 @@ fault_run = mkdir -p $(FAULTS)/$(1); { $(3); } > $(FAULTS)/$(1)/run.log 2>&1; re
     echo "fault $(1): caught"; grep -E '$(2)' $(FAULTS)/$(1)/run.log | head -3 | cut -c1-200; \
   else echo "fault $(1): NOT caught, see $(FAULTS)/$(1)/run.log"; status=1; fi;
 
-check-faults:
-	@status=0; \
-	$(call fault_run,flat_timing,^FAIL: setup fails at [0-9]+ endpoints in mode func, \
+FAULT_RUNS = flat_timing clock_tree bank_paths vt_mix reset reset_netlist scan_enable scan_cut bank_latency
+FAULT_TARGETS = $(addprefix check-fault-,$(FAULT_RUNS))
+.PHONY: $(FAULT_TARGETS)
+$(FAULT_TARGETS): NUM_CORES = $(CHECK_THREADS)
+
+check-fault-flat_timing:
+	@status=0; $(call fault_run,flat_timing,^FAIL: setup fails at [0-9]+ endpoints in mode func, \
 	  python3 tests/faults/flat_timing_fast_clock.py $(CHECK_SDC_func) $(FAULTS)/flat_timing/fast.sdc && \
 	  $(check_again) check-flat-timing CHECKS=$(FAULTS)/flat_timing CHECK_MODES=func \
-	    CHECK_SDC_func=$(FAULTS)/flat_timing/fast.sdc) \
-	$(call fault_run,clock_tree,^FAIL: mean of u_lane2 against the top, \
+	    CHECK_SDC_func=$(FAULTS)/flat_timing/fast.sdc) exit $$status
+
+check-fault-clock_tree:
+	@status=0; $(call fault_run,clock_tree,^FAIL: mean of u_lane2 against the top, \
 	  python3 tests/faults/clock_tree_late_lane.py $(CHECK_TOP_FINAL) $(FAULTS)/clock_tree/top.v u_lane2 8 && \
-	  $(check_again) check-clock-tree CHECKS=$(FAULTS)/clock_tree CHECK_TOP_FINAL=$(FAULTS)/clock_tree/top.v) \
-	$(call fault_run,bank_paths,^FAIL: [0-9]+ pairs take other than $(CHECK_BANK_STAGES) register stages, \
+	  $(check_again) check-clock-tree CHECKS=$(FAULTS)/clock_tree CHECK_TOP_FINAL=$(FAULTS)/clock_tree/top.v) exit $$status
+
+check-fault-bank_paths:
+	@status=0; $(call fault_run,bank_paths,^FAIL: [0-9]+ pairs take other than $(CHECK_BANK_STAGES) register stages, \
 	  python3 tests/faults/bank_paths_short_return.py $(CHECK_TOP_FINAL) $(FAULTS)/bank_paths/top.v \
 	    'u_crossbar.g_lane[2].return_q[' && \
-	  $(check_again) check-bank-paths CHECKS=$(FAULTS)/bank_paths CHECK_TOP_FINAL=$(FAULTS)/bank_paths/top.v) \
-	$(call fault_run,vt_mix,^FAIL: $(CHECK_LANE_MODULE) .*over the limit, \
+	  $(check_again) check-bank-paths CHECKS=$(FAULTS)/bank_paths CHECK_TOP_FINAL=$(FAULTS)/bank_paths/top.v) exit $$status
+
+check-fault-vt_mix:
+	@status=0; $(call fault_run,vt_mix,^FAIL: $(CHECK_LANE_MODULE) .*over the limit, \
 	  python3 tests/faults/vt_mix_fast_lane.py $(CHECK_VT_LANE) $(FAULTS)/vt_mix/lane.v && \
-	  $(check_again) check-vt-mix CHECK_VT_LANE=$(FAULTS)/vt_mix/lane.v) \
-	$(call fault_run,reset,reset_xcheck: pix_out_valid is X or Z at [1-9], \
+	  $(check_again) check-vt-mix CHECK_VT_LANE=$(FAULTS)/vt_mix/lane.v) exit $$status
+
+check-fault-reset:
+	@status=0; $(call fault_run,reset,reset_xcheck: pix_out_valid is X or Z at [1-9], \
 	  python3 tests/faults/reset_unreset_valid.py $(CHECK_DESIGN) $(FAULTS)/reset && \
-	  $(check_again) check-reset-rtl CHECKS=$(FAULTS)/reset CHECK_DESIGN=$(FAULTS)/reset/design.json) \
-	$(call fault_run,reset_netlist,reset_xcheck: pix_out_valid is X or Z at [1-9], \
+	  $(check_again) check-reset-rtl CHECKS=$(FAULTS)/reset CHECK_DESIGN=$(FAULTS)/reset/design.json) exit $$status
+
+check-fault-reset_netlist:
+	@status=0; $(call fault_run,reset_netlist,reset_xcheck: pix_out_valid is X or Z at [1-9], \
 	  python3 tests/faults/reset_hold_output.py $(CHECK_TOP_FINAL) $(FAULTS)/reset_netlist/top.v pix_out_valid && \
 	  $(check_again) check-reset-netlist CHECKS=$(FAULTS)/reset_netlist CHECK_TOP_FINAL=$(FAULTS)/reset_netlist/top.v) \
-	$(call fault_run,scan_enable,scan_shift: chain [0-9]+ (of [0-9]+ flops )?gives, \
+	exit $$status
+
+check-fault-scan_enable:
+	@status=0; $(call fault_run,scan_enable,scan_shift: chain [0-9]+ (of [0-9]+ flops )?gives, \
 	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_FINAL) $(FAULTS)/scan_enable/lane.v enable 100 && \
 	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_enable CHECK_LANE_FINAL=$(FAULTS)/scan_enable/lane.v) \
-	$(call fault_run,scan_cut,^FAIL: chain [0-9]+ ends after, \
+	exit $$status
+
+check-fault-scan_cut:
+	@status=0; $(call fault_run,scan_cut,^FAIL: chain [0-9]+ ends after, \
 	  python3 tests/faults/scan_chain_faults.py $(CHECK_LANE_FINAL) $(FAULTS)/scan_cut/lane.v cut 100 && \
-	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_cut CHECK_LANE_FINAL=$(FAULTS)/scan_cut/lane.v) \
-	$(call fault_run,bank_latency,lane 2 group [0-9]+ slot [01] at edge [0-9]+: 8 cycles from bank, \
+	  $(check_again) check-scan-lane CHECKS=$(FAULTS)/scan_cut CHECK_LANE_FINAL=$(FAULTS)/scan_cut/lane.v) exit $$status
+
+check-fault-bank_latency:
+	@status=0; $(call fault_run,bank_latency,lane 2 group [0-9]+ slot [01] at edge [0-9]+: 8 cycles from bank, \
 	  python3 tests/faults/bank_latency_late_return.py $(CHECK_TOP_FINAL) $(FAULTS)/bank_latency/top.v u_lane2 && \
 	  $(check_again) check-bank-latency CHECKS=$(FAULTS)/bank_latency CHECK_TOP_FINAL=$(FAULTS)/bank_latency/top.v) \
 	exit $$status
 
-# every check, run to the end, failing if any fails
+# the aggregates run every part to the end, side by side under make -j, and fail if any part fails
+check-faults:
+	@$(check_again) -k $(FAULT_TARGETS)
+
 checks:
-	@status=0; for check in $(filter-out check-faults,$(CHECK_TARGETS)); do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || status=1; done; exit $$status
+	@$(check_again) -k $(filter-out check-faults,$(CHECK_TARGETS))
+
+# every own check and proof within OWN_CORES; a job is a session or a simulation of CHECK_THREADS threads, or a
+# proof of one, and the parts are given as goals directly so that no waiting aggregate holds a job
+OWN_CORES ?= 12
+OWN_JOBS ?= $(or $(filter-out 0,$(shell expr $(OWN_CORES) / $(CHECK_THREADS))),1)
+
+own-checks:
+	@$(check_again) -j $(OWN_JOBS) -k --output-sync=target $(FORMAL_GOALS) \
+	  $(filter-out check-faults,$(CHECK_TARGETS)) $(FAULT_TARGETS)
