@@ -14,9 +14,14 @@ name their run in the text.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into
-``build/handoff/``, and ``make handoff-check`` reads each one back with the
-tool that consumes it (*Hand-off set and the reading of its views*, in runs/).
+The current set is revision 1.1. It changes the lane alone, whose
+predistortion rounds its correction to the nearest code instead of flooring
+it, and it keeps the interface of release 1.0. ``make handoff`` builds the
+set of revision 1.1 into ``build/handoff/``, and ``make handoff
+HANDOFF_REVISION=1.0`` builds the set of release 1.0 into
+``build/handoff_1.0/``. ``make handoff-check`` reads each view of the chosen
+revision back with the tool that consumes it (*Hand-off set and the reading
+of its views*, in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +55,40 @@ corner does not leak into another. The eight write-back bits that the lane
 ties low (bits 31:30 of each slice) have no timing arc in the lane's views.
 The constraints stand alone: they source nothing and name the clock
 reference of each corner as numbers.
+
+Revision 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top of revision 1.1 is release 1.0's database, so its netlist and
+parasitics are the same files. Its flat GDS takes the changed lane, and its
+timing views were written again on the changed lane's views. ``make
+handoff-compare`` compares the two sets file by file and writes the tables
+below. The abstracts and the pins of both levels are unchanged, and so are
+the arcs of every timing view. The changed files are the lane's netlist,
+parasitics, GDS and timing views, the merged GDS, the top's timing views and
+the resolved constraints.
+
+.. include:: tables/handoff_files.rst
+
+The top's GDS with the lanes as references is streamed again from the same
+DEF, and differs from release 1.0's in the dates of writing only. The
+constraints are resolved again on each revision's layout. The lane's mean
+clock arrival moved by 0.13 to 0.28 ps with the change, and its reference
+register is another one at every corner, so its port delays moved by less
+than 1 ps. The top's moved only at TT, by less than 0.1 ps. The area that
+the timing views give is that of the cells inside the block, not of the
+outline, so it grows with the cells that the change added: 41.5 um2 in the
+lane and four times that in the top.
+
+.. include:: tables/handoff_liberty.rst
+
+Every arc of the lane's views moved, by 0.35 ps at SS on the median arc.
+Five arcs moved by more than 2 ps: the clock-to-output delay of
+``wr_data[32]``, ``wr_data[66]`` and ``wr_data[103]`` grew by up to 38.4 ps
+at SS, and that of ``scan_out[1]`` by 3.5 ps. In the top's views only the
+setup and hold of the scan inputs and of ``scan_en`` and the clock tree arcs
+moved, by at most 0.45 ps. Both revisions pass the hand-off checks, with
+every view within 5 ps of the flat timing of its own layout.
 
 Clock
 -----

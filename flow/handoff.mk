@@ -1,7 +1,28 @@
 # the set handed to chip integration, gathered afresh from both levels' final layouts and views
-HANDOFF ?= build/handoff
-HANDOFF_CHECKS ?= $(CHECKS)/handoff
-HANDOFF_FLOW ?= lane-gds lane-views top-gds top-views
+HANDOFF_REVISION ?= 1.1
+HANDOFF_REVISIONS = 1.0 1.1
+ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
+$(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
+endif
+
+# release 1.0
+HANDOFF_DIR_1.0 = build/handoff_1.0
+HANDOFF_LANE_1.0 = $(LANE)
+HANDOFF_TOP_VIEWS_1.0 = $(TOP)
+HANDOFF_FLOW_1.0 = lane-gds lane-views top-gds top-views
+
+# revision 1.1 changes the lane alone: the top's database, netlist, parasitics and DEF stay release 1.0's, while its
+# flat GDS and its views are rebuilt on the changed lane
+HANDOFF_DIR_1.1 = build/handoff
+HANDOFF_LANE_1.1 = $(ECO1_LANE)
+HANDOFF_TOP_VIEWS_1.1 = $(ECO1_TOP)
+HANDOFF_FLOW_1.1 = eco1-lane-gds eco1-lane-views eco1-top-gds eco1-top-views
+
+HANDOFF ?= $(HANDOFF_DIR_$(HANDOFF_REVISION))
+HANDOFF_LANE ?= $(HANDOFF_LANE_$(HANDOFF_REVISION))
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_VIEWS_$(HANDOFF_REVISION))
+HANDOFF_CHECKS ?= $(CHECKS)/$(notdir $(HANDOFF))
+HANDOFF_FLOW ?= $(HANDOFF_FLOW_$(HANDOFF_REVISION))
 HANDOFF_LEVELS = isc_lane isc_top
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
@@ -21,11 +42,11 @@ HANDOFF_TIED_isc_lane = wr_data[30] wr_data[31] wr_data[62] wr_data[63] wr_data[
 
 # the lane is timed alone, the top flat over both levels as sign-off reads it: $(1) corner, $(2) log stem
 handoff_flat = CHECK_LIBERTY='$(call ASAP7_LIBS,$(1)) $(TOP_BANK_LIB) $(LANE_MACRO_LIB)' \
-  CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_LANE_NETLIST=$(LANE)/6_final.v CHECK_TOP_SPEF=$(TOP)/6_final.spef \
-  CHECK_LANE_SPEF=$(LANE)/6_final.spef CHECK_TOP_MODULE=$(CHECK_TOP_MODULE) CHECK_LANE_MODULE=$(CHECK_LANE_MODULE) \
+  CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_LANE_NETLIST=$(HANDOFF_LANE)/6_final.v CHECK_TOP_SPEF=$(TOP)/6_final.spef \
+  CHECK_LANE_SPEF=$(HANDOFF_LANE)/6_final.spef CHECK_TOP_MODULE=$(CHECK_TOP_MODULE) CHECK_LANE_MODULE=$(CHECK_LANE_MODULE) \
   CHECK_LANES=$(CHECK_LANES) CHECK_REPORT=$(2).flat.rpt CHECK_DETAILS=$(2).flat.details
 handoff_read_isc_lane = SDC_READ=layout TIMING_READ=layout LIB_FILES='$(call ASAP7_LIBS,$(1)) $(LANE_MACRO_LIB)' \
-  STAGE_INPUT=$(LANE)/6_final.odb STAGE_SPEF=$(LANE)/6_final.spef
+  STAGE_INPUT=$(HANDOFF_LANE)/6_final.odb STAGE_SPEF=$(HANDOFF_LANE)/6_final.spef
 handoff_read_isc_top = SDC_READ=flat TIMING_READ=flat $(call handoff_flat,$(1),$(2))
 handoff_view_libs_isc_lane = $(call ASAP7_LIBS,$(1)) $(LANE_MACRO_LIB)
 handoff_view_libs_isc_top = $(call ASAP7_LIBS,$(1)) $(TOP_BANK_LIB)
@@ -41,14 +62,16 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-set
 
 handoff-set: $(HANDOFF)/isc_top.gds $(HANDOFF_SDC)
-	cp $(TOP)/6_final.gds $(HANDOFF)/isc_top_flat.gds
-	cp $(LANE)/6_final.gds $(HANDOFF)/isc_lane.gds
-	cp $(TOP)/isc_top.lef $(TOP)/isc_top_ss.lib $(TOP)/isc_top_tt.lib $(TOP)/isc_top_ff.lib $(HANDOFF)/
-	cp $(LANE)/isc_lane.lef $(LANE)/isc_lane_ss.lib $(LANE)/isc_lane_tt.lib $(LANE)/isc_lane_ff.lib $(HANDOFF)/
+	cp $(HANDOFF_TOP_VIEWS)/6_final.gds $(HANDOFF)/isc_top_flat.gds
+	cp $(HANDOFF_LANE)/6_final.gds $(HANDOFF)/isc_lane.gds
+	cp $(HANDOFF_TOP_VIEWS)/isc_top.lef $(HANDOFF_TOP_VIEWS)/isc_top_ss.lib $(HANDOFF_TOP_VIEWS)/isc_top_tt.lib \
+	  $(HANDOFF_TOP_VIEWS)/isc_top_ff.lib $(HANDOFF)/
+	cp $(HANDOFF_LANE)/isc_lane.lef $(HANDOFF_LANE)/isc_lane_ss.lib $(HANDOFF_LANE)/isc_lane_tt.lib $(HANDOFF_LANE)/isc_lane_ff.lib \
+	  $(HANDOFF)/
 	cp $(TOP)/6_final.v $(HANDOFF)/isc_top.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/isc_top.spef
-	cp $(LANE)/6_final.v $(HANDOFF)/isc_lane.v
-	cp $(LANE)/6_final.spef $(HANDOFF)/isc_lane.spef
+	cp $(HANDOFF_LANE)/6_final.v $(HANDOFF)/isc_lane.v
+	cp $(HANDOFF_LANE)/6_final.spef $(HANDOFF)/isc_lane.spef
 	cd $(HANDOFF) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | grep -vc logs) files in $(HANDOFF)"
 
@@ -56,7 +79,7 @@ handoff-set: $(HANDOFF)/isc_top.gds $(HANDOFF_SDC)
 # isc_lane cell, which the lane's own GDS fills
 $(HANDOFF)/isc_top.gds: FORCE
 	@mkdir -p $(@D)/logs
-	$(call run_stage,$(call stream_gds,$(TOP)/6_final.def,$(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(abspath $(TOP_LANE_LEF)),\
+	$(call run_stage,$(call stream_gds,$(TOP)/6_final.def,$(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(abspath $(HANDOFF_LANE)/isc_lane.lef),\
 	  $(ASAP7_CELL_GDS),$(TOP_BLACK_BOXES)|$(LANE_MASTER_NAME)),GDS with the lanes as references,isc_top_gds)
 
 # port budgets on the mean clock arrival, resolved to numbers for each mode and corner
@@ -123,3 +146,15 @@ handoff-check:
 	  THROUGH_PINS='u_lane*/scan_in[*] u_lane*/scan_out[*]',$(PNR)) \
 	  tail -1 $(HANDOFF_CHECKS)/isc_top.shift.$(corner).lanes.rpt;) \
 	echo "hand-off checks: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+# revision 1.1 against release 1.0, file by file; both sets must have been built
+HANDOFF_BEFORE ?= $(HANDOFF_DIR_1.0)
+HANDOFF_AFTER ?= $(HANDOFF_DIR_1.1)
+HANDOFF_COMPARE ?= $(CHECKS)/handoff_compare
+
+.PHONY: handoff-compare
+handoff-compare:
+	@mkdir -p $(HANDOFF_COMPARE)
+	@python3 flow/handoff/compare_sets.py --before $(HANDOFF_BEFORE) --after $(HANDOFF_AFTER) \
+	  --files-table $(DOC_TABLES)/handoff_files.rst --liberty-table $(DOC_TABLES)/handoff_liberty.rst \
+	  > $(HANDOFF_COMPARE)/compare.txt 2>&1; status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; exit $$status

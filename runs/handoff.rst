@@ -257,3 +257,139 @@ Open
   ``scripts/flat_timing.tcl`` also stopped there on the lane alone.
 - The deliberate faults of the first run were made by hand and have no make
   target.
+
+Revision 1.1
+------------
+
+Revision 1.1 changes the lane alone (the predistortion's correction rounded
+to nearest). Its set was gathered from the changed lane's final data and
+views, the top's release 1.0 database, netlist, parasitics and DEF, and the
+top's flat GDS and views rebuilt on the changed lane. Release 1.0's set was
+gathered again into its own folder from the release data. The run used the
+scripts of commit 1cfc561 with the hand-off files not yet committed. The
+flow targets of both revisions found every stage up to date and rebuilt
+nothing; each stage's inputs were checked against its stamp beforehand.
+
+.. code-block:: text
+
+   make handoff HANDOFF_REVISION=1.0
+   make handoff
+   make handoff-check HANDOFF_REVISION=1.0
+   make handoff-check
+   make handoff-compare
+
+With ``HANDOFF_REVISION=1.0`` the commands that make gives for the set and
+its checks are those of the release's own hand-off, but for the folders
+(``build/handoff_1.0`` and ``build/checks/handoff_1.0``), and the check
+reproduced the figures of the release run above to the last digit.
+
+.. list-table:: Verdicts of ``make handoff-check``
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Check
+     - Release 1.0
+     - Revision 1.1
+   * - GDS, abstracts, scan arcs (both levels, SS, TT, FF)
+     - PASS
+     - PASS
+   * - parasitics, lane
+     - PASS, 40 drivers without, none with loads
+     - PASS, 115 drivers without, none with loads
+   * - parasitics, top
+     - PASS, 12 drivers without, none with loads
+     - PASS, 12 drivers without, none with loads
+   * - port timing, both levels, modes and corners, and the top's shift
+       paths through the lanes at SS and FF
+     - PASS
+     - PASS
+   * - last line
+     - ``hand-off checks: PASS``
+     - ``hand-off checks: PASS``
+
+.. list-table:: Largest differences over all groups, in ps, both modes alike
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Resolved against written, outputs (SS / TT / FF)
+     - Liberty against flat, both resolved (SS / TT / FF)
+   * - top
+     - 1.0
+     - -41.91 / -22.82 / -30.44
+     - -1.46 / +1.30 / -1.45
+   * - top
+     - 1.1
+     - -41.91 / -22.83 / -30.44
+     - -1.46 / +1.30 / -1.45
+   * - lane
+     - 1.0
+     - -13.35 / -9.34 / -3.18
+     - -1.11 / -0.71 / -0.59
+   * - lane
+     - 1.1
+     - -13.35 / -9.23 / -10.76
+     - -1.11 / -0.72 / -0.60
+
+The lane's resolved constraints at FF now lose 10.76 ps on an output against
+the constraints as written, where release 1.0's lost 3.18 ps. Its reference
+register at FF is another one, with 0.93 ps more early arrival, and the
+credit that a number cannot carry depends on which register it is. The loss
+is pessimistic, as before.
+
+``make handoff-compare`` wrote the two tables of the integration notes
+(section "Hand-off views"). In short:
+
+.. list-table:: Revision 1.1 against release 1.0
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Files
+     - Against release 1.0
+     - Figures (release to revision)
+   * - ``isc_lane.lef``, ``isc_top.lef``
+     - identical
+     -
+   * - ``isc_top.v``, ``isc_top.spef``
+     - identical
+     - 52,286 cells, 54,313 nets; 54,301 nets in the extraction
+   * - ``isc_lane.v``
+     - changed
+     - 21,597 to 21,921 cells, 25,166 to 25,565 nets
+   * - ``isc_lane.spef``
+     - changed
+     - 25,165 to 25,528 nets, 12,421.4 to 13,318.9 fF
+   * - ``isc_lane_{ss,tt,ff}.lib``
+     - changed
+     - every one of 752 arcs moved; clock-to-output up to +38.4 ps at SS
+       (``wr_data[32]``), setup and hold up to 1.6 ps; pins and arcs
+       unchanged; area 3,477.863 to 3,519.402 um2
+   * - ``isc_top_{ss,tt,ff}.lib``
+     - changed
+     - 18 or 19 of 1,060 arcs moved, at most 0.45 ps; pins and arcs
+       unchanged; area 33,972.513 to 34,138.669 um2
+   * - ``isc_lane.gds``, ``isc_top_flat.gds``
+     - changed
+     - the ``isc_lane`` cell alone, 159,822 to 165,162 shapes
+   * - ``isc_top.gds``
+     - changed
+     - same records but for the dates of writing
+   * - ``isc_lane.*.sdc``
+     - changed
+     - port delays moved by at most 0.93 ps
+   * - ``isc_top.*.sdc``
+     - changed
+     - at TT port delays moved by at most 0.07 ps; at SS and FF the comment
+       on the mean clock arrival alone
+
+The comparison fails on a bad input. With ``isc_lane.spef`` removed from a
+copy of the revision's set it ended with ``FAIL: isc_lane.spef: in
+build/handoff_1.0 only`` and ``hand-off comparison: FAIL``, and with a copy
+whose ``isc_top_tt.lib`` was cut short with ``FAIL: ...isc_top_tt.lib: 2684
+braces open and 2680 closed``. Neither wrote a table.
+
+Not run: sign-off on either revision, the flow stages (up to date), the
+deliberate faults of the hand-off checks on revision 1.1, and the
+equivalence of the changed lane, which belongs to the change's own record.
+The top's GDS with the lanes as references is written with dates, so its
+checksum differs between two runs on the same data.
