@@ -11,7 +11,7 @@ include formal/formal.mk
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-test bench bench-top bench-lane ci-top signoff
+.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 ci-top signoff signoff-levels signoff-proofs
 
 # the continuous-integration run: the README's test command
 ci: model-test bench ci-lane ci-top
@@ -19,14 +19,17 @@ ci: model-test bench ci-lane ci-top
 model-test:
 	python3 -m pytest -q model/test_isc_ref.py
 
-# lock, design and bench of each level, mutants at the top
-bench: bench-top bench-lane
+# lock, design and bench of each level, mutants at the top, and revision 1.1's lane with its model tests
+bench: bench-top bench-lane bench-lane-eco1
 
 bench-top:
 	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
 bench-lane:
 	$(SIGNOFF) run signoff/isc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
+
+bench-lane-eco1: eco1-model-test
+	$(SIGNOFF) run signoff/isc_lane_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_eco1
 
 # the top placed on the lane's views from its own flow, its floorplan check and constraints
 ci-top:
@@ -35,18 +38,40 @@ ci-top:
 	$(MAKE) --no-print-directory top-check
 	$(SIGNOFF) run signoff/isc_top.toml --early build/isc_top/4_place.def
 
-# every level from the sources to GDS, the sign-off command on each, then the project's own checks and proofs on
-# the final data, the floorplan checks, the hand-off set read back, and the documents' tables; SIGNOFF_FLAGS
-# takes --record, which writes the figures to runs/signoff.csv, or --release
+# every level of both revisions from the sources to GDS, the sign-off command on each, then the project's own checks
+# on each revision's final data, the floorplan checks, both hand-off sets read back and compared, and the documents'
+# tables; the proofs need only the RTL and run beside the layouts; SIGNOFF_FLAGS takes --record, which writes the
+# figures to runs/signoff.csv, or --release
 SIGNOFF_FLAGS ?=
+SIGNOFF_PROOF_JOBS ?= 3
 
 signoff:
-	$(MAKE) --no-print-directory lane-gds lane-views
+	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-proofs
+
+signoff-proofs:
+	$(MAKE) --no-print-directory -j 1 eco1-src
+	@status=0; \
+	$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1; \
+	exit $$status
+
+signoff-levels:
+	$(MAKE) --no-print-directory -j 1 lane-gds lane-views
 	$(SIGNOFF) run signoff/isc_lane.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory top-gds top-views
+	$(MAKE) --no-print-directory -j 1 top-gds top-views
 	$(SIGNOFF) run signoff/isc_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -k checks check-faults formal-mutants formal-fault lane-check top-check \
-	  handoff handoff-check doc-tables doc-faults
+	$(MAKE) --no-print-directory -j 1 eco1-src eco1-lane-gds eco1-lane-views eco1-lane-except eco1-lane-equivalence \
+	  eco1-top-gds eco1-top-views
+	$(SIGNOFF) run signoff/isc_lane_eco1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/isc_top_eco1.toml $(SIGNOFF_FLAGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1; \
+	$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults CHECK_REVISION=eco1 || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.0 || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-compare || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1; \
+	exit $$status
 
 # the views handed to chip integration
 include flow/handoff.mk

@@ -246,3 +246,17 @@ covers it. A row whose test or run does not exist yet says so.
      - The target is ``lane-equivalence``; the job file is named by a
        variable of the tool layer.
      - ``git grep`` outside ``tools/``
+   * - R24
+     - The predistortion floored the correction G R / 4096, so a compensated
+       code came out between zero and one code above the exact value, half a
+       code on average (+0.47 to +0.51 code per color on the workload), and
+       the residual image stayed under-cancelled by that much. The integer
+       offset cannot take it out.
+     - medium
+     - Revision 1.1 rounds the correction to nearest, as an engineering
+       change on release 1.0's routed lane. The error on the workload lies
+       within half a code, with means of -0.010 to +0.003 code.
+     - ``make eco1-rounding-error``; the model tests of the rounding
+       (``make eco1-model-test``); the bench of revision 1.1 in sign-off
+       (``isc_lane_eco1``, ``isc_top_eco1``), whose run ``reset`` also
+       holds a correction on a rounding boundary
