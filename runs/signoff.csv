@@ -17,6 +17,24 @@ isc_lane,setup_slack_ns,0.038465
 isc_lane,synth_cells,18707
 isc_lane,timed_endpoints,14366
 isc_lane,wire_length_um,81349.4
+isc_lane_eco1,bench_back_to_back_pixels_per_offered_cycle,4
+isc_lane_eco1,bench_cycles,45581
+isc_lane_eco1,bench_frames_end_ns,42470.1
+isc_lane_eco1,bench_frames_start_ns,2722.2
+isc_lane_eco1,bench_pause_pixels_per_offered_cycle,4
+isc_lane_eco1,bench_pixels_per_offered_cycle,4
+isc_lane_eco1,cell_area_um2,3293.65
+isc_lane_eco1,core_area_um2,6562.63
+isc_lane_eco1,die_area_um2,6748.21
+isc_lane_eco1,excepted_endpoints,0
+isc_lane_eco1,exceptions,2
+isc_lane_eco1,hold_slack_ns,0.010015
+isc_lane_eco1,period_ns,0.94
+isc_lane_eco1,power_mw,19.7538
+isc_lane_eco1,setup_slack_ns,0.037896
+isc_lane_eco1,synth_cells,18686
+isc_lane_eco1,timed_endpoints,14366
+isc_lane_eco1,wire_length_um,86331.7
 isc_top,bench_back_to_back_pixels_per_offered_cycle,4
 isc_top,bench_cycles,45581
 isc_top,bench_frames_end_ns,42470.1
