@@ -276,6 +276,25 @@ to 10 edges after its end. Every reset lasts at least 32 edges. The bounds
 reach S+19 and S+15, and S+49 for mutant 95, whose first compensated pixel
 at lane 1's state stage comes at S+29 at the earliest.
 
+Revision 1.1
+------------
+
+Revision 1.1 runs the same twelve runs on its patched copy of the RTL and the
+testbench, whose own model rounds the correction to nearest. Two things
+change in run ``reset``. The residual check uses gain 418, which puts the
+rounding point between 24 G and 25 G, so that a residual lowered by one still
+moves the code; gain 511 did that for the floor only. Three more frames from
+zero state take red term 2 alone in the weighted sum (stress 19, decay 1051,
+weight 4095, gain 511), so that an error of 17 or more downwards in the
+update's adder tree moves the rounded correction. They catch lane mutant 0 of
+the revision's draw, a stuck bit in that adder tree that release 1.0's run
+``odd_height`` caught only because one of its bins sat on a floor boundary.
+The revision's draw leaves the top's survivors 11, 95, 96 and 102 and the
+lane's 17 and 100 at the same lines with the same changes, and
+``formal/formal.mk`` runs the same proofs on the revision's RTL
+(``CHECK_REVISION=eco1``). The model's own tests of the rounding run in
+``make eco1-model-test``.
+
 Known weaknesses
 ----------------
 
