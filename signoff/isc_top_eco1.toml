@@ -2,10 +2,11 @@ include = "signoff/isc_top.limits.toml"
 design = "designs/isc_top_eco1.json"
 patience = 4
 
-# revision 1.1 changes only the lane: the top is release 1.0's database, and its GDS takes the changed lane
+# revision 1.1 changes only the lane: the top's layout is release 1.0's, carried over unchanged, and its GDS takes
+# the changed lane
 [files]
 synth = "build/isc_top/1_synth.v"
-def = "build/isc_top/6_final.def"
+def = "build/isc_top_eco1/6_final.def"
 gds = "build/isc_top_eco1/6_final.gds"
 
 [[mode]]

@@ -89,7 +89,12 @@ ECO1_TOP_VIEW_ENV = $(ASAP7_KIT_ENV) DESIGN_NAME=isc_top STAGE_INPUT=$(TOP)/6_fi
   SDC_FILE=$(TOP_VIEW_SDC) RESULTS_DIR=$(ECO1_TOP) REPORTS_DIR=$(ECO1_TOP)/reports
 
 .PHONY: eco1-top-gds eco1-top-views
-eco1-top-gds: $(ECO1_TOP)/6_final.gds
+eco1-top-gds: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.def
+
+# revision 1.1's top layout is release 1.0's, carried over unchanged, so that its sign-off compares the two
+$(ECO1_TOP)/6_final.def: $(TOP)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
 eco1-top-views: $(ECO1_TOP_VIEWS)
 
 $(ECO1_TOP)/6_final.gds.stamp: $(TOP)/6_final.def $(ECO1_LANE)/6_final.gds FORCE
