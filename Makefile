@@ -67,7 +67,7 @@ signoff-levels:
 	@status=0; \
 	$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1; \
 	$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults CHECK_REVISION=eco1 || status=1; \
-	$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k lane-check top-check eco1-lane-except eco1-top-layout || status=1; \
 	$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.0 || status=1; \
 	$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-compare || status=1; \
 	$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1; \

@@ -54,3 +54,22 @@ isc_top,setup_slack_ns,0.051711
 isc_top,synth_cells,31888
 isc_top,timed_endpoints,56708
 isc_top,wire_length_um,679695
+isc_top_eco1,bench_back_to_back_pixels_per_offered_cycle,4
+isc_top_eco1,bench_cycles,45581
+isc_top_eco1,bench_frames_end_ns,42470.1
+isc_top_eco1,bench_frames_start_ns,2722.2
+isc_top_eco1,bench_pause_pixels_per_offered_cycle,4
+isc_top_eco1,bench_pixels_per_offered_cycle,4
+isc_top_eco1,cell_area_um2,9053.42
+isc_top_eco1,core_area_um2,44700.1
+isc_top_eco1,die_area_um2,61602.2
+isc_top_eco1,excepted_endpoints,0
+isc_top_eco1,exceptions,2
+isc_top_eco1,hold_slack_ns,0.003798
+isc_top_eco1,period_ns,0.94
+isc_top_eco1,pixel_rate_gpixel_s,4.25532
+isc_top_eco1,power_mw,150.031
+isc_top_eco1,setup_slack_ns,0.051711
+isc_top_eco1,synth_cells,31888
+isc_top_eco1,timed_endpoints,56708
+isc_top_eco1,wire_length_um,679695

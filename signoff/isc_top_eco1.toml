@@ -32,12 +32,14 @@ gds = "build/isc_lane_eco1/6_final.gds"
 lib = { slow = "build/isc_lane_eco1/isc_lane_ss.lib", typical = "build/isc_lane_eco1/isc_lane_tt.lib", fast = "build/isc_lane_eco1/isc_lane_ff.lib" }
 report = "build/signoff/isc_lane_eco1/report.json"
 
+# the top's layout of revision 1.1 is byte for byte release 1.0's, and the frozen check refuses a start equal to
+# the final layout; so ports, netlist and clock tree are kept against release 1.0's netlist here, and placement,
+# pins, outline and the routing on every layer by make eco1-top-layout, which compares the two layouts
 [frozen]
-start = "build/isc_top/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+start = "build/isc_top/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
 
-# the change's own targets: nothing of the top's own layout changes
+# the change's own targets: nothing of the top's own netlist changes
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -47,11 +49,7 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
 
 [[inserted]]

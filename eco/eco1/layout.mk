@@ -95,6 +95,15 @@ eco1-top-gds: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.def
 $(ECO1_TOP)/6_final.def: $(TOP)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the top's layout of revision 1.1 against release 1.0's: placement, pins, outline and wires on every layer
+ECO1_TOP_START = $(TOP)/6_final.def
+
+.PHONY: eco1-top-layout
+eco1-top-layout: $(ECO1_TOP)/6_final.def
+	@if cmp -s $(ECO1_TOP_START) $<; then echo "eco1-top-layout: PASS, the top's layout equals release 1.0's"; \
+	else echo "eco1-top-layout: FAIL, the top's layout differs from release 1.0's"; \
+	  diff $(ECO1_TOP_START) $< | head -5; exit 1; fi
 eco1-top-views: $(ECO1_TOP_VIEWS)
 
 $(ECO1_TOP)/6_final.gds.stamp: $(TOP)/6_final.def $(ECO1_LANE)/6_final.gds FORCE
