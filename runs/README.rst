@@ -174,3 +174,36 @@ uncertainty unless the record says otherwise.
      - 0
      - as the run before
      - ``signoff_clean.rst``
+   * - revision 1.1 lane: changed registers' cones on release 1.0's routed lane, whole sign-off with ``--record``
+     - 85f8935
+     - lane
+     - whole sign-off, SIGNOFF PASS (29); frozen and the change's targets pass
+     - +37.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 3,293.7 of cells
+     - ``eco1.rst``
+   * - revision 1.1 top: release 1.0's layout with the changed lane, whole sign-off with ``--record``
+     - 49961ef
+     - top
+     - whole sign-off, SIGNOFF FAIL on frozen and goals: the check refuses a start equal to the final layout
+     - +51.7
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 9,053.4 of cells
+     - ``eco1.rst``
+   * - release run of revision 1.1, ``make signoff`` with ``--release`` from a clean clone and an empty build folder
+     - 9d98fd5
+     - lane and top, both revisions
+     - whole sign-off of all four configurations with the release bars, SIGNOFF PASS; every own check and proof on each revision
+     - +38.5 and +37.9 lane, +51.7 top
+     - 0
+     - +10.3 and +10.0 lane, +3.8 top (FF)
+     - 0
+     - 0
+     - as the runs before
+     - ``eco1.rst``

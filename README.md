@@ -21,58 +21,71 @@ must meet, [doc/verification.rst](doc/verification.rst) is the test plan, and
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. One `make signoff` from a clean
-checkout with an empty build folder, at commit 457d1e7, rebuilt both levels to
-GDS and gave `SIGNOFF PASS isc_lane: 28 passed` and `SIGNOFF PASS isc_top: 29
-passed` (both modes, with `--record`), and every own check, proof and fault
-run passed on the final data (record in [runs/signoff_clean.rst](runs/signoff_clean.rst)).
-`signoff/pending` is empty. The release run, `make signoff
-SIGNOFF_FLAGS=--release` at the tagged commit f6c48e9, gave `SIGNOFF PASS
-isc_lane: 29 passed` and `SIGNOFF PASS isc_top: 30 passed` with every figure
-within its record, and every own check passed again; it is recorded in the
-same file.
-The layout of commit 457d1e7 is the layout of the release: later commits
-change documents, records, the bench and the mutant proofs only.
+Revision 1.1 rounds the predistortion's correction to nearest instead of
+flooring it (specification, "Arithmetic", step 5), which takes the mean error
+of a compensated code from about +0.5 code to within 0.01; the interface,
+outlines, pins and the top's layout do not change. It is an engineering
+change on release 1.0's routed lane: 30 registers' cones copied in (510 cells
+added, 186 removed, none moved or resized, 1,083 nets routed again), with
+release 1.0's RTL, model, testbench and scripts left as tagged `v1.0`, which
+`make` still rebuilds (record: [runs/eco1.rst](runs/eco1.rst)).
 
-Open, and listed in the records: the proofs that the top's mutant survivors
-95, 102 and 11 and the lane's 17 and 100 change no defined output hold within
-their bound only (to edge S+49 for 95, S+15 to S+19 for the others), and are
-argued beyond it (runs/bench_mutants.rst; the proof of 95 came after the
-release tag);
-the DRC deck runs on a sample of windows (125 of the top's 625 and 36 of the
-lane's 72 in a run; four more draws of the top's and one of the lane's passed
-too); figures that involve the SRAMs rest on their typical-only views (10%
-derate) and are estimates in that sense.
+Release 1.1 is the commit tagged `v1.1` (9d98fd5). One `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it with an empty build folder
+rebuilt release 1.0's two levels and revision 1.1's change and gave `SIGNOFF
+PASS` at all four configurations with the release bars (`isc_lane` 28,
+`isc_top` 29, `isc_lane_eco1` 29, `isc_top_eco1` 30 passed), and every own
+check, proof and fault run passed on each revision, in 88 minutes. The clone
+lay outside the folder where the locked limits are found, so its lock check
+was not applicable there; the lock passes in the working copy at the same
+commit. Release 1.0's final DEFs from that run equal those of a `v1.0` build.
+`signoff/pending` is empty. Later commits change documents and records only.
+
+Release 1.0 is the commit tagged `v1.0` (f6c48e9), signed off by the clean
+run of commit 457d1e7 and the release run at the tag
+([runs/signoff_clean.rst](runs/signoff_clean.rst)).
+
+Open, and listed in the records: the sign-off's frozen check cannot compare
+revision 1.1's top layout with release 1.0's, because the two are the same
+bytes and the check refuses a start equal to the final layout; its table
+keeps the top's ports, netlist and clock tree against release 1.0's netlist,
+and the own check `make eco1-top-layout` compares the two layouts for
+placement, pins, outline and wires. The proofs that the top's mutant
+survivors 95, 102 and 11 and the lane's 17 and 100 change no defined output
+hold within their bound only (to edge S+49 for 95, S+15 to S+19 for the
+others) and are argued beyond it ([runs/bench_mutants.rst](runs/bench_mutants.rst));
+revision 1.1's draw leaves the same survivors and runs the same proofs. The
+DRC deck runs on a sample of windows (125 of the top's 625 and 36 of the
+lane's 72 in a run). Figures that involve the SRAMs rest on their
+typical-only views (10% derate). The generated tables of the floorplan note
+and the integration notes' clock and budget tables are release 1.0's; the
+hand-off tables compare revision 1.1 with it.
+
+Targets of revision 1.1 (the specification's), from the sign-off runs of
+revision 1.1 in the working build (lane at commit 85f8935, top at 49961ef,
+both with `--record`) and the own checks on its final netlists at 9d98fd5:
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
-| Sustained throughput 4 pixels per offered cycle (4.255 Gpixel/s) | 4.0 (4.2553 Gpixel/s), fabric at its 8-cycle bound, 20 idle cycles a line | bench `workload` in the top's sign-off | 457d1e7 |
-| Back-to-back lines (no idle cycles) | 4.0, as measured | bench `back_to_back` | 457d1e7 |
-| Rate after a 180-cycle fill pause | 4.0 on every line | bench `pause` | 457d1e7 |
-| Top: setup and hold, both modes, SS, TT and FF, 5% OCV | setup +51.7 ps (SS), hold +3.8 ps (FF) | top sign-off | 457d1e7 |
-| Lane: setup and hold, both modes, SS, TT and FF, 5% OCV | setup +38.5 ps (SS), hold +10.3 ps (FF) | lane sign-off | 457d1e7 |
-| Setup and hold flat over both levels, both modes, SS and FF, extracted | func setup +38.1 ps (SS), hold +3.3 ps (FF); shift setup +5,527.6 ps, hold +3.3 ps | own flat timing check | 457d1e7 |
-| Clock insertion at most 595 ps from the corner pin | 526.9 ps (SS), 325.0 ps (FF) | own clock tree check | 457d1e7 |
-| Skew at most 100 ps over both levels (40 lane, 40 top, 20 between) | 32.9 ps (SS), 31.7 ps (FF); lane 16.2, top 32.9, between 5.0 to 7.6 ps | own clock tree check | 457d1e7 |
-| Bank latency at most 7 cycles, equal for every bank | 7 cycles for all 32 pairs in simulation of the final netlists; 7 register stages, request setup at least +240.8 ps (SS), return +195.5 ps | own bank latency and bank path checks | 457d1e7 |
-| SLVT at most 25% of cells | 2.3% of the whole design (6.2% of the top's own cells, 0% in the lane) | own Vt check | 457d1e7 |
-| Static IR drop 3% (2.0% top, 1.0% lane) | top 1.24% (VDD), 1.17% (VSS); lane 0.78%, 0.79% | sign-off | 457d1e7 |
-| DRC, LVS, routing | clean at both levels (DRC on the sampled windows) | sign-off | 457d1e7 |
-| Lane utilization 54% | 54.1% | lane sign-off | 457d1e7 |
-| Lane outline at most 2:1, fixed at RTL freeze | 59.508 x 113.4 um (1.91), 6,748.2 um2 | lane sign-off, goal `die_area_um2` | 457d1e7 |
-| Top square within 1.2:1, fixed at RTL freeze | 246.78 x 249.62 um (1.012), 61,602 um2 | top sign-off, goal `die_area_um2` | 457d1e7 |
-| Channels between partitions at most 12 um | 11.976 um | top floorplan check | 457d1e7 |
-| Layers: lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | floorplan checks, sign-off routing | 457d1e7 |
-| Power on the workload at TT | top 149.3 mW (lanes and banks included), lane 19.6 mW | sign-off | 457d1e7 |
+| Sustained throughput 4 pixels per offered cycle (4.255 Gpixel/s) | 4.0 (4.2553 Gpixel/s), fabric at its 8-cycle bound, 20 idle cycles a line | bench `workload` in the top's sign-off | 49961ef |
+| Back-to-back lines (no idle cycles) | 4.0 | bench `back_to_back` | 49961ef |
+| Rate after a 180-cycle fill pause | 4.0 on every line | bench `pause` | 49961ef |
+| Top: setup and hold, both modes, SS, TT and FF, 5% OCV | setup +51.7 ps (SS), hold +3.8 ps (FF) | top sign-off | 49961ef |
+| Lane: setup and hold, both modes, SS, TT and FF, 5% OCV | setup +37.9 ps (SS), hold +10.0 ps (FF) | lane sign-off | 85f8935 |
+| Setup and hold flat over both levels, both modes, SS and FF, extracted | func setup +37.5 ps (SS), hold +3.3 ps (FF); shift setup +5,527.6 ps, hold +3.3 ps | own flat timing check | 9d98fd5 |
+| Clock insertion at most 595 ps from the corner pin | 526.9 ps (SS), 325.0 ps (FF) | own clock tree check | 9d98fd5 |
+| Skew at most 100 ps over both levels (40 lane, 40 top, 20 between) | 32.9 ps (SS), 31.7 ps (FF); lane 16.2, top 32.9, between 5.3 to 7.8 ps (SS) | own clock tree check | 9d98fd5 |
+| Bank latency at most 7 cycles, equal for every bank | 7 cycles for all 32 pairs in simulation of the final netlists; 7 register stages | own bank latency and bank path checks | 9d98fd5 |
+| SLVT at most 25% of cells | 2.3% of the whole design (6.2% of the top's own cells, 0% in the lane) | own Vt check | 9d98fd5 |
+| Static IR drop 3% (2.0% top, 1.0% lane) | top 1.24% (VDD), 1.18% (VSS); lane 0.78%, 0.79% | sign-off | 49961ef, 85f8935 |
+| DRC, LVS, routing | clean at both levels (DRC on the sampled windows) | sign-off | 49961ef, 85f8935 |
+| Lane outline, fixed at RTL freeze | 59.508 x 113.4 um (1.91), 6,748.2 um2, unchanged | lane sign-off, goal `die_area_um2`, frozen `outline` | 85f8935 |
+| Top square within 1.2:1, fixed at RTL freeze | 246.78 x 249.62 um (1.012), 61,602 um2, unchanged | top sign-off, goal `die_area_um2` | 49961ef |
+| Power on the workload at TT | top 150.0 mW (lanes and banks included), lane 19.8 mW | sign-off | 49961ef, 85f8935 |
+| The change's own targets: lane cells added at most 545, removed at most 527, none moved or resized, nets routed again at most 1,400; top none added, removed or resized | 510, 186, 0, 0, 1,083; top 0, 0, 0 | sign-off `frozen` and goals | 85f8935, 9d98fd5 |
 
-Cells: 18,707 per lane after synthesis (21,594 placed with taps, its clock
-tree and repair); 31,888 at the top's own level after synthesis and 52,274
-placed (2,709 of them hold cells, down from 14,778 in the first full pass,
-runs/top_hold.rst); 138,650 placed cells over both levels.
-
-RTL is frozen at commit 593fc2a; the lane's outline (59.508 x 113.400 um) and
-the top's (246.78 x 249.624 um) are fixed with it, and the locked limits hold
-both as goals.
+Cells: 21,918 placed in each lane (21,594 in release 1.0) and 52,274 at the
+top's own level, 139,946 over both levels.
 
 ## Test command
 
@@ -81,16 +94,20 @@ make ci
 ```
 
 It runs the reference model's self-tests, the sign-off command's lock, design,
-bench, coverage and mutant checks, the lane's flow through placement with its
+bench, coverage and mutant checks, revision 1.1's model tests and its lane's
+lock, design and bench, the lane's flow through placement with its
 floorplan check, equivalence of the placed lane with the RTL and the early
 sign-off of its constraints, and the early sign-off of the top's constraints on
 its placed netlist. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on each
-(`SIGNOFF_FLAGS=--record` or `--release` as needed), then every own check,
-proof and fault run on the final data, the floorplan checks, `make handoff`
-and its read-back, and the documents' generated tables. `make handoff`
-gathers the hand-off views in `build/handoff/`.
+`make signoff` rebuilds release 1.0's two levels and revision 1.1's change to
+GDS, runs the sign-off command on all four configurations
+(`SIGNOFF_FLAGS=--record` or `--release` as needed), then every own check and
+fault run on each revision's final data, the floorplan checks, both hand-off
+sets with their read-back and comparison, and the documents' generated
+tables; the proofs of both revisions run beside the layouts. `make handoff`
+gathers revision 1.1's hand-off views in `build/handoff/`
+(`HANDOFF_REVISION=1.0` for the release's).
 
 ## What the project needs
 
@@ -112,6 +129,7 @@ gathers the hand-off views in `build/handoff/`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, its case generator and the Murphi models of the state buffer |
 | `formal/` | proofs that drawn mutants which the bench does not catch change no defined output |
+| `eco/eco1/` | revision 1.1: the patches of the RTL, model and testbench, the make steps that apply them to a copy, and the change on the routed lane |
 | `tests/` | generated cases, the reset, scan and bank latency testbenches and the deliberate faults of the project's checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow of each level and its settings, and the hand-off set |
