@@ -14,3 +14,6 @@ define changed_registers
 	  [ $$status -le 1 ] || { tail -5 run.log; exit 1; }
 	@python3 tools/eqcheck_differences.py $(1)/report.json $(6)
 endef
+
+# the files behind changed_registers, for the stamps of the stages that call it
+CHANGED_REGISTERS_INPUTS = tools/eco.mk tools/eqcheck_changed.yaml tools/eqcheck_differences.py tools/eqcheck_netlist.py
