@@ -27,7 +27,7 @@ $(ECO1_LANE)/1_synth.v: $(ECO1)/src.done FORCE
 
 # registers whose next state differs between the released routed lane and the revised netlist
 $(ECO1_LANE)/eco1.registers.stamp: $(ECO1_LANE)/1_synth.v $(LANE)/6_final.v FORCE
-	$(call stamp,,$(filter-out FORCE,$^) tools/eco.mk tools/eqcheck_changed.yaml tools/eqcheck_differences.py tools/eqcheck_netlist.py \
+	$(call stamp,,$(filter-out FORCE,$^) $(CHANGED_REGISTERS_INPUTS) \
 	  $(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB))
 
 $(ECO1_LANE)/eco1.registers.txt: $(ECO1_LANE)/eco1.registers.stamp
