@@ -39,7 +39,9 @@ check, proof and fault run passed on each revision, in 88 minutes. The clone
 lay outside the folder where the locked limits are found, so its lock check
 was not applicable there; the lock passes in the working copy at the same
 commit. Release 1.0's final DEFs from that run equal those of a `v1.0` build.
-`signoff/pending` is empty. Later commits change documents and records only.
+`signoff/pending` is empty. Later commits change documents and records, and
+how one make stage names its tool inputs (the lane rebuilt after it equals
+the release's).
 
 Release 1.0 is the commit tagged `v1.0` (f6c48e9), signed off by the clean
 run of commit 457d1e7 and the release run at the tag
