@@ -308,3 +308,10 @@ Not run
   release 1.0's proofs were run on revision 1.1's RTL.
 * The cones were copied whole. No attempt was made to reuse released gates
   that compute the same functions, which would shrink the patch.
+* CI (``.ci/run`` with an empty home) passed at commit 49961ef, with revision
+  1.1's model tests (37 passed) and its lane's lock, design and bench added,
+  in 31 minutes while a whole sign-off of the top ran beside it. It was not
+  timed alone; the added steps took about 3 minutes of that run (the copy
+  and cases, 28 s of model tests, 64 s of bench). CI leaves out the
+  revision's top bench and mutants, which the sign-off of ``isc_top_eco1``
+  runs.
