@@ -31,6 +31,11 @@ bench-lane:
 bench-lane-eco1: eco1-model-test
 	$(SIGNOFF) run signoff/isc_lane_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_eco1
 
+# the grade's sustained rate at 833 ps, the fabric at its bound of 8 cycles and at 9 (a measurement for chip integration)
+.PHONY: grade-rates
+grade-rates: eco1-src
+	@$(MAKE) --no-print-directory sim-rates SIM_BENCH=build/sim_bench_1200mhz SIM_BENCH_DESIGN=designs/isc_top_1200mhz.json
+
 # the top placed on the lane's views from its own flow, its floorplan check and constraints
 ci-top:
 	$(MAKE) --no-print-directory lane-views

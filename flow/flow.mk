@@ -15,7 +15,7 @@ ASAP7_FILLERS = $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt
 ASAP7_KIT_ENV = PLATFORM_DIR='$(ASAP7)' TECH_LEF='$(ASAP7_TECH_LEF)' SC_LEFS='$(ASAP7_CELL_LEFS)' \
   PLACE_SITE=asap7sc7p5t TAP_CELL_NAME=TAPCELL_ASAP7_75t_R FILL_CELLS='$(ASAP7_FILLERS)' \
   PHYSICAL_CELLS='TAPCELL_ASAP7_75t_R $(ASAP7_FILLERS)' \
-  EXTRACTION_RULES='$(ASAP7)/rcx_patterns.rules' FLOW_LIB=flow/lib NUM_CORES=$(NUM_CORES)
+  EXTRACTION_RULES='$(ASAP7)/rcx_patterns.rules' FLOW_LIB=flow/lib NUM_CORES=$(NUM_CORES) KIT_DONT_USE='$(ASAP7_DONT_USE)'
 ASAP7_LAYER_MAP = $(ASAP7)/KLayout/asap7.lyt
 ASAP7_CELL_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -46,21 +46,30 @@ FORCE:
 
 .DELETE_ON_ERROR:
 
+# a speed grade of the same RTL (GRADE=1200mhz) builds in folders of its own, from its own design file and
+# constraints, and reads its settings file after each stage's own; with no grade, the release at 940 ps
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+
 # lane partition
-LANE ?= build/isc_lane
+LANE ?= build/isc_lane$(GRADE_SUFFIX)
 LANE_FLOW = flow/isc_lane
+LANE_DESIGN = designs/isc_lane$(GRADE_SUFFIX).json
 ifndef LANE_RTL
-LANE_RTL := $(if $(wildcard designs/isc_lane.json),$(shell python3 -c \
-  'import json; print(" ".join(json.load(open("designs/isc_lane.json"))["files"]))'))
+LANE_RTL := $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))'))
 endif
-LANE_SDC = constraints/isc_lane.func.sdc
+LANE_SDC = constraints/isc_lane$(GRADE_SUFFIX).func.sdc
+LANE_GRADE_SETTINGS = $(if $(GRADE),$(LANE_FLOW)/settings/grade_$(GRADE).env)
 LANE_MACRO_LEF = $(ASAP7)/lef/fakeram7_64x28.lef
 LANE_MACRO_LIB = $(ASAP7)/lib/NLDM/fakeram7_64x28.lib
 LANE_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' LIB_FILES='$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB)' \
   DONT_USE_CELLS="$(ASAP7_DONT_USE) $$VT_DONT_USE" SDC_FILE=$(LANE_SDC) FLOW_DIR=$(LANE_FLOW) RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports
-lane_settings = set -a && $(foreach file,$(1),. $(LANE_FLOW)/settings/$(file).env &&) set +a
+lane_settings = set -a && $(foreach file,$(1),. $(LANE_FLOW)/settings/$(file).env &&) \
+  $(if $(GRADE),. $(LANE_GRADE_SETTINGS) &&) set +a
 LANE_VIEWS = $(LANE)/isc_lane.lef $(LANE)/isc_lane_ss.lib $(LANE)/isc_lane_tt.lib $(LANE)/isc_lane_ff.lib
-LANE_SCRIPTS = $(LANE_FLOW)/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(LANE_FLOW)/settings/design.env tools/tools.mk $(LANE_SDC)
+LANE_SCRIPTS = $(LANE_FLOW)/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(LANE_FLOW)/settings/design.env tools/tools.mk $(LANE_SDC) \
+  $(LANE_GRADE_SETTINGS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-repair lane-routed-eco lane-final lane-gds lane-views \
   lane-eco lane-picture lane-route-picture lane-check lane-early lane-equivalence lane-signoff ci-lane
@@ -79,7 +88,7 @@ lane-views: $(LANE_VIEWS)
 
 $(LANE)/1_synth.stamp: FORCE
 	$(call stamp,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DERATE) $(NUM_CORES),$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
-	  $(LANE_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB))
+	  $(LANE_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB) $(LANE_GRADE_SETTINGS))
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	$(call run_stage,$(call lane_settings,design) && $(LANE_ENV) DONT_USE_CELLS="$(ASAP7_DONT_USE) $$VT_DONT_USE SDF*" \
@@ -94,7 +103,8 @@ $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
 	  $(PNR) $(LANE_FLOW)/floorplan.tcl,floorplan)
 
 $(LANE)/3_place.stamp: $(LANE)/2_floorplan.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/settings/place.env)
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/settings/place.env \
+	  $(if $(GRADE),flow/lib/vt_swap.tcl))
 
 $(LANE)/3_place.odb: $(LANE)/3_place.stamp
 	$(call run_stage,$(call lane_settings,design place) && $(LANE_ENV) STAGE_INPUT=$(LANE)/2_floorplan.odb \
@@ -103,7 +113,8 @@ $(LANE)/3_place.odb: $(LANE)/3_place.stamp
 $(LANE)/3_place.def $(LANE)/3_place.v: $(LANE)/3_place.odb
 
 $(LANE)/4_cts.stamp: $(LANE)/3_place.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/settings/clock.env)
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/settings/clock.env \
+	  $(if $(GRADE),flow/lib/vt_swap.tcl))
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	$(call run_stage,$(call lane_settings,design clock) && $(LANE_ENV) STAGE_INPUT=$(LANE)/3_place.odb \
@@ -111,7 +122,10 @@ $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	  $(PNR) $(LANE_FLOW)/clock.tcl,clock tree)
 
 # routing, repair and fill; behind the tree every stage times both corners with the port budgets on its mean arrival
-LANE_ROUTED_ENV = $(LANE_ENV) FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(LANE_MACRO_LIB)' CLOCK_TREE_BUILT=1
+# a grade's threshold swap brings the fastest threshold, whose implant its own fillers continue
+LANE_FILLERS = $(ASAP7_FILLERS) $(if $(GRADE),FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL)
+LANE_ROUTED_ENV = $(LANE_ENV) FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(LANE_MACRO_LIB)' CLOCK_TREE_BUILT=1 \
+  FILL_CELLS='$(LANE_FILLERS)' PHYSICAL_CELLS='TAPCELL_ASAP7_75t_R $(LANE_FILLERS)'
 
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/settings/route.env)
@@ -147,7 +161,7 @@ $(LANE)/5_4_eco.odb: $(LANE)/5_4_eco.stamp
 	  ECO_SCRIPT=$(LANE_ROUTED_ECO) ECO_NAME=5_4_eco timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(LANE_FLOW)/eco.tcl,routed change)
 
 $(LANE)/6_final.stamp: $(LANE)/5_4_eco.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/finish.tcl)
+	$(call stamp,$(NUM_CORES) $(if $(GRADE),$(LANE_FILLERS)),$< $(LANE_SCRIPTS) $(LANE_FLOW)/finish.tcl)
 
 $(LANE)/6_final.odb: $(LANE)/6_final.stamp
 	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_4_eco.odb \

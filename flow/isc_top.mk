@@ -1,13 +1,15 @@
 # top level, with the kit, stamps and stage runner of flow/flow.mk
-TOP = build/isc_top
+TOP = build/isc_top$(GRADE_SUFFIX)
 TOP_FLOW = flow/isc_top
-TOP_SHARED_RTL = rtl/common/isc_pkg.sv rtl/common/isc_clock_gate.sv
+TOP_DESIGN = $(if $(GRADE),designs/isc_top$(GRADE_SUFFIX).json,design.json)
+TOP_SHARED_RTL = isc_pkg.sv isc_clock_gate.sv
 ifndef TOP_RTL
-TOP_RTL := $(shell python3 -c 'import json; top = json.load(open("design.json"))["files"]; \
-  lane = json.load(open("designs/isc_lane.json"))["files"]; \
-  print(" ".join(f for f in top if f not in lane or f in "$(TOP_SHARED_RTL)".split()))')
+TOP_RTL := $(shell python3 -c 'import json, os; top = json.load(open("$(TOP_DESIGN)"))["files"]; \
+  lane = json.load(open("$(LANE_DESIGN)"))["files"]; \
+  print(" ".join(f for f in top if f not in lane or os.path.basename(f) in "$(TOP_SHARED_RTL)".split()))')
 endif
-TOP_SDC = constraints/isc_top.func.sdc
+TOP_SDC = constraints/isc_top$(GRADE_SUFFIX).func.sdc
+TOP_GRADE_SETTINGS = $(if $(GRADE),$(TOP_FLOW)/settings/grade_$(GRADE).env)
 TOP_BANK_LEF = $(ASAP7)/lef/fakeram_256x128.lef
 TOP_BANK_LIB = $(ASAP7)/lib/NLDM/fakeram_256x128.lib
 LANE_MASTER_NAME = isc_lane
@@ -22,9 +24,10 @@ TOP_VIEWS = $(TOP)/isc_top.lef $(TOP)/isc_top_ss.lib $(TOP)/isc_top_tt.lib $(TOP
 TOP_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(TOP_BANK_LEF) $(TOP_LANE_LEF)' \
   LIB_FILES='$(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB)' DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
   SDC_FILE=$(TOP_SDC) FLOW_DIR=$(TOP_FLOW) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports
-top_settings = set -a && $(foreach file,$(1),. $(TOP_FLOW)/settings/$(file).env &&) set +a
+top_settings = set -a && $(foreach file,$(1),. $(TOP_FLOW)/settings/$(file).env &&) \
+  $(if $(GRADE),. $(TOP_GRADE_SETTINGS) &&) set +a
 TOP_SCRIPTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/layout.tcl flow/lib/scan.tcl flow/lib/report.tcl \
-  $(TOP_FLOW)/settings/design.env tools/tools.mk $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+  $(TOP_FLOW)/settings/design.env tools/tools.mk $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_GRADE_SETTINGS)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-views \
   top-check top-picture top-route-picture top-early
@@ -44,7 +47,8 @@ top-views: $(TOP_VIEWS)
 # synthesis with the lane as a black box, timed by its view
 $(TOP)/1_synth.stamp: FORCE
 	$(call stamp,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(NUM_CORES),$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
-	  $(TOP_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB) $(TOP_LANE_LEF))
+	  $(TOP_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB) $(TOP_LANE_LEF) \
+	  $(TOP_GRADE_SETTINGS))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call run_stage,$(call top_settings,design) && $(TOP_ENV) DONT_USE_CELLS='$(ASAP7_DONT_USE) SDF*' \

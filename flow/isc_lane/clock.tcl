@@ -10,6 +10,10 @@ estimate_parasitics -placement
 report_clock_skew
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {[info exists ::env(VT_SWAP_CELLS)]} {
+  source $::env(FLOW_LIB)/vt_swap.tcl
+  vt_swap_repair $::env(VT_SWAP_CELLS) $::env(KIT_DONT_USE) $::env(VT_SWAP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -43,6 +43,15 @@ while {($rows * $row_height + 2 * $margin - 24) % 96 != 0} {
 }
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($area_dbu / $core_height / $site_width))}]
+
+# a grade that drops into a released outline takes its core as rows and sites, and its utilization is then measured
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+  puts [format "outline: the setting's core of %d rows and %d sites replaces the derived %d rows and %d sites" \
+    $::env(CORE_ROWS) $::env(CORE_SITES) $rows $sites]
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -15,6 +15,14 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# a grade faster than the lane's thresholds allow swaps the cells of the paths that still miss to a faster one
+if {[info exists ::env(VT_SWAP_CELLS)]} {
+  source $::env(FLOW_LIB)/vt_swap.tcl
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(VT_SWAP_MARGIN)
+  vt_swap_repair $::env(VT_SWAP_CELLS) $::env(KIT_DONT_USE) $::env(VT_SWAP_MARGIN)
+}
 check_placement -verbose
 check_supply_pins
 
