@@ -47,7 +47,8 @@ FORCE:
 .DELETE_ON_ERROR:
 
 # a speed grade of the same RTL (GRADE=1200mhz) builds in folders of its own, from its own design file and
-# constraints, and reads its settings file after each stage's own; with no grade, the release at 940 ps
+# constraints, and reads its folder of settings after each stage's own file of the same name; with no grade, the
+# release at 940 ps
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 
@@ -60,16 +61,17 @@ LANE_RTL := $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))'))
 endif
 LANE_SDC = constraints/isc_lane$(GRADE_SUFFIX).func.sdc
-LANE_GRADE_SETTINGS = $(if $(GRADE),$(LANE_FLOW)/settings/grade_$(GRADE).env)
+LANE_GRADE_SETTINGS = $(if $(GRADE),$(LANE_FLOW)/settings/grade_$(GRADE))
+lane_grade = $(if $(GRADE),$(wildcard $(LANE_GRADE_SETTINGS)/$(1).env))
 LANE_MACRO_LEF = $(ASAP7)/lef/fakeram7_64x28.lef
 LANE_MACRO_LIB = $(ASAP7)/lib/NLDM/fakeram7_64x28.lib
 LANE_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' LIB_FILES='$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB)' \
   DONT_USE_CELLS="$(ASAP7_DONT_USE) $$VT_DONT_USE" SDC_FILE=$(LANE_SDC) FLOW_DIR=$(LANE_FLOW) RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports
-lane_settings = set -a && $(foreach file,$(1),. $(LANE_FLOW)/settings/$(file).env &&) \
-  $(if $(GRADE),. $(LANE_GRADE_SETTINGS) &&) set +a
+lane_settings = set -a && $(foreach file,$(1),. $(LANE_FLOW)/settings/$(file).env && \
+  $(foreach grade,$(call lane_grade,$(file)),. $(grade) &&)) set +a
 LANE_VIEWS = $(LANE)/isc_lane.lef $(LANE)/isc_lane_ss.lib $(LANE)/isc_lane_tt.lib $(LANE)/isc_lane_ff.lib
 LANE_SCRIPTS = $(LANE_FLOW)/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(LANE_FLOW)/settings/design.env tools/tools.mk $(LANE_SDC) \
-  $(LANE_GRADE_SETTINGS)
+  $(call lane_grade,design)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-repair lane-routed-eco lane-final lane-gds lane-views \
   lane-eco lane-picture lane-route-picture lane-check lane-early lane-equivalence lane-signoff ci-lane
@@ -88,7 +90,7 @@ lane-views: $(LANE_VIEWS)
 
 $(LANE)/1_synth.stamp: FORCE
 	$(call stamp,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DERATE) $(NUM_CORES),$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
-	  $(LANE_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB) $(LANE_GRADE_SETTINGS))
+	  $(LANE_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB))
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	$(call run_stage,$(call lane_settings,design) && $(LANE_ENV) DONT_USE_CELLS="$(ASAP7_DONT_USE) $$VT_DONT_USE SDF*" \
@@ -96,14 +98,15 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	  SYNTH_NETLIST=$@ SYNTH_STAGES=$(LANE)/1_synth_stages SYNTH_REPORT_DIR=$(LANE)/reports $(SYNTH) $(SYNTH_SCRIPT),synthesis)
 
 $(LANE)/2_floorplan.stamp: $(LANE)/1_synth.v FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/settings/floorplan.env)
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/settings/floorplan.env $(call lane_grade,floorplan) \
+	  $(if $(GRADE),flow/lib/pins.tcl $(wildcard $(LANE_FLOW)/pins_*.tsv)))
 
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
 	$(call run_stage,$(call lane_settings,design floorplan) && $(LANE_ENV) STAGE_INPUT=$(LANE)/1_synth.v \
 	  $(PNR) $(LANE_FLOW)/floorplan.tcl,floorplan)
 
 $(LANE)/3_place.stamp: $(LANE)/2_floorplan.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/settings/place.env \
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/settings/place.env $(call lane_grade,place) \
 	  $(if $(GRADE),flow/lib/vt_swap.tcl))
 
 $(LANE)/3_place.odb: $(LANE)/3_place.stamp
@@ -113,7 +116,7 @@ $(LANE)/3_place.odb: $(LANE)/3_place.stamp
 $(LANE)/3_place.def $(LANE)/3_place.v: $(LANE)/3_place.odb
 
 $(LANE)/4_cts.stamp: $(LANE)/3_place.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/settings/clock.env \
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/settings/clock.env $(call lane_grade,clock) \
 	  $(if $(GRADE),flow/lib/vt_swap.tcl))
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
@@ -128,7 +131,7 @@ LANE_ROUTED_ENV = $(LANE_ENV) FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(LANE_MACRO
   FILL_CELLS='$(LANE_FILLERS)' PHYSICAL_CELLS='TAPCELL_ASAP7_75t_R $(LANE_FILLERS)'
 
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/settings/route.env)
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/settings/route.env $(call lane_grade,route))
 
 $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
 	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/4_cts.odb \
@@ -136,14 +139,14 @@ $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
 
 # a detailed route that has not converged within its time limit is stopped, and fails the stage
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/route.tcl $(LANE_FLOW)/settings/route.env)
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/route.tcl $(LANE_FLOW)/settings/route.env $(call lane_grade,route))
 
 $(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp
 	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_1_grt.odb \
 	  timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(LANE_FLOW)/route.tcl,detailed route)
 
 $(LANE)/5_3_repair.stamp: $(LANE)/5_2_route.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/repair.tcl $(LANE_FLOW)/settings/route.env $(PNR_ROUTED_REPAIR))
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/repair.tcl $(LANE_FLOW)/settings/route.env $(call lane_grade,route) $(PNR_ROUTED_REPAIR))
 
 $(LANE)/5_3_repair.odb: $(LANE)/5_3_repair.stamp
 	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_2_route.odb \
@@ -154,7 +157,7 @@ LANE_ROUTED_ECO = $(LANE_FLOW)/eco/hold_margin.tcl
 
 $(LANE)/5_4_eco.stamp: $(LANE)/5_3_repair.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/eco.tcl flow/lib/eco.tcl $(LANE_ROUTED_ECO) \
-	  $(LANE_FLOW)/settings/route.env $(LANE_FLOW)/settings/eco.env)
+	  $(LANE_FLOW)/settings/route.env $(call lane_grade,route) $(LANE_FLOW)/settings/eco.env $(call lane_grade,eco))
 
 $(LANE)/5_4_eco.odb: $(LANE)/5_4_eco.stamp
 	$(call run_stage,$(call lane_settings,design route eco) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_3_repair.odb \
@@ -214,7 +217,7 @@ ECO_SCRIPT ?=
 $(LANE)/$(ECO_FROM)_eco.stamp: $(LANE)/$(ECO_FROM).odb FORCE
 	@test -n "$(ECO_SCRIPT)" || { echo "name the edit with ECO_SCRIPT"; exit 1; }
 	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/eco.tcl flow/lib/eco.tcl $(ECO_SCRIPT) \
-	  $(LANE_FLOW)/settings/route.env $(LANE_FLOW)/settings/eco.env)
+	  $(LANE_FLOW)/settings/route.env $(call lane_grade,route) $(LANE_FLOW)/settings/eco.env $(call lane_grade,eco))
 
 $(LANE)/$(ECO_FROM)_eco.odb: $(LANE)/$(ECO_FROM)_eco.stamp
 	$(call run_stage,$(call lane_settings,design route eco) && $(LANE_ENV) STAGE_INPUT=$(LANE)/$(ECO_FROM).odb \
@@ -222,6 +225,19 @@ $(LANE)/$(ECO_FROM)_eco.odb: $(LANE)/$(ECO_FROM)_eco.stamp
 	  ECO_SCRIPT=$(ECO_SCRIPT) ECO_NAME=$(ECO_FROM)_eco $(PNR) $(LANE_FLOW)/eco.tcl,engineering change)
 
 lane-eco: $(LANE)/$(ECO_FROM)_eco.odb
+
+# the released pins that a grade takes, from release 1.0's routed lane and top
+PIN_FILES = $(LANE_FLOW)/pins_release_1.0.tsv flow/isc_top/pins_release_1.0.tsv
+PIN_HEADER = generated by make pin-files from release 1.0's routed layout: port, layer, box in database units
+
+.PHONY: pin-files
+pin-files:
+	@$(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' PIN_SOURCE=build/isc_lane/6_final.def PIN_FILE=$(LANE_FLOW)/pins_release_1.0.tsv \
+	  PIN_HEADER="$(PIN_HEADER)" $(PNR) flow/lib/pin_file.tcl > build/pin_file_lane.log 2>&1 || { tail -5 build/pin_file_lane.log; exit 1; }
+	@$(ASAP7_KIT_ENV) MACRO_LEFS='$(ASAP7)/lef/fakeram_256x128.lef build/isc_lane/isc_lane.lef' PIN_SOURCE=build/isc_top/6_final.def \
+	  PIN_FILE=flow/isc_top/pins_release_1.0.tsv PIN_HEADER="$(PIN_HEADER)" $(PNR) flow/lib/pin_file.tcl \
+	  > build/pin_file_top.log 2>&1 || { tail -5 build/pin_file_top.log; exit 1; }
+	@wc -l $(PIN_FILES)
 
 # checks and pictures of the placed lane
 LANE_CHECK = openroad -python -exit -no_splash scripts/check_floorplan.py

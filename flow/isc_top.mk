@@ -9,7 +9,8 @@ TOP_RTL := $(shell python3 -c 'import json, os; top = json.load(open("$(TOP_DESI
   print(" ".join(f for f in top if f not in lane or os.path.basename(f) in "$(TOP_SHARED_RTL)".split()))')
 endif
 TOP_SDC = constraints/isc_top$(GRADE_SUFFIX).func.sdc
-TOP_GRADE_SETTINGS = $(if $(GRADE),$(TOP_FLOW)/settings/grade_$(GRADE).env)
+TOP_GRADE_SETTINGS = $(if $(GRADE),$(TOP_FLOW)/settings/grade_$(GRADE))
+top_grade = $(if $(GRADE),$(wildcard $(TOP_GRADE_SETTINGS)/$(1).env))
 TOP_BANK_LEF = $(ASAP7)/lef/fakeram_256x128.lef
 TOP_BANK_LIB = $(ASAP7)/lib/NLDM/fakeram_256x128.lib
 LANE_MASTER_NAME = isc_lane
@@ -24,10 +25,10 @@ TOP_VIEWS = $(TOP)/isc_top.lef $(TOP)/isc_top_ss.lib $(TOP)/isc_top_tt.lib $(TOP
 TOP_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(TOP_BANK_LEF) $(TOP_LANE_LEF)' \
   LIB_FILES='$(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB)' DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
   SDC_FILE=$(TOP_SDC) FLOW_DIR=$(TOP_FLOW) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports
-top_settings = set -a && $(foreach file,$(1),. $(TOP_FLOW)/settings/$(file).env &&) \
-  $(if $(GRADE),. $(TOP_GRADE_SETTINGS) &&) set +a
+top_settings = set -a && $(foreach file,$(1),. $(TOP_FLOW)/settings/$(file).env && \
+  $(foreach grade,$(call top_grade,$(file)),. $(grade) &&)) set +a
 TOP_SCRIPTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/layout.tcl flow/lib/scan.tcl flow/lib/report.tcl \
-  $(TOP_FLOW)/settings/design.env tools/tools.mk $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_GRADE_SETTINGS)
+  $(TOP_FLOW)/settings/design.env tools/tools.mk $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(call top_grade,design)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-views \
   top-check top-picture top-route-picture top-early
@@ -47,8 +48,7 @@ top-views: $(TOP_VIEWS)
 # synthesis with the lane as a black box, timed by its view
 $(TOP)/1_synth.stamp: FORCE
 	$(call stamp,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(NUM_CORES),$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
-	  $(TOP_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB) $(TOP_LANE_LEF) \
-	  $(TOP_GRADE_SETTINGS))
+	  $(TOP_FLOW)/settings/design.env $(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(TOP_LANE_LIB) $(TOP_LANE_LEF))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call run_stage,$(call top_settings,design) && $(TOP_ENV) DONT_USE_CELLS='$(ASAP7_DONT_USE) SDF*' \
@@ -56,23 +56,24 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	  SYNTH_NETLIST=$@ SYNTH_STAGES=$(TOP)/1_synth_stages SYNTH_REPORT_DIR=$(TOP)/reports $(SYNTH) $(SYNTH_SCRIPT),synthesis)
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v FORCE
-	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/settings/floorplan.env)
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/settings/floorplan.env $(call top_grade,floorplan) \
+	  $(if $(GRADE),flow/lib/pins.tcl $(wildcard $(TOP_FLOW)/pins_*.tsv)))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	$(call run_stage,$(call top_settings,design floorplan) && $(TOP_ENV) STAGE_INPUT=$(TOP)/1_synth.v \
 	  $(PNR) $(TOP_FLOW)/floorplan.tcl,floorplan)
 
 $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/settings/floorplan.env \
-	  $(TOP_FLOW)/settings/pdn.env)
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/settings/floorplan.env $(call top_grade,floorplan) \
+	  $(TOP_FLOW)/settings/pdn.env $(call top_grade,pdn))
 
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
 	$(call run_stage,$(call top_settings,design floorplan pdn) && $(TOP_ENV) STAGE_INPUT=$(TOP)/2_floorplan.odb \
 	  $(PNR) $(TOP_FLOW)/pdn.tcl,power grid)
 
 $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings/place.env \
-	  $(TOP_FLOW)/settings/pdn.env)
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings/place.env $(call top_grade,place) \
+	  $(TOP_FLOW)/settings/pdn.env $(call top_grade,pdn))
 
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run_stage,$(call top_settings,design floorplan pdn place) && $(TOP_ENV) STAGE_INPUT=$(TOP)/3_pdn.odb \
@@ -87,7 +88,7 @@ TOP_FAST_ENV = FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(TOP_BANK_LIB) $(TOP_LANE_
 
 $(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_LANE_FAST_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/tree.tcl \
-	  $(TOP_FLOW)/settings/clock.env $(PNR_CLOCK_TREES) $(PNR_NET_LAYERS) $(PNR_HOLD_REPAIR))
+	  $(TOP_FLOW)/settings/clock.env $(call top_grade,clock) $(PNR_CLOCK_TREES) $(PNR_NET_LAYERS) $(PNR_HOLD_REPAIR))
 
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp
 	$(call run_stage,$(call top_settings,design floorplan pdn place clock) && $(TOP_ENV) $(TOP_FAST_ENV) \
@@ -101,7 +102,7 @@ TOP_ROUTE_SETTINGS = $(call top_settings,design floorplan pdn place clock route)
 
 $(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/global_route.tcl \
-	  $(TOP_FLOW)/settings/clock.env $(TOP_FLOW)/settings/route.env $(PNR_NET_LAYERS) $(PNR_HOLD_REPAIR))
+	  $(TOP_FLOW)/settings/clock.env $(call top_grade,clock) $(TOP_FLOW)/settings/route.env $(call top_grade,route) $(PNR_NET_LAYERS) $(PNR_HOLD_REPAIR))
 
 $(TOP)/5_2_grt.odb: $(TOP)/5_2_grt.stamp
 	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_1_cts.odb \
@@ -110,7 +111,7 @@ $(TOP)/5_2_grt.odb: $(TOP)/5_2_grt.stamp
 # detailed routing and the repair on extracted wires; a route that has not converged within its time limit is stopped,
 # and fails the stage
 $(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings/route.env $(PNR_ROUTED_REPAIR))
+	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings/route.env $(call top_grade,route) $(PNR_ROUTED_REPAIR))
 
 $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_2_grt.odb \
@@ -121,7 +122,7 @@ TOP_ROUTED_ECO = $(TOP_FLOW)/eco/clock_trim.tcl $(PNR_ROUTED_HOLD)
 
 $(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/eco.tcl flow/lib/eco.tcl $(TOP_ROUTED_ECO) \
-	  $(TOP_FLOW)/settings/clock.env $(TOP_FLOW)/settings/route.env $(TOP_FLOW)/settings/eco.env)
+	  $(TOP_FLOW)/settings/clock.env $(call top_grade,clock) $(TOP_FLOW)/settings/route.env $(call top_grade,route) $(TOP_FLOW)/settings/eco.env $(call top_grade,eco))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(call top_settings,eco) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_3_route.odb \

@@ -10,9 +10,10 @@ estimate_parasitics -placement
 report_clock_skew
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-if {[info exists ::env(VT_SWAP_CELLS)]} {
+if {[info exists ::env(VT_SWAP_TO)]} {
   source $::env(FLOW_LIB)/vt_swap.tcl
-  vt_swap_repair $::env(VT_SWAP_CELLS) $::env(KIT_DONT_USE) $::env(VT_SWAP_MARGIN)
+  vt_swap_repair $::env(VT_SWAP_TO) $::env(KIT_DONT_USE) $::env(VT_SWAP_MARGIN) $::env(VT_SWAP_GAIN) \
+    $::env(VT_SWAP_ROUNDS)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -103,37 +103,43 @@ foreach name $macros {
   $blockage setSoft
 }
 
-# pins on the east edge: clock at the midpoint, data at the south end, reset and scan at the north end
-set data {}
-set test {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match $::env(CLOCK_PORT) $name]} continue
-  set matched 0
-  foreach pattern $::env(PIN_DATA_PORTS) {
-    if {[string match $pattern $name]} {
-      set matched 1
+# a grade that drops into a released outline takes that release's pins as they are
+if {[info exists ::env(PIN_FILE)]} {
+  source $::env(FLOW_LIB)/pins.tcl
+  place_pins_from $::env(PIN_FILE)
+} else {
+  # pins on the east edge: clock at the midpoint, data at the south end, reset and scan at the north end
+  set data {}
+  set test {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $::env(CLOCK_PORT) $name]} continue
+    set matched 0
+    foreach pattern $::env(PIN_DATA_PORTS) {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      lappend data $name
+    } else {
+      lappend test $name
     }
   }
-  if {$matched} {
-    lappend data $name
-  } else {
-    lappend test $name
+  set middle [expr {$die_height / 2}]
+  set clear [ord::microns_to_dbu $::env(PIN_CLOCK_CLEARANCE)]
+  place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(IO_PLACER_H) -force_to_die_boundary \
+    -location [list [expr {$die_width / double($dbu)}] [expr {$middle / double($dbu)}]]
+  set_io_pin_constraint -pin_names $data -region [format "right:%.3f-%.3f" \
+    [expr {$margin / double($dbu)}] [expr {($middle - $clear) / double($dbu)}]]
+  set_io_pin_constraint -pin_names $test -region [format "right:%.3f-%.3f" \
+    [expr {($middle + $clear) / double($dbu)}] [expr {($die_height - $margin) / double($dbu)}]]
+  foreach pattern $::env(PIN_DATA_PORTS) {
+    set_io_pin_constraint -group -pin_names [lsearch -all -inline -glob $data $pattern]
   }
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -exclude left:* -exclude top:* -exclude bottom:*
 }
-set middle [expr {$die_height / 2}]
-set clear [ord::microns_to_dbu $::env(PIN_CLOCK_CLEARANCE)]
-place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(IO_PLACER_H) -force_to_die_boundary \
-  -location [list [expr {$die_width / double($dbu)}] [expr {$middle / double($dbu)}]]
-set_io_pin_constraint -pin_names $data -region [format "right:%.3f-%.3f" \
-  [expr {$margin / double($dbu)}] [expr {($middle - $clear) / double($dbu)}]]
-set_io_pin_constraint -pin_names $test -region [format "right:%.3f-%.3f" \
-  [expr {($middle + $clear) / double($dbu)}] [expr {($die_height - $margin) / double($dbu)}]]
-foreach pattern $::env(PIN_DATA_PORTS) {
-  set_io_pin_constraint -group -pin_names [lsearch -all -inline -glob $data $pattern]
-}
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -exclude left:* -exclude top:* -exclude bottom:*
 
 # taps, with the macro keep-out cut from the rows
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \

@@ -17,11 +17,12 @@ detailed_placement
 improve_placement
 
 # a grade faster than the lane's thresholds allow swaps the cells of the paths that still miss to a faster one
-if {[info exists ::env(VT_SWAP_CELLS)]} {
+if {[info exists ::env(VT_SWAP_TO)]} {
   source $::env(FLOW_LIB)/vt_swap.tcl
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(VT_SWAP_MARGIN)
-  vt_swap_repair $::env(VT_SWAP_CELLS) $::env(KIT_DONT_USE) $::env(VT_SWAP_MARGIN)
+  vt_swap_repair $::env(VT_SWAP_TO) $::env(KIT_DONT_USE) $::env(VT_SWAP_MARGIN) $::env(VT_SWAP_GAIN) \
+    $::env(VT_SWAP_ROUNDS)
 }
 check_placement -verbose
 check_supply_pins

@@ -148,32 +148,38 @@ foreach box [list \
   odb::dbBlockage_create $block {*}$box
 }
 
-# pins: pixels through the lane channels, state streams on the north edge over the column,
-# the clock at the south-west corner, reset and scan on the south edge's west half
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
+# a grade that drops into a released outline takes that release's pins as they are
+if {[info exists ::env(PIN_FILE)]} {
+  source $::env(FLOW_LIB)/pins.tcl
+  place_pins_from $::env(PIN_FILE)
+} else {
+  # pins: pixels through the lane channels, state streams on the north edge over the column,
+  # the clock at the south-west corner, reset and scan on the south edge's west half
+  proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend names [$bterm getName]
+          break
+        }
       }
     }
+    return $names
   }
-  return $names
+  set clock_x [ord::microns_to_dbu $::env(CLOCK_PIN_OFFSET)]
+  place_pin -pin_name $::env(CLOCK_PORT) -layer [lindex $::env(IO_PLACER_V) 0] -force_to_die_boundary \
+    -location [list [um [expr {$edge + $clock_x}]] 0]
+  set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] \
+    -region [format "left:%.3f-%.3f" [um $channel_low] [um $channel_high]]
+  set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST)] \
+    -region [format "right:%.3f-%.3f" [um $channel_low] [um $channel_high]]
+  set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] \
+    -region [format "top:%.3f-%.3f" [um $column_west] [um $column_east]]
+  set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH)] \
+    -region [format "bottom:%.3f-%.3f" [um [expr {$edge + 2 * $clock_x}]] [um $centre_x]]
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance_in_tracks -min_distance 1
 }
-set clock_x [ord::microns_to_dbu $::env(CLOCK_PIN_OFFSET)]
-place_pin -pin_name $::env(CLOCK_PORT) -layer [lindex $::env(IO_PLACER_V) 0] -force_to_die_boundary \
-  -location [list [um [expr {$edge + $clock_x}]] 0]
-set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] \
-  -region [format "left:%.3f-%.3f" [um $channel_low] [um $channel_high]]
-set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST)] \
-  -region [format "right:%.3f-%.3f" [um $channel_low] [um $channel_high]]
-set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] \
-  -region [format "top:%.3f-%.3f" [um $column_west] [um $column_east]]
-set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH)] \
-  -region [format "bottom:%.3f-%.3f" [um [expr {$edge + 2 * $clock_x}]] [um $centre_x]]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance_in_tracks -min_distance 1
 
 # taps, with the rows cut around the lanes and banks
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
