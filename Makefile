@@ -5,13 +5,14 @@ include flow/flow.mk
 include flow/isc_top.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/retime.mk
 include scripts/docs.mk
 include formal/formal.mk
 
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 ci-top signoff signoff-levels signoff-proofs
+.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade ci-top signoff signoff-levels signoff-proofs
 
 # the continuous-integration run: the README's test command
 ci: model-test bench ci-lane ci-top
@@ -19,8 +20,9 @@ ci: model-test bench ci-lane ci-top
 model-test:
 	python3 -m pytest -q model/test_isc_ref.py
 
-# lock, design and bench of each level, mutants at the top, and revision 1.1's lane with its model tests
-bench: bench-top bench-lane bench-lane-eco1
+# lock, design and bench of each level, mutants at the top, revision 1.1's lane with its model tests, and the
+# 1.2 GHz grade's lock, its lane's bench at 833 ps and its rates
+bench: bench-top bench-lane bench-lane-eco1 bench-grade
 
 bench-top:
 	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
@@ -30,6 +32,11 @@ bench-lane:
 
 bench-lane-eco1: eco1-model-test
 	$(SIGNOFF) run signoff/isc_lane_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_eco1
+
+bench-grade: eco1-src
+	$(SIGNOFF) run signoff/isc_top_1200mhz.toml --only lock --out $(SIGNOFF_OUT)/ci_top_1200mhz
+	$(SIGNOFF) run signoff/isc_lane_1200mhz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_1200mhz
+	@$(MAKE) --no-print-directory grade-rates
 
 # the grade's sustained rate at 833 ps, the fabric at its bound of 8 cycles and at 9 (a measurement for chip integration)
 .PHONY: grade-rates
