@@ -244,8 +244,9 @@ LANE_CHECK = openroad -python -exit -no_splash scripts/check_floorplan.py
 LANE_PICTURE_WIDTH = 400
 LANE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF)
 
-lane-check: $(LANE)/3_place.odb
-	@$(LANE_CHECK) $(LANE)/3_place.def $(LANE_FLOW)/settings $(LANE_LEFS) > $(LANE)/reports/3_place.check.txt 2>&1; \
+lane-check: $(LANE)/3_place.odb $(if $(GRADE),$(LANE)/5_1_grt.odb)
+	@$(LANE_CHECK) $(if $(GRADE),--grade $(GRADE) --route-log $(LANE)/logs/5_1_grt.log) $(LANE)/3_place.def $(LANE_FLOW)/settings \
+	  $(LANE_LEFS) > $(LANE)/reports/3_place.check.txt 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|ORD-0039' $(LANE)/reports/3_place.check.txt; \
 	  exit $$status
 

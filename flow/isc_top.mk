@@ -186,7 +186,7 @@ TOP_CHECK = openroad -python -exit -no_splash scripts/check_top_floorplan.py
 TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(TOP_LANE_LEF)
 
 top-check: $(TOP)/4_place.odb
-	@$(TOP_CHECK) $(TOP)/4_place.def $(TOP_FLOW)/settings $(TOP_LEFS) > $(TOP)/reports/4_place.check.txt 2>&1; \
+	@$(TOP_CHECK) $(if $(GRADE),--grade $(GRADE)) $(TOP)/4_place.def $(TOP_FLOW)/settings $(TOP_LEFS) > $(TOP)/reports/4_place.check.txt 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|ORD-0039' $(TOP)/reports/4_place.check.txt; \
 	  exit $$status
 

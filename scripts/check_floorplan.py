@@ -14,6 +14,10 @@ PIN_LAYER = "M4"
 SUPPLY_NETS = ("VDD", "VSS")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
 
+# a speed grade drops into release 1.0's die with its core given as rows and sites
+GRADE_DIE_UM = (59.508, 113.400)
+GRADE_UTILIZATION_MAX = 60.0
+
 failures = []
 
 
@@ -23,12 +27,18 @@ def check(ok, text):
         failures.append(text)
 
 
-def read_settings(folder):
-    settings = {}
+# a grade's folder of settings is read as the flow reads it, each file after the stage's own file of the same name
+def read_settings(folder, grade):
+    paths = []
     for name in sorted(os.listdir(folder)):
         if not name.endswith(".env"):
             continue
-        for line in open(os.path.join(folder, name)):
+        paths.append(os.path.join(folder, name))
+        if grade and os.path.isfile(os.path.join(folder, f"grade_{grade}", name)):
+            paths.append(os.path.join(folder, f"grade_{grade}", name))
+    settings = {}
+    for path in paths:
+        for line in open(path):
             match = re.match(r"^(\w+)=(.*)$", line.strip())
             if match:
                 settings[match.group(1)] = match.group(2).strip("'\"")
@@ -59,18 +69,7 @@ def pin_box(bterm):
     return [box for pin in bterm.getBPins() for box in pin.getBoxes()]
 
 
-def outline(block, settings, dbu):
-    die = block.getDieArea()
-    core = block.getCoreArea()
-    width, height = core.dx(), core.dy()
-    ratio = max(width, height) / min(width, height)
-    check(die.xMin() == 0 and die.yMin() == 0, "die starts at the origin")
-    check(ratio <= ASPECT_MAX, f"core {width / dbu:.2f} x {height / dbu:.2f} um, aspect ratio {ratio:.2f} (at most {ASPECT_MAX})")
-    check(float(settings["CORE_ASPECT_RATIO"]) <= ASPECT_MAX,
-          f"setting CORE_ASPECT_RATIO {settings['CORE_ASPECT_RATIO']} (at most {ASPECT_MAX})")
-    check(float(settings["CORE_UTILIZATION"]) == UTILIZATION,
-          f"setting CORE_UTILIZATION {settings['CORE_UTILIZATION']} (the specification's {UTILIZATION:.0f})")
-
+def utilization(block, core):
     area = 0
     macros = 0
     for inst in block.getInsts():
@@ -80,7 +79,79 @@ def outline(block, settings, dbu):
         size = master.getWidth() * master.getHeight()
         area += size
         macros += size if master.isBlock() else 0
-    used = 100.0 * area / (width * height)
+    return 100.0 * area / (core.dx() * core.dy()), macros
+
+
+def route_overflow(log):
+    found = None
+    report = False
+    for line in open(log, errors="replace"):
+        if "Final congestion report" in line:
+            report = True
+            continue
+        if report and line.startswith("Total"):
+            match = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", line)
+            found = int(match.group(3)) if match else None
+            report = False
+    return found
+
+
+def grade_outline(block, settings, dbu, def_file, route_log):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    # rows beside the macros are cut short, so the core is counted in row heights and site widths
+    rows = list(block.getRows())
+    site = rows[0].getSite() if rows else None
+    heights = len({row.getOrigin()[1] for row in rows})
+    sites = core.dx() / site.getWidth() if site else 0
+    planned_rows, planned_sites = int(settings["CORE_ROWS"]), int(settings["CORE_SITES"])
+    check(site is not None and heights == planned_rows and core.dy() == planned_rows * site.getHeight()
+          and sites == planned_sites,
+          f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, {heights} rows of {sites:g} sites "
+          f"(setting CORE_ROWS {planned_rows}, CORE_SITES {planned_sites})")
+    wanted = tuple(round(size * dbu) for size in GRADE_DIE_UM)
+    check((die.dx(), die.dy()) == wanted,
+          f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um (release 1.0's {GRADE_DIE_UM[0]:.3f} x {GRADE_DIE_UM[1]:.3f})")
+
+    used, macros = utilization(block, core)
+    check(used <= GRADE_UTILIZATION_MAX,
+          f"utilization {used:.1f}% with {macros / dbu / dbu:.1f} um2 of macros, measured in the fixed core "
+          f"(at most {GRADE_UTILIZATION_MAX:.0f}% at placement)")
+
+    # the overflow comes from the last final congestion report in the global-route log; the stage's database must
+    # exist and the log be no older than this placement, so that a stage that stopped or an old run is never read
+    database = os.path.join(os.path.dirname(def_file), "5_1_grt.odb")
+    if not os.path.isfile(route_log):
+        problem = "no log"
+    elif not os.path.isfile(database):
+        problem = f"no {database}"
+    elif os.path.getmtime(route_log) < os.path.getmtime(def_file):
+        problem = "the log is older than the placement"
+    else:
+        overflow = route_overflow(route_log)
+        problem = "no final congestion report" if overflow is None else ""
+    if problem:
+        check(False, f"global-route overflow read from {route_log} ({problem})")
+    else:
+        check(overflow == 0, f"global-route overflow {overflow} (none allowed), from {route_log}")
+
+
+def outline(block, settings, dbu, grade, def_file, route_log):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    width, height = core.dx(), core.dy()
+    ratio = max(width, height) / min(width, height)
+    check(die.xMin() == 0 and die.yMin() == 0, "die starts at the origin")
+    check(ratio <= ASPECT_MAX, f"core {width / dbu:.2f} x {height / dbu:.2f} um, aspect ratio {ratio:.2f} (at most {ASPECT_MAX})")
+    if grade:
+        grade_outline(block, settings, dbu, def_file, route_log)
+        return
+    check(float(settings["CORE_ASPECT_RATIO"]) <= ASPECT_MAX,
+          f"setting CORE_ASPECT_RATIO {settings['CORE_ASPECT_RATIO']} (at most {ASPECT_MAX})")
+    check(float(settings["CORE_UTILIZATION"]) == UTILIZATION,
+          f"setting CORE_UTILIZATION {settings['CORE_UTILIZATION']} (the specification's {UTILIZATION:.0f})")
+
+    used, macros = utilization(block, core)
     growth = float(settings["TREE_GROWTH"]) + float(settings["REPAIR_GROWTH"])
     low = UTILIZATION - growth - 2.0
     check(low <= used <= UTILIZATION + 0.5,
@@ -297,19 +368,34 @@ def scan(block, settings):
     check(widest <= fanout, f"{settings['SCAN_ENABLE_PORT']} buffer tree, widest net {widest} loads (at most {fanout})")
 
 
+def options(arguments):
+    values = {"--grade": "", "--route-log": ""}
+    rest = []
+    while arguments:
+        word = arguments.pop(0)
+        if word in values and arguments:
+            values[word] = arguments.pop(0)
+        else:
+            rest.append(word)
+    return values["--grade"], values["--route-log"], rest
+
+
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: check_floorplan.py DEF SETTINGS_DIR TECH_LEF [LEF...]")
-    def_file, folder, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    missing = [path for path in [def_file, folder] + lefs if not os.path.exists(path)]
+    grade, route_log, arguments = options(sys.argv[1:])
+    if len(arguments) < 3:
+        sys.exit("usage: check_floorplan.py [--grade NAME [--route-log LOG]] DEF SETTINGS_DIR TECH_LEF [LEF...]")
+    def_file, folder, lefs = arguments[0], arguments[1], arguments[2:]
+    grade_folder = [os.path.join(folder, f"grade_{grade}")] if grade else []
+    missing = [path for path in [def_file, folder] + grade_folder + lefs if not os.path.exists(path)]
     if missing:
         print("FAIL  missing input: " + " ".join(missing))
         sys.exit(1)
+    route_log = route_log or os.path.join(os.path.dirname(def_file), "logs", "5_1_grt.log")
 
-    settings = read_settings(folder)
+    settings = read_settings(folder, grade)
     needed = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "TREE_GROWTH", "REPAIR_GROWTH", "MACRO_HALO_X", "MACRO_HALO_Y",
               "CLOCK_PORT", "PIN_DATA_PORTS", "MAX_ROUTING_LAYER", "SUPPLY_PIN_LAYER", "SCAN_CHAINS", "SCAN_IN_PORT",
-              "SCAN_OUT_PORT", "SCAN_ENABLE_PORT", "MAX_FANOUT"]
+              "SCAN_OUT_PORT", "SCAN_ENABLE_PORT", "MAX_FANOUT"] + (["CORE_ROWS", "CORE_SITES"] if grade else [])
     absent = [name for name in needed if name not in settings]
     if absent:
         print("FAIL  missing settings: " + " ".join(absent))
@@ -320,7 +406,7 @@ def main():
 
     db, block = load(def_file, lefs)
     dbu = block.getDbUnitsPerMicron()
-    outline(block, settings, dbu)
+    outline(block, settings, dbu, grade, def_file, route_log)
     macros(block, settings, dbu)
     pins(block, settings, dbu)
     supply(block, db.getTech())

@@ -15,6 +15,9 @@ CLOCK_CORNER_UM = 12.0
 SYMMETRY_UM = 0.1
 SUPPLY_NETS = ("VDD", "VSS")
 
+# a speed grade drops into release 1.0's die
+GRADE_DIE_UM = (246.78, 249.624)
+
 failures = []
 
 
@@ -24,14 +27,20 @@ def check(ok, text):
         failures.append(text)
 
 
-def read_settings(folder):
-    settings = {}
+# a grade's folder of settings is read as the flow reads it, each file after the stage's own file of the same name
+def read_settings(folder, grade):
+    paths = []
     for name in sorted(os.listdir(folder)):
         if name.endswith(".env"):
-            for line in open(os.path.join(folder, name)):
-                match = re.match(r"^(\w+)=(.*)$", line.strip())
-                if match:
-                    settings[match.group(1)] = match.group(2).strip("'\"")
+            paths.append(os.path.join(folder, name))
+            if grade and os.path.isfile(os.path.join(folder, f"grade_{grade}", name)):
+                paths.append(os.path.join(folder, f"grade_{grade}", name))
+    settings = {}
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^(\w+)=(.*)$", line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2).strip("'\"")
     return settings
 
 
@@ -69,11 +78,16 @@ def pin_edge(inst):
     return "several"
 
 
-def outline(block, dbu):
+def outline(block, dbu, grade):
     die = block.getDieArea()
     ratio = max(die.dx(), die.dy()) / min(die.dx(), die.dy())
     check(ratio <= ASPECT_MAX, f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, ratio {ratio:.3f} "
           f"(at most {ASPECT_MAX})")
+    if grade:
+        wanted = tuple(round(size * dbu) for size in GRADE_DIE_UM)
+        check(die.xMin() == 0 and die.yMin() == 0 and (die.dx(), die.dy()) == wanted,
+              f"die from the origin, {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um "
+              f"(release 1.0's {GRADE_DIE_UM[0]:.3f} x {GRADE_DIE_UM[1]:.3f})")
 
 
 def lanes(block, settings, dbu):
@@ -233,14 +247,19 @@ def layers(block, settings, tech, def_file):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: check_top_floorplan.py DEF SETTINGS_DIR TECH_LEF [LEF...]")
-    def_file, folder, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    missing = [path for path in [def_file, folder] + lefs if not os.path.exists(path)]
+    arguments = sys.argv[1:]
+    grade = ""
+    if arguments[:1] == ["--grade"] and len(arguments) > 1:
+        grade, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: check_top_floorplan.py [--grade NAME] DEF SETTINGS_DIR TECH_LEF [LEF...]")
+    def_file, folder, lefs = arguments[0], arguments[1], arguments[2:]
+    grade_folder = [os.path.join(folder, f"grade_{grade}")] if grade else []
+    missing = [path for path in [def_file, folder] + grade_folder + lefs if not os.path.exists(path)]
     if missing:
         print("FAIL  missing input: " + " ".join(missing))
         sys.exit(1)
-    settings = read_settings(folder)
+    settings = read_settings(folder, grade)
     needed = ["LANE_MASTER", "BANK_MASTER", "CLOCK_PORT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
               "PINS_WEST", "PINS_EAST", "PINS_NORTH", "PINS_SOUTH"]
     absent = [name for name in needed if name not in settings]
@@ -250,7 +269,7 @@ def main():
 
     db, block = load(def_file, lefs)
     dbu = block.getDbUnitsPerMicron()
-    outline(block, dbu)
+    outline(block, dbu, grade)
     lane_insts = lanes(block, settings, dbu)
     banks(block, settings, dbu, lane_insts)
     pins(block, settings, db.getTech(), dbu)

@@ -1,8 +1,11 @@
-# Deliberate test fault: copies the functional constraints with the clock cut from 940 to 400 ps, so that setup fails.
+# Deliberate test fault: copies the functional constraints with the clock period cut to 400 ps, so that setup fails.
+import re
 import sys
 
 source, target = sys.argv[1:3]
 text = open(source).read()
-if "set period 940\n" not in text:
-    sys.exit(f"{source} sets no period of 940 ps")
-open(target, "w").write(text.replace("set period 940\n", "set period 400\n"))
+period = re.compile(r"^set period (\d+(?:\.\d+)?)\n", re.M)
+found = period.findall(text)
+if len(found) != 1 or float(found[0]) <= 400:
+    sys.exit(f"{source} sets no single period above 400 ps")
+open(target, "w").write(period.sub("set period 400\n", text))
