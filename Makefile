@@ -50,38 +50,61 @@ ci-top:
 	$(MAKE) --no-print-directory top-check
 	$(SIGNOFF) run signoff/isc_top.toml --early build/isc_top/4_place.def
 
-# every level of both revisions from the sources to GDS, the sign-off command on each, then the project's own checks
-# on each revision's final data, the floorplan checks, both hand-off sets read back and compared, and the documents'
+# every level of every revision from the sources to GDS, the sign-off command on each, then the project's own checks
+# on each revision's final data, the floorplan checks, the hand-off sets read back and compared, and the documents'
 # tables; the proofs need only the RTL and run beside the layouts; SIGNOFF_FLAGS takes --record, which writes the
-# figures to runs/signoff.csv, or --release
+# figures to runs/signoff.csv, or --release; SIGNOFF_REVISIONS picks revisions for a working run (1.1 needs
+# release 1.0's routed lane, which it then builds without signing it)
 SIGNOFF_FLAGS ?=
 SIGNOFF_PROOF_JOBS ?= 3
+SIGNOFF_REVISIONS ?= 1.0 1.1 1.2
+signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-proofs
 
+# revision 1.1's RTL is also the grade's, so its proofs serve both
 signoff-proofs:
 	$(MAKE) --no-print-directory -j 1 eco1-src
 	@status=0; \
-	$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1; \
+	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
+	$(if $(call signoff_has,1.1 1.2),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 \
+	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	exit $$status
 
 signoff-levels:
+ifneq ($(call signoff_has,1.0),)
 	$(MAKE) --no-print-directory -j 1 lane-gds lane-views
 	$(SIGNOFF) run signoff/isc_lane.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -j 1 top-gds top-views
 	$(SIGNOFF) run signoff/isc_top.toml $(SIGNOFF_FLAGS)
+endif
+ifneq ($(call signoff_has,1.1),)
 	$(MAKE) --no-print-directory -j 1 eco1-src eco1-lane-gds eco1-lane-views eco1-lane-except eco1-lane-equivalence \
 	  eco1-top-gds eco1-top-views
 	$(SIGNOFF) run signoff/isc_lane_eco1.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/isc_top_eco1.toml $(SIGNOFF_FLAGS)
+endif
+ifneq ($(call signoff_has,1.2),)
+	$(MAKE) --no-print-directory -j 1 eco1-src
+	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz lane-gds lane-views
+	$(SIGNOFF) run signoff/isc_lane_1200mhz.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz top-gds top-views
+	$(SIGNOFF) run signoff/isc_top_1200mhz.toml $(SIGNOFF_FLAGS)
+endif
 	@status=0; \
-	$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1; \
-	$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults CHECK_REVISION=eco1 || status=1; \
-	$(MAKE) --no-print-directory -j 1 -k lane-check top-check eco1-lane-except eco1-top-layout || status=1; \
-	$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.0 || status=1; \
-	$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-compare || status=1; \
+	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1;) \
+	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
+	  CHECK_REVISION=eco1 || status=1;) \
+	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
+	  CHECK_REVISION=1200mhz || status=1;) \
+	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1;) \
+	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
+	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check || status=1;) \
+	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.0 || status=1;) \
+	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check || status=1;) \
+	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.2 || status=1;) \
+	$(if $(call signoff_has,1.0 1.1 1.2),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
 	$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1; \
 	exit $$status
 
