@@ -9,7 +9,8 @@ line, did not hold in the cycle model of the arbiter: the fill fell from two
 lines ahead to one and stayed there, with no throttling. The design uses the
 striped map of the interface specification anyway, with which the fill
 returns to two lines ahead. Rows from R15 on were found in the implementation
-by the runs and checks that they name. Each row gives the failing
+by the runs and checks that they name. Rows G1 to G4 come from reading the
+plan of the 1.2 GHz grade against its budgets, before its limits were set. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the test or run that
 covers it. A row whose test or run does not exist yet says so.
 
@@ -260,3 +261,47 @@ covers it. A row whose test or run does not exist yet says so.
        (``make eco1-model-test``); the bench of revision 1.1 in sign-off
        (``isc_lane_eco1``, ``isc_top_eco1``), whose run ``reset`` also
        holds a correction on a rounding boundary
+   * - G1
+     - At 833 ps with the neighbours' absolute delays of 940 ps (420 and 470
+       ps), the pixel input would be left -59.4 ps and the pixel output
+       -57.5 ps, against revision 1.1's engine parts of 442.4 and 390.5 ps.
+     - high
+     - The neighbours keep release 1.0's shares of the period: 372, 417 and
+       456 ps at 833 ps. On revision 1.1's layout the engine's part of the
+       pixel input still misses by 11.6 ps and of the pixel output by 4.0 ps,
+       a class that the grade's implementation closes.
+     - The grade's port budgets in sign-off (``isc_top_1200mhz``); the flat
+       timing check of the grade; *1.2 GHz grade: revision 1.1 re-timed at
+       833 ps*
+   * - G2
+     - The lane's outline, derived from the synthesized area at 54%, moves by
+       a site column at 833 ps (59.562 um wide, the top 246.888 um), which
+       fails the die-area goals and moves lanes 1 and 3 and the top's east
+       pins.
+     - high
+     - The grade takes release 1.0's core (416 rows of 1,082 sites) and pins
+       as settings. Its utilization is measured and held at most 60% at
+       placement, with no overflow in global routing.
+     - The die-area goals of both grade configurations; the grade's LEF
+       comparison with release 1.0 (``make handoff-lef-compare``); the lane's
+       floorplan check of the grade
+   * - G3
+     - The fabric's bound of 8 cycles is 6.66 ns at 833 ps, against 7.52 ns
+       at 940 ps. A fabric that keeps 7.52 ns answers after 9 cycles and
+       gives 4.32 Gpixel/s, short of the 540 Hz format.
+     - medium
+     - The plan and the integration notes give the bound in cycles and in
+       nanoseconds for each grade.
+     - The grade's bench at ``+period_ns=0.833`` with the fabric at 8 cycles
+       in sign-off; ``make grade-rates`` at 8 and 9 cycles
+   * - G4
+     - Revision 1.1's slack becomes a deficit at 833 ps (about -69 ps in the
+       lane, -55 at the top, -70 flat), and the lane's settings bar SLVT.
+     - high
+     - The deficit was measured and classified first. The grade's lane is
+       synthesized at 833 ps and its settings free SLVT for a threshold swap
+       on the paths that still miss after placement and after the tree. The
+       top alone missed by 7.3 ps, not 55, because its worst path is a port
+       path whose budget shrank with the period.
+     - *1.2 GHz grade: revision 1.1 re-timed at 833 ps* (``make
+       grade-retime``); the grade's sign-off and SLVT check

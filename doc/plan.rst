@@ -182,7 +182,7 @@ are no asynchronous clocks. Scan shift runs at 10 ns on the same pin.
      - Period
      - Case analysis
    * - ``func``
-     - 0.940 ns
+     - 0.940 ns (0.833 ns in the 1.2 GHz grade)
      - ``scan_en`` = 0
    * - ``shift``
      - 10 ns
@@ -200,6 +200,75 @@ chains 2k and 2k + 1, and the top's own registers are shared evenly among the
 eight chains. Each share is threaded by place after global placement and
 ordered again by clock leaf after the clock tree, so that hops between leaves,
 which need hold cells, are few.
+
+Speed grades
+------------
+
+The engine ships in two speed grades of the same RTL. Release 1.0 and
+revision 1.1 run ``clk`` at 940 ps (1.064 GHz), which carries 3840 x 2160 at
+480 Hz. The 1.2 GHz grade of revision 1.1 serves a 540 Hz monitor. With
+reduced blanking, 3840 x 2160 at 540 Hz needs 4.2553 x 540 / 480 = 4.787
+Gpixel/s, or 1.197 GHz at four pixels a cycle, so the grade runs ``clk`` at
+833 ps (1.2005 GHz, 4.802 Gpixel/s). Scan shift stays at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.064 GHz (940 ps)
+     - 1.2 GHz (833 ps)
+   * - Sustained rate, four pixels per offered cycle
+     - 4.255 Gpixel/s
+     - 4.802 Gpixel/s (4.79 required)
+   * - Pixel input budget outside the engine (scaler)
+     - 420 ps
+     - 372 ps
+   * - Pixel output budget outside the engine (timing controller)
+     - 470 ps
+     - 417 ps
+   * - Fill and drain budget outside the engine (fabric)
+     - 515 ps
+     - 456 ps
+   * - Fabric answer bound at the ports
+     - 8 cycles, 7.52 ns
+     - 8 cycles, 6.66 ns
+   * - Static IR drop, lane / top share of 3% per rail
+     - 1.0% / 2.0%
+     - 1.2% / 1.8%
+   * - Table macro power (64x28) / bank power (256x128)
+     - 0.6 / 2.5 mW
+     - 0.68 / 2.82 mW
+   * - Clock insertion from the corner pin / skew over both levels
+     - at most 595 ps / 100 ps
+     - at most 595 ps / 100 ps
+   * - Lane outline, pins and pin order
+     - derived at 54% at RTL freeze
+     - release 1.0's, taken as they are
+
+The neighbours keep release 1.0's shares of the period (420, 470 and 515 of
+940 ps), so the port budgets scale with it. The bank macros are timed by
+their single typical view at either period. Their power and that of the table
+macros scale with the clock from the 1.064 GHz figures.
+
+The fabric's bound is a number of cycles, so in nanoseconds it shrinks with
+the period. A fabric that answers in a fixed 7.52 ns takes 9 cycles at
+833 ps, and the credit loops then give 3.60 pixels per offered cycle
+(4.32 Gpixel/s), short of the 540 Hz format (``make grade-rates``).
+
+The grade changes no unit, memory or cycle count. It is a new implementation
+of revision 1.1's RTL with its own constraints, settings and build folders
+(``GRADE=1200mhz``). Revision 1.1's routed design timed at 833 ps missed by
+69.5 ps in the lane and flat, almost all of it in the update and
+predistortion arithmetic, and by 7.3 ps at the top's pixel input
+(*1.2 GHz grade: revision 1.1 re-timed at 833 ps*). The lane is therefore
+synthesized at 833 ps from the two slower thresholds, and the fastest
+threshold is brought in only by swapping the slowest stages of the paths that
+still miss setup after placement and after the clock tree. The top keeps
+release 1.0's settings, which use all three thresholds. The SLVT share must
+stay well under the 25% cap over the whole design and is reported for each
+level. Release 1.0's pins are taken from generated pin files, and the lane
+keeps release 1.0's core of 416 rows of 1,082 sites instead of deriving it,
+so that the chip floorplan and the four lane placements stay as they are.
 
 Sizes
 -----
