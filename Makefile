@@ -103,9 +103,15 @@ endif
 	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.0 || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check || status=1;) \
-	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.2 || status=1;) \
-	$(if $(call signoff_has,1.0 1.1 1.2),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
-	$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1; \
+	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-lef-compare handoff-lef-fault \
+	  HANDOFF_REVISION=1.2 || status=1;) \
+	$(if $(and $(call signoff_has,1.0),$(call signoff_has,1.1)),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
+	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.2)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.1 1.2' || status=1;) \
+	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1;) \
+	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=eco1 || status=1;) \
+	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz || status=1;) \
+	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.2)),$(MAKE) --no-print-directory -j 1 grade-table || status=1;) \
 	exit $$status
 
 # the views handed to chip integration

@@ -1,25 +1,41 @@
 # the set handed to chip integration, gathered afresh from both levels' final layouts and views
 HANDOFF_REVISION ?= 1.1
-HANDOFF_REVISIONS = 1.0 1.1
+HANDOFF_REVISIONS = 1.0 1.1 1.2
 ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
 $(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
 endif
 
 # release 1.0
+HANDOFF_NAME_1.0 = release 1.0
 HANDOFF_DIR_1.0 = build/handoff_1.0
-HANDOFF_LANE_1.0 = $(LANE)
-HANDOFF_TOP_VIEWS_1.0 = $(TOP)
+HANDOFF_LANE_1.0 = build/isc_lane
+HANDOFF_TOP_1.0 = build/isc_top
+HANDOFF_TOP_VIEWS_1.0 = build/isc_top
 HANDOFF_FLOW_1.0 = lane-gds lane-views top-gds top-views
 
 # revision 1.1 changes the lane alone: the top's database, netlist, parasitics and DEF stay release 1.0's, while its
 # flat GDS and its views are rebuilt on the changed lane
+HANDOFF_NAME_1.1 = revision 1.1
 HANDOFF_DIR_1.1 = build/handoff
 HANDOFF_LANE_1.1 = $(ECO1_LANE)
+HANDOFF_TOP_1.1 = build/isc_top
 HANDOFF_TOP_VIEWS_1.1 = $(ECO1_TOP)
 HANDOFF_FLOW_1.1 = eco1-lane-gds eco1-lane-views eco1-top-gds eco1-top-views
 
+# the 1.2 GHz grade of revision 1.1 is laid out afresh at both levels, with functional constraints of its own; its
+# shift constraints are the release's
+HANDOFF_NAME_1.2 = the 1.2 GHz grade
+HANDOFF_GRADE_1.2 = 1200mhz
+HANDOFF_DIR_1.2 = build/handoff_1.2
+HANDOFF_LANE_1.2 = build/isc_lane_1200mhz
+HANDOFF_TOP_1.2 = build/isc_top_1200mhz
+HANDOFF_TOP_VIEWS_1.2 = build/isc_top_1200mhz
+HANDOFF_FLOW_1.2 = GRADE=$(HANDOFF_GRADE_1.2) lane-gds lane-views top-gds top-views
+
 HANDOFF ?= $(HANDOFF_DIR_$(HANDOFF_REVISION))
 HANDOFF_LANE ?= $(HANDOFF_LANE_$(HANDOFF_REVISION))
+HANDOFF_TOP ?= $(HANDOFF_TOP_$(HANDOFF_REVISION))
+HANDOFF_GRADE ?= $(HANDOFF_GRADE_$(HANDOFF_REVISION))
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_VIEWS_$(HANDOFF_REVISION))
 HANDOFF_CHECKS ?= $(CHECKS)/$(notdir $(HANDOFF))
 HANDOFF_FLOW ?= $(HANDOFF_FLOW_$(HANDOFF_REVISION))
@@ -27,6 +43,7 @@ HANDOFF_LEVELS = isc_lane isc_top
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 handoff_corner = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+handoff_constraints = constraints/$(1)$(if $(and $(HANDOFF_GRADE),$(filter func,$(2))),_$(HANDOFF_GRADE)).$(2).sdc
 
 # the Liberty view may read this much more or less slack at a port group than its layout under the same constraints
 HANDOFF_VIEW_MARGIN_PS = 5
@@ -42,7 +59,7 @@ HANDOFF_TIED_isc_lane = wr_data[30] wr_data[31] wr_data[62] wr_data[63] wr_data[
 
 # the lane is timed alone, the top flat over both levels as sign-off reads it: $(1) corner, $(2) log stem
 handoff_flat = CHECK_LIBERTY='$(call ASAP7_LIBS,$(1)) $(TOP_BANK_LIB) $(LANE_MACRO_LIB)' \
-  CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_LANE_NETLIST=$(HANDOFF_LANE)/6_final.v CHECK_TOP_SPEF=$(TOP)/6_final.spef \
+  CHECK_TOP_NETLIST=$(HANDOFF_TOP)/6_final.v CHECK_LANE_NETLIST=$(HANDOFF_LANE)/6_final.v CHECK_TOP_SPEF=$(HANDOFF_TOP)/6_final.spef \
   CHECK_LANE_SPEF=$(HANDOFF_LANE)/6_final.spef CHECK_TOP_MODULE=$(CHECK_TOP_MODULE) CHECK_LANE_MODULE=$(CHECK_LANE_MODULE) \
   CHECK_LANES=$(CHECK_LANES) CHECK_REPORT=$(2).flat.rpt CHECK_DETAILS=$(2).flat.details
 handoff_read_isc_lane = SDC_READ=layout TIMING_READ=layout LIB_FILES='$(call ASAP7_LIBS,$(1)) $(LANE_MACRO_LIB)' \
@@ -68,8 +85,8 @@ handoff-set: $(HANDOFF)/isc_top.gds $(HANDOFF_SDC)
 	  $(HANDOFF_TOP_VIEWS)/isc_top_ff.lib $(HANDOFF)/
 	cp $(HANDOFF_LANE)/isc_lane.lef $(HANDOFF_LANE)/isc_lane_ss.lib $(HANDOFF_LANE)/isc_lane_tt.lib $(HANDOFF_LANE)/isc_lane_ff.lib \
 	  $(HANDOFF)/
-	cp $(TOP)/6_final.v $(HANDOFF)/isc_top.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/isc_top.spef
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/isc_top.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/isc_top.spef
 	cp $(HANDOFF_LANE)/6_final.v $(HANDOFF)/isc_lane.v
 	cp $(HANDOFF_LANE)/6_final.spef $(HANDOFF)/isc_lane.spef
 	cd $(HANDOFF) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc > SHA256SUMS
@@ -79,14 +96,14 @@ handoff-set: $(HANDOFF)/isc_top.gds $(HANDOFF_SDC)
 # isc_lane cell, which the lane's own GDS fills
 $(HANDOFF)/isc_top.gds: FORCE
 	@mkdir -p $(@D)/logs
-	$(call run_stage,$(call stream_gds,$(TOP)/6_final.def,$(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(abspath $(HANDOFF_LANE)/isc_lane.lef),\
+	$(call run_stage,$(call stream_gds,$(HANDOFF_TOP)/6_final.def,$(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(abspath $(HANDOFF_LANE)/isc_lane.lef),\
 	  $(ASAP7_CELL_GDS),$(TOP_BLACK_BOXES)|$(LANE_MASTER_NAME)),GDS with the lanes as references,isc_top_gds)
 
 # port budgets on the mean clock arrival, resolved to numbers for each mode and corner
 define handoff_sdc
 $(HANDOFF)/$(1).$(2).$(call handoff_corner,$(3)).sdc: FORCE
 	@mkdir -p $$(@D)/logs
-	$$(call run_stage,$$(call handoff_read_$(1),$(3),$$(@D)/logs/$$(notdir $$@)) SDC_FILE=constraints/$(1).$(2).sdc \
+	$$(call run_stage,$$(call handoff_read_$(1),$(3),$$(@D)/logs/$$(notdir $$@)) SDC_FILE=$(call handoff_constraints,$(1),$(2)) \
 	  SDC_OUT=$$@ VIEW_CORNER=$(3) DESIGN_NAME=$(1) $(PNR) flow/handoff/resolve_sdc.tcl,constraints $(2) $(3),$$(notdir $$@))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -108,7 +125,7 @@ handoff_session = $(3) PORT_GROUPS='$(HANDOFF_GROUPS_$(1))' TIMING_TABLE=$(2).ts
   { tail -5 $(2).log; status=1; };
 handoff_timing = \
   $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).written,$(call handoff_read_$(1),$(3),$(HANDOFF_CHECKS)/$(1).$(2).$(3).written) \
-    SDC_FILE=constraints/$(1).$(2).sdc,$(PNR)) \
+    SDC_FILE=$(call handoff_constraints,$(1),$(2)),$(PNR)) \
   $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).resolved,$(call handoff_read_$(1),$(3),$(HANDOFF_CHECKS)/$(1).$(2).$(3).resolved) \
     SDC_FILE=$(HANDOFF)/$(1).$(2).$(call handoff_corner,$(3)).sdc,$(PNR)) \
   $(call handoff_session,$(1),$(HANDOFF_CHECKS)/$(1).$(2).$(3).view,TIMING_READ=model TIED_OUTPUTS='$(HANDOFF_TIED_$(1))' \
@@ -142,19 +159,63 @@ handoff-check:
 	  $(call handoff_timing,$(level),$(mode),$(corner))))) \
 	$(foreach corner,SS FF,$(call handoff_session,isc_top,$(HANDOFF_CHECKS)/isc_top.shift.$(corner).lanes,TIMING_READ=layout \
 	  LIB_FILES='$(call ASAP7_LIBS,$(corner)) $(TOP_BANK_LIB) $(HANDOFF)/isc_lane_$(call handoff_corner,$(corner)).lib' \
-	  STAGE_INPUT=$(TOP)/6_final.odb STAGE_SPEF=$(TOP)/6_final.spef SDC_FILE=constraints/isc_top.shift.sdc \
+	  STAGE_INPUT=$(HANDOFF_TOP)/6_final.odb STAGE_SPEF=$(HANDOFF_TOP)/6_final.spef \
+	  SDC_FILE=$(call handoff_constraints,isc_top,shift) \
 	  THROUGH_PINS='u_lane*/scan_in[*] u_lane*/scan_out[*]',$(PNR)) \
 	  tail -1 $(HANDOFF_CHECKS)/isc_top.shift.$(corner).lanes.rpt;) \
 	echo "hand-off checks: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
-# revision 1.1 against release 1.0, file by file; both sets must have been built
-HANDOFF_BEFORE ?= $(HANDOFF_DIR_1.0)
-HANDOFF_AFTER ?= $(HANDOFF_DIR_1.1)
-HANDOFF_COMPARE ?= $(CHECKS)/handoff_compare
+# two sets file by file, revision 1.1 against release 1.0 unless named otherwise (HANDOFF_COMPARE='1.1 1.2'); both
+# must have been built, and the integration notes take the tables of each pair
+HANDOFF_COMPARE ?= 1.0 1.1
+HANDOFF_BEFORE_REVISION = $(word 1,$(HANDOFF_COMPARE))
+HANDOFF_AFTER_REVISION = $(word 2,$(HANDOFF_COMPARE))
+HANDOFF_BEFORE ?= $(HANDOFF_DIR_$(HANDOFF_BEFORE_REVISION))
+HANDOFF_AFTER ?= $(HANDOFF_DIR_$(HANDOFF_AFTER_REVISION))
+HANDOFF_COMPARE_DIR ?= $(CHECKS)/handoff_compare$(if $(filter-out 1.0 1.1,$(HANDOFF_COMPARE)),_$(HANDOFF_AFTER_REVISION))
+HANDOFF_TABLE_STEM = $(DOC_TABLES)/handoff$(if $(filter-out 1.0 1.1,$(HANDOFF_COMPARE)),_$(HANDOFF_AFTER_REVISION))
+HANDOFF_SHORT_1.0 = release
+HANDOFF_SHORT_1.1 = revision
+HANDOFF_SHORT_1.2 = grade
 
 .PHONY: handoff-compare
 handoff-compare:
-	@mkdir -p $(HANDOFF_COMPARE)
+	$(if $(and $(HANDOFF_BEFORE),$(HANDOFF_AFTER)),,$(error HANDOFF_COMPARE is '$(HANDOFF_COMPARE)', not two of $(HANDOFF_REVISIONS)))
+	@mkdir -p $(HANDOFF_COMPARE_DIR)
 	@python3 flow/handoff/compare_sets.py --before $(HANDOFF_BEFORE) --after $(HANDOFF_AFTER) \
-	  --files-table $(DOC_TABLES)/handoff_files.rst --liberty-table $(DOC_TABLES)/handoff_liberty.rst \
-	  > $(HANDOFF_COMPARE)/compare.txt 2>&1; status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; exit $$status
+	  --before-name '$(HANDOFF_NAME_$(HANDOFF_BEFORE_REVISION))' --after-name '$(HANDOFF_NAME_$(HANDOFF_AFTER_REVISION))' \
+	  --before-short $(HANDOFF_SHORT_$(HANDOFF_BEFORE_REVISION)) --after-short $(HANDOFF_SHORT_$(HANDOFF_AFTER_REVISION)) \
+	  --target "handoff-compare$(if $(filter-out 1.0 1.1,$(HANDOFF_COMPARE)), HANDOFF_COMPARE='$(HANDOFF_COMPARE)')" \
+	  --files-table $(HANDOFF_TABLE_STEM)_files.rst --liberty-table $(HANDOFF_TABLE_STEM)_liberty.rst \
+	  > $(HANDOFF_COMPARE_DIR)/compare.txt 2>&1; status=$$?; cat $(HANDOFF_COMPARE_DIR)/compare.txt; exit $$status
+
+# a drop-in grade keeps release 1.0's outline, pins and pin order at both levels, while its obstructions may differ;
+# the abstracts are read where the flow writes them, so the check can run before the set is gathered
+HANDOFF_LEF_REFERENCE ?= 1.0
+HANDOFF_LEF_CANDIDATE ?= 1.2
+HANDOFF_LEF_DIR ?= $(CHECKS)/handoff_lef_$(HANDOFF_LEF_CANDIDATE)
+HANDOFF_LEF_TABLE ?= $(DOC_TABLES)/handoff_$(HANDOFF_LEF_CANDIDATE)_lef.rst
+HANDOFF_LEF_LANE = $(HANDOFF_LANE_$(HANDOFF_LEF_REFERENCE))/isc_lane.lef
+HANDOFF_LEF_TOP = $(HANDOFF_TOP_VIEWS_$(HANDOFF_LEF_REFERENCE))/isc_top.lef
+
+# $(1) the lane's abstract and $(2) the top's, compared with the reference's, $(3) more options
+handoff_lef_compare = python3 flow/handoff/compare_lef.py --reference-name '$(HANDOFF_NAME_$(HANDOFF_LEF_REFERENCE))' \
+  --candidate-name '$(HANDOFF_NAME_$(HANDOFF_LEF_CANDIDATE))' --target handoff-lef-compare $(3) \
+  --level isc_lane $(HANDOFF_LEF_LANE) $(1) --level isc_top $(HANDOFF_LEF_TOP) $(2)
+
+.PHONY: handoff-lef-compare handoff-lef-fault
+handoff-lef-compare:
+	@mkdir -p $(HANDOFF_LEF_DIR)
+	@$(call handoff_lef_compare,$(HANDOFF_LANE_$(HANDOFF_LEF_CANDIDATE))/isc_lane.lef,\
+	  $(HANDOFF_TOP_VIEWS_$(HANDOFF_LEF_CANDIDATE))/isc_top.lef,--table $(HANDOFF_LEF_TABLE)) \
+	  > $(HANDOFF_LEF_DIR)/compare.txt 2>&1; status=$$?; cat $(HANDOFF_LEF_DIR)/compare.txt; exit $$status
+
+# the reference's own lane abstract with one pin moved along its edge must fail the comparison and leave no table
+handoff-lef-fault: FAULTS = $(HANDOFF_LEF_DIR)/faults
+handoff-lef-fault:
+	@status=0; rm -f $(FAULTS)/pin_moved/table.rst; \
+	$(call fault_run,pin_moved,^FAIL: isc_lane: 1 differences in outline.*\(1 pin shape\)$$, \
+	  python3 flow/handoff/move_pin.py $(HANDOFF_LEF_LANE) $(FAULTS)/pin_moved/isc_lane.lef && \
+	  ( $(call handoff_lef_compare,$(FAULTS)/pin_moved/isc_lane.lef,$(HANDOFF_LEF_TOP),--table $(FAULTS)/pin_moved/table.rst); \
+	    result=$$?; if [ -e $(FAULTS)/pin_moved/table.rst ]; then echo "table written"; exit 0; fi; exit $$result )) \
+	exit $$status

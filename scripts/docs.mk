@@ -2,18 +2,23 @@ ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
-# generated tables of the documents, and the sessions that measure them
-DOC_TABLES ?= doc/tables
+# generated tables of the documents, and the sessions that measure them; release 1.0's tables lie in doc/tables,
+# those of a later revision (CHECK_REVISION=eco1, or the grade 1200mhz) in a folder of its own below it
+DOC_TABLES ?= doc/tables$(if $(CHECK_REVISION),/$(CHECK_REVISION))
 DOCS ?= $(CHECKS)/docs
 DOC_CORNERS = SS TT FF
 DOC_BANK_CORNERS = SS FF
 DOC_LATENCY ?= $(CHECKS)/bank_latency
-DOC_LANE_SDC = constraints/isc_lane.func.sdc
-DOC_SIGNOFF ?= build/signoff
+
+# a speed grade has constraints and limits of its own, while revision 1.1 keeps the release's
+DOC_GRADE_SUFFIX = $(if $(filter $(CHECK_GRADES),$(CHECK_REVISION)),_$(CHECK_REVISION))
+DOC_LANE_SDC = constraints/isc_lane$(DOC_GRADE_SUFFIX).func.sdc
+DOC_LIMITS = signoff/isc_top$(DOC_GRADE_SUFFIX).limits.toml signoff/isc_lane$(DOC_GRADE_SUFFIX).limits.toml
+DOC_LAYOUTS = build/isc_top$(CHECK_SUFFIX)/6_final.def build/isc_lane$(CHECK_SUFFIX)/6_final.def
 
 # the typical corner, which the checks do not time; one set of RC rules serves every corner
-CHECK_TOP_SPEF_TT ?= build/signoff/isc_top/parasitics/TT.spef
-CHECK_LANE_SPEF_TT ?= build/signoff/isc_lane/parasitics/TT.spef
+CHECK_TOP_SPEF_TT ?= $(CHECK_TOP_SIGNOFF)/parasitics/TT.spef
+CHECK_LANE_SPEF_TT ?= $(CHECK_LANE_SIGNOFF)/parasitics/TT.spef
 
 DOC_TARGETS = doc-tables doc-boundary doc-bank-paths doc-clock-tree doc-scan doc-faults
 .PHONY: $(DOC_TARGETS)
@@ -53,7 +58,9 @@ doc-scan:
 
 doc_tables = python3 scripts/doc_tables.py --out $(DOC_TABLES) --boundary $(DOCS)/boundary --corners '$(DOC_CORNERS)' \
   --bank-paths $(DOCS)/bank_paths --bank-corners '$(DOC_BANK_CORNERS)' --modes '$(CHECK_MODES)' \
-  --latency $(DOC_LATENCY) --clock-tree $(DOCS)/clock_tree --scan $(DOCS)/scan/chains.log --signoff $(DOC_SIGNOFF) \
+  --latency $(DOC_LATENCY) --clock-tree $(DOCS)/clock_tree --scan $(DOCS)/scan/chains.log \
+  --signoff $(CHECK_TOP_SIGNOFF) $(CHECK_LANE_SIGNOFF) --layouts $(DOC_LAYOUTS) --limits $(DOC_LIMITS) \
+  --target 'make doc-tables$(if $(CHECK_REVISION), CHECK_REVISION=$(CHECK_REVISION))' \
   --sources $(CHECK_TOP_FINAL) $(CHECK_LANE_FINAL) $(foreach corner,$(DOC_CORNERS),$(CHECK_TOP_SPEF_$(corner)) \
     $(CHECK_LANE_SPEF_$(corner))) $(1)
 
