@@ -422,11 +422,93 @@ bank. The sign-off figures replace that estimate.
 
 .. include:: tables/supply.rst
 
+The 1.2 GHz grade
+-----------------
+
+The grade at 833 ps keeps both outlines, the pins and the pin order of
+release 1.0, so that the chip floorplan and the four lane placements stay as
+they are. Its lane would otherwise derive a larger core: synthesized at
+833 ps, 2,775.2 um2 of cells and 257.0 um2 of scan at 54% would ask for
+1,109 sites a row, a die 59.562 um wide, which moves lanes 1 and 3 and the
+top's east pins. The grade's settings give the core as 416 rows of 1,082
+sites instead, and the lane's floorplan check holds the measured
+utilization at placement to at most 60%, with no overflow in global routing
+(``make lane-check GRADE=1200mhz``). The pins are placed from generated
+files of release 1.0's routed pins (``make pin-files``), not by the pin
+placer, which placed them elsewhere for the grade's netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 1.1 at 940 ps
+     - Grade at 833 ps
+   * - lane core and die
+     - 416 rows of 1,082 sites, 59.508 x 113.400 um
+     - the same, as a setting
+   * - lane utilization at placement (floorplan check) / routed (sign-off)
+     - 51.2% (release 1.0's placement) / 54.7%
+     - 53.2% / 56.0%
+   * - top die
+     - 246.78 x 249.624 um
+     - the same
+   * - static IR drop, lane and top (limits)
+     - 0.79% and 1.24% (1.0% and 2.0%)
+     - 0.89% and see the grade's record (1.2% and 1.8%)
+
+The abstracts of both levels are compared with release 1.0's by ``make
+handoff-lef-compare``. The top's is the same file as revision 1.1's. The
+lane's has the same outline, pins and pin order, and its obstruction adds the
+SLVT implant layers, because the grade's lane uses SLVT cells.
+
+Tables of the shipped revisions
+-------------------------------
+
+The tables above are release 1.0's. Revision 1.1 at 940 ps and the 1.2 GHz
+grade at 833 ps have their own, written by ``make doc-tables
+CHECK_REVISION=eco1`` and ``CHECK_REVISION=1200mhz`` into
+``doc/tables/eco1/`` and ``doc/tables/1200mhz/``. The grade's lane budgets
+are 50% of 833 ps.
+
+Revision 1.1 at 940 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/eco1/lane_budgets.rst
+
+.. include:: tables/eco1/lane_boundary_setup.rst
+
+.. include:: tables/eco1/lane_boundary_hold.rst
+
+.. include:: tables/eco1/bank_paths_func.rst
+
+.. include:: tables/eco1/bank_paths_shift.rst
+
+.. include:: tables/eco1/clock_tree.rst
+
+.. include:: tables/eco1/supply.rst
+
+1.2 GHz grade at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/1200mhz/lane_budgets.rst
+
+.. include:: tables/1200mhz/lane_boundary_setup.rst
+
+.. include:: tables/1200mhz/lane_boundary_hold.rst
+
+.. include:: tables/1200mhz/bank_paths_func.rst
+
+.. include:: tables/1200mhz/bank_paths_shift.rst
+
+.. include:: tables/1200mhz/clock_tree.rst
+
+.. include:: tables/1200mhz/supply.rst
+
 Generated tables
 ----------------
 
-``make doc-tables`` (``scripts/docs.mk``) runs the timing sessions on the
-final netlists and parasitics that the sign-off runs exported, in mode
+``make doc-tables`` (``scripts/docs.mk``) runs, for one revision
+(``CHECK_REVISION``), the timing sessions on the final netlists and parasitics that the sign-off runs exported, in mode
 ``func`` at SS, TT and FF for both sides of the lanes' edge and the port
 registers, the bank path check in both modes at SS and FF, the clock tree
 check at each corner and the scan chain trace with its shift simulation. It

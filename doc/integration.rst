@@ -14,7 +14,8 @@ name their run in the text.
 Hand-off views
 --------------
 
-The current set is revision 1.1. It changes the lane alone, whose
+The current set at 1.064 GHz is revision 1.1, and the 1.2 GHz grade of
+revision 1.1 has its own set (see below). Revision 1.1 changes the lane alone, whose
 predistortion rounds its correction to the nearest code instead of flooring
 it, and it keeps the interface of release 1.0. ``make handoff`` builds the
 set of revision 1.1 into ``build/handoff/``, and ``make handoff
@@ -89,6 +90,72 @@ at SS, and that of ``scan_out[1]`` by 3.5 ps. In the top's views only the
 setup and hold of the scan inputs and of ``scan_en`` and the clock tree arcs
 moved, by at most 0.45 ps. Both revisions pass the hand-off checks, with
 every view within 5 ps of the flat timing of its own layout.
+
+The 1.2 GHz grade against revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade is revision 1.1's RTL implemented again at 833 ps in
+release 1.0's outlines and pins. It drops into the same chip floorplan: the
+abstracts of both levels have release 1.0's outline, pins and pin order
+(``make handoff-lef-compare``), and the four lane placements stay. ``make
+handoff HANDOFF_REVISION=1.2`` builds its set into ``build/handoff_1.2/``,
+and ``make handoff-compare HANDOFF_COMPARE='1.1 1.2'`` writes the tables
+below. Every other file of the set differs: both levels were placed and
+routed again, so the netlists, parasitics, layouts and every arc of the
+timing views are new, and the functional constraints carry the shorter
+period and budgets.
+
+.. include:: tables/handoff_1.2_files.rst
+
+.. include:: tables/handoff_1.2_lef.rst
+
+.. include:: tables/handoff_1.2_liberty.rst
+
+At 833 ps chip integration must meet the following, in place of the
+1.064 GHz figures in the rest of this note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.064 GHz (940 ps)
+     - 1.2 GHz (833 ps)
+   * - ``clk`` period, mode ``func``
+     - 940 ps
+     - 833 ps
+   * - scaler's part of the pixel input and ``pix_in_ready``
+     - 420 ps
+     - 372 ps
+   * - timing controller's part of the pixel output and ``pix_out_ready``
+     - 470 ps
+     - 417 ps
+   * - fabric's part of the fill and drain streams
+     - 515 ps
+     - 456 ps
+   * - fabric answer bound at the engine's ports
+     - 8 cycles, 7.52 ns
+     - 8 cycles, 6.66 ns
+   * - reset and scan budget in mode ``func``
+     - 470 ps
+     - 417 ps
+   * - static IR drop at the engine's bumps, share of the top / lane
+     - 2.0% / 1.0%
+     - 1.8% / 1.2%
+
+The neighbours' interface registers must again see the clock at the
+reference latency of the grade's own table (``doc/tables/1200mhz/``, as
+``port_clock.rst`` of that folder gives it), which differs from the
+1.064 GHz grade's because the tree was built again. A fabric that answers in
+a fixed 7.52 ns takes 9 cycles at 833 ps, and the engine then sustains 3.60
+pixels per offered cycle (4.32 Gpixel/s), below the 4.79 Gpixel/s of the
+540 Hz format; at 8 cycles it sustains 4.0 (4.80 Gpixel/s). Both figures
+come from the grade's bench at ``+period_ns=0.833`` (``make grade-rates``).
+
+.. include:: tables/1200mhz/port_clock.rst
+
+.. include:: tables/1200mhz/port_slack.rst
+
+.. include:: tables/1200mhz/supply.rst
 
 Clock
 -----
@@ -169,7 +236,8 @@ latency", bench of commit c13f0e0).
 
 The fabric must therefore answer within 8 cycles whenever it is not pausing
 its stream, counted from the edge at which the credit or word is sampled at
-the engine's port to the edge at which its answer is sampled.
+the engine's port to the edge at which its answer is sampled. That is 7.52 ns
+in the 1.064 GHz grade and 6.66 ns in the 1.2 GHz grade.
 
 Reset
 -----

@@ -129,8 +129,9 @@ within 8 cycles at the engine's ports: a fill word is sampled at
 ``fill_valid`` at most 8 cycles after the edge at which its credit was sampled
 at ``fill_credit``, and a drain credit at ``drain_credit`` at most 8 cycles
 after the edge at which the word that it frees was sampled at ``drain_valid``,
-whenever the fabric is not pausing its stream. At that latency the engine
-sustains four pixels per offered cycle with no idle cycles between full-width
+whenever the fabric is not pausing its stream. The bound is a number of
+cycles: 7.52 ns at 940 ps and 6.66 ns at 833 ps in the 1.2 GHz grade. At that
+latency the engine sustains four pixels per offered cycle with no idle cycles between full-width
 lines. A slower fabric lowers the rate, and the engine then holds
 ``pix_in_ready`` low; nothing is lost.
 

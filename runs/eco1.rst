@@ -300,8 +300,10 @@ Not run
 * The top's placement, pins, outline and wires are compared by an own check,
   not by the sign-off's frozen check (see above).
 * The generated tables of the floorplan note (lane budgets, boundary slack,
-  bank paths, clock) were not regenerated for revision 1.1; they are release
-  1.0's. The bank latency and bank path checks above ran on revision 1.1.
+  bank paths, clock) were not regenerated for revision 1.1 at its release;
+  they were written later into ``doc/tables/eco1/`` by ``make doc-tables
+  CHECK_REVISION=eco1``. The bank latency and bank path checks above ran on
+  revision 1.1.
 * The hand-off checks' deliberate faults were not run on revision 1.1's set.
 * Revision 1.1's mutant survivors were not proved afresh as new properties:
   they sit at the same lines with the same changes as release 1.0's, and
