@@ -78,19 +78,19 @@ isc_top_1200mhz,bench_frames_end_ns,37681
 isc_top_1200mhz,bench_frames_start_ns,2415.3
 isc_top_1200mhz,bench_pause_pixels_per_offered_cycle,4
 isc_top_1200mhz,bench_pixels_per_offered_cycle,4
-isc_top_1200mhz,cell_area_um2,9001.02
+isc_top_1200mhz,cell_area_um2,9043.92
 isc_top_1200mhz,core_area_um2,44700.1
 isc_top_1200mhz,die_area_um2,61602.2
 isc_top_1200mhz,excepted_endpoints,0
 isc_top_1200mhz,exceptions,2
-isc_top_1200mhz,hold_slack_ns,0.006295
+isc_top_1200mhz,hold_slack_ns,0.011047
 isc_top_1200mhz,period_ns,0.833
 isc_top_1200mhz,pixel_rate_gpixel_s,4.80192
-isc_top_1200mhz,power_mw,168.334
-isc_top_1200mhz,setup_slack_ns,0.018199
+isc_top_1200mhz,power_mw,168.406
+isc_top_1200mhz,setup_slack_ns,0.004678
 isc_top_1200mhz,synth_cells,30976
 isc_top_1200mhz,timed_endpoints,56722
-isc_top_1200mhz,wire_length_um,687870
+isc_top_1200mhz,wire_length_um,688615
 isc_top_eco1,bench_back_to_back_pixels_per_offered_cycle,4
 isc_top_eco1,bench_cycles,45581
 isc_top_eco1,bench_frames_end_ns,42470.1

@@ -95,3 +95,17 @@ grade-retime-fault:
 	if [ $$result -ne 0 ] && grep -Eq '^FAIL: 1 failing endpoints? (has|have) no class' $(RETIME_FAULT)/run.log; then \
 	  echo "fault unclassified path: caught"; grep '^FAIL' $(RETIME_FAULT)/run.log | head -3; \
 	else echo "fault unclassified path: NOT caught, see $(RETIME_FAULT)/run.log"; exit 1; fi
+
+# the grade against revision 1.1 at 940 ps, from both sign-off runs of each and their own checks
+GRADE_TABLE = doc/tables/grade_1200mhz.rst
+
+.PHONY: grade-table
+grade-table:
+	@for revision in eco1 1200mhz; do \
+	  $(MAKE) --no-print-directory -s check-vt-mix CHECK_REVISION=$$revision > build/checks_$$revision/vt_mix.txt 2>&1 || \
+	    { cat build/checks_$$revision/vt_mix.txt; exit 1; }; \
+	done
+	@python3 scripts/grade_table.py --out $(GRADE_TABLE) \
+	  --before "revision 1.1 at 940 ps" build/checks_eco1 build/signoff/isc_lane_eco1/report.json build/signoff/isc_top_eco1/report.json \
+	  --after "1.2 GHz grade at 833 ps" build/checks_1200mhz build/signoff/isc_lane_1200mhz/report.json \
+	    build/signoff/isc_top_1200mhz/report.json
