@@ -295,6 +295,22 @@ lane's 17 and 100 at the same lines with the same changes, and
 (``CHECK_REVISION=eco1``). The model's own tests of the rounding run in
 ``make eco1-model-test``.
 
+The 1.2 GHz grade
+-----------------
+
+The grade is revision 1.1's RTL and testbench, unchanged, so its function is
+verified by revision 1.1's runs at the grade's period. The sign-off runs all
+twelve at ``+period_ns=0.833`` with the fabric model at its bound of 8 cycles
+(``isc_lane_1200mhz``, ``isc_top_1200mhz``), and ``make grade-rates`` runs the
+workload at 8 and at 9 cycles as a measurement for chip integration: 4.0
+pixels per offered cycle (4.802 Gpixel/s) at 8 and 3.60 (4.320 Gpixel/s) at
+9, which the bench prints and does not judge. The testbench is cycle based, so
+the period changes only the figures in nanoseconds. Its mutants and coverage
+run again in the grade's sign-off, and its draw leaves the same survivors as
+revision 1.1's, whose proofs serve the grade (``CHECK_REVISION=1200mhz`` takes
+revision 1.1's proof lists). Every own check runs on the grade's final data
+(``make checks check-faults CHECK_REVISION=1200mhz``), each with its fault.
+
 Known weaknesses
 ----------------
 

@@ -207,3 +207,69 @@ uncertainty unless the record says otherwise.
      - 0
      - as the runs before
      - ``eco1.rst``
+   * - 1.2 GHz grade: revision 1.1's routed design re-timed at 833 ps, lane, top and flat
+     - fcbaff7
+     - lane and top
+     - re-timing of sign-off data
+     - -69.5 lane, -7.3 top, -69.5 flat
+     - -7,081.1 lane, -28,347.7 flat
+     - +10.0 lane, +3.8 top, +3.3 flat (FF)
+     - -
+     - -
+     - as revision 1.1
+     - ``grade_retime.rst``
+   * - 1.2 GHz grade lane: synthesized at 833 ps, SLVT barred, no swap
+     - 2d02c33
+     - lane
+     - final (flow)
+     - +0.2 (flow)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - -
+     - -
+     - ``grade.rst``
+   * - 1.2 GHz grade lane: the router's threshold repair after placement and the tree
+     - 2d02c33
+     - lane
+     - final (flow); 2,019 SLVT cells (9.2%), rejected
+     - +20.5 (flow)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - -
+     - -
+     - ``grade.rst``
+   * - 1.2 GHz grade: pins by the pin placer
+     - 2d02c33
+     - lane and top
+     - views; pins moved at both levels, rejected
+     - +21.3 top (flow)
+     - 0
+     - +6.1 top (flow, FF); flat -1.4
+     - 0
+     - -
+     - -
+     - ``grade.rst``
+   * - 1.2 GHz grade: released pins, own threshold swap (129 cells), top hold margin 10 ps, whole sign-off of both with ``--record``
+     - a7135b9, e2ce00b
+     - lane and top
+     - SIGNOFF PASS (28, 29); own flat timing FAIL, -1.8 ps hold at one pixel-input register
+     - +20.7 lane, +18.2 top, +15.9 flat
+     - 0
+     - +9.3 lane, +6.3 top, -1.8 flat (FF)
+     - 0
+     - 0
+     - 3,373.8 lane, 9,001.0 top of cells
+     - ``grade.rst``
+   * - 1.2 GHz grade: top hold margin 14 ps, top signed off again with ``--record``, own checks on the grade
+     - 8127a9f
+     - top
+     - SIGNOFF PASS (29); every own check passes, every fault caught
+     - +4.7 top, +1.3 flat
+     - 0
+     - +11.0 top, +3.6 flat (FF)
+     - 0
+     - 0
+     - 9,043.9 top of cells
+     - ``grade.rst``

@@ -5,9 +5,11 @@ OLED monitor. It takes four 30-bit RGB pixels per clock, updates a
 residual-image state of four decaying exponentials for every subpixel, and
 predistorts each outgoing code so that the residual image is cancelled. The
 state of a frame lives in external memory and streams through a two-line
-buffer of eight SRAM banks. It is built in ASAP7 at 940 ps (1.064 GHz) as four
-identical lane partitions (`isc_lane`, hardened once and placed four times)
-and a top (`isc_top`), with 20 SRAM macros in all.
+buffer of eight SRAM banks. It is built in ASAP7 as four identical lane
+partitions (`isc_lane`, hardened once and placed four times) and a top
+(`isc_top`), with 20 SRAM macros in all, in two speed grades of the same RTL:
+940 ps (1.064 GHz, 3840 x 2160 at 480 Hz) and 833 ps (1.2 GHz, 3840 x 2160 at
+540 Hz with reduced blanking), in the same outlines and pins.
 
 ![Routed top: four lanes in the corners, eight banks in the central column, the clock trunk and tree](doc/images/isc_top.png)
 
@@ -20,6 +22,22 @@ must meet, [doc/verification.rst](doc/verification.rst) is the test plan, and
 [doc/design_review.rst](doc/design_review.rst) keeps the review table.
 
 ## Status
+
+The 1.2 GHz grade is revision 1.1's RTL, model and testbench implemented
+again at 833 ps by the same flow with `GRADE=1200mhz`, with its own
+constraints, settings, design files and sign-off configurations
+(`isc_lane_1200mhz`, `isc_top_1200mhz`). It keeps release 1.0's outlines,
+pins and pin order at both levels, so it drops into the same chip floorplan.
+The lane is synthesized at 833 ps from LVT and RVT and takes SLVT only by a
+threshold swap of the slowest stages of the paths that still miss after
+placement and after the clock tree (128 cells, 0.6% of the lane). Both
+levels give `SIGNOFF PASS` in whole runs with `--record` in the working build
+(lane at commit a7135b9, top at 8127a9f), and every own check passes on the
+grade's final data with its fault caught (records:
+[runs/grade_retime.rst](runs/grade_retime.rst),
+[runs/grade.rst](runs/grade.rst)). The release run of the six
+configurations from a clean clone of 8127a9f is recorded below once it has
+ended; until then release 1.2 is not made.
 
 Revision 1.1 rounds the predistortion's correction to nearest instead of
 flooring it (specification, "Arithmetic", step 5), which takes the mean error
@@ -47,9 +65,15 @@ Release 1.0 is the commit tagged `v1.0` (f6c48e9), signed off by the clean
 run of commit 457d1e7 and the release run at the tag
 ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
 
-Open, and listed in the records: the sign-off's frozen check cannot compare
+Open, and listed in the records: the 1.2 GHz grade meets its pixel input
+with little to spare at both ends (top setup +4.7 ps, flat setup +1.3 ps and
+flat hold +3.6 ps at the pixel input's port registers), because flat timing
+counts the port delays from a reference register 50 ps earlier in the tree
+than the registers behind the pixel input's clock gate
+([runs/grade.rst](runs/grade.rst)). The sign-off's frozen check cannot compare
 revision 1.1's top layout with release 1.0's, because the two are the same
-bytes and the check refuses a start equal to the final layout; its table
+bytes and the check refuses a start equal to the final layout (tried again
+with the command's version 1.6d, with the same answer); its table
 keeps the top's ports, netlist and clock tree against release 1.0's netlist,
 and the own check `make eco1-top-layout` compares the two layouts for
 placement, pins, outline and wires. The proofs that the top's mutant
@@ -62,6 +86,33 @@ lane's 72 in a run). Figures that involve the SRAMs rest on their
 typical-only views (10% derate). The generated tables of the floorplan note
 and the integration notes' clock and budget tables are release 1.0's; the
 hand-off tables compare revision 1.1 with it.
+
+Targets of the 1.2 GHz grade at 833 ps (the specification's, with the
+grade's limits), from its sign-off runs in the working build (lane at commit
+a7135b9, top at 8127a9f, both with `--record`) and the own checks on its
+final netlists at 8127a9f, beside revision 1.1 at 940 ps:
+
+| Target | Revision 1.1 at 940 ps | 1.2 GHz grade at 833 ps | Run |
+|---|---|---|---|
+| Sustained throughput, 4 pixels per offered cycle (4.255 / 4.79 Gpixel/s) | 4.0, 4.255 Gpixel/s | 4.0, 4.802 Gpixel/s | bench `workload` in the top's sign-off, fabric at 8 cycles |
+| Back-to-back lines; rate after a 180-cycle fill pause | 4.0; 4.0 | 4.0; 4.0 | bench `back_to_back`, `pause` |
+| Top setup (SS) / hold (FF), both modes, 5% OCV | +51.7 / +3.8 ps | +4.7 / +11.0 ps | top sign-off |
+| Lane setup (SS) / hold (FF) | +37.9 / +10.0 ps | +20.7 / +9.3 ps | lane sign-off |
+| Flat over both levels, func setup (SS) / hold (FF) | +37.5 / +3.3 ps | +1.3 / +3.6 ps | own flat timing check |
+| Clock insertion at most 595 ps (SS / FF) | 526.9 / 325.0 ps | 509.3 / 314.6 ps | own clock tree check |
+| Skew at most 100 ps over both levels (SS) | 32.9 ps | 33.1 ps | own clock tree check |
+| Bank latency 7 cycles, equal for all 32 pairs | 7 for all 32 | 7 for all 32 | own bank latency check, final netlists |
+| SLVT at most 25% (whole design; lane; top's own cells) | 2.3%; 0%; 6.2% | 3.2%; 0.6%; 7.7% | own Vt check |
+| Static IR drop, lane / top (limits) | 0.79% / 1.24% (1.0 / 2.0) | 0.89% / 1.36% (1.2 / 1.8) | sign-off |
+| Outlines, pins and pin order of both levels | release 1.0's | release 1.0's (abstracts compared) | goals `die_area_um2`; `make handoff-lef-compare` |
+| Lane utilization, routed, in the same core | 54.7% | 56.0% (53.2% at placement, at most 60%) | sign-off; grade floorplan check |
+| Power on the workload at TT, top (whole engine) / lane | 150.0 / 19.8 mW | 168.4 / 22.3 mW | sign-off |
+| Leakage at TT, top / lane | 1.20 / 0.40 mW | 1.23 / 0.40 mW | sign-off |
+| DRC, LVS, routing | clean | clean | sign-off (DRC on sampled windows) |
+
+The fabric's bound is 8 cycles in both grades (6.66 ns at 833 ps). At 9
+cycles the grade sustains 3.60 pixels per offered cycle, 4.32 Gpixel/s
+(`make grade-rates`, a measurement for chip integration).
 
 Targets of revision 1.1 (the specification's), from the sign-off runs of
 revision 1.1 in the working build (lane at commit 85f8935, top at 49961ef,
@@ -102,14 +153,23 @@ floorplan check, equivalence of the placed lane with the RTL and the early
 sign-off of its constraints, and the early sign-off of the top's constraints on
 its placed netlist. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds release 1.0's two levels and revision 1.1's change to
-GDS, runs the sign-off command on all four configurations
-(`SIGNOFF_FLAGS=--record` or `--release` as needed), then every own check and
-fault run on each revision's final data, the floorplan checks, both hand-off
-sets with their read-back and comparison, and the documents' generated
-tables; the proofs of both revisions run beside the layouts. `make handoff`
-gathers revision 1.1's hand-off views in `build/handoff/`
-(`HANDOFF_REVISION=1.0` for the release's).
+CI also checks the 1.2 GHz grade's lock, runs its lane's design and bench
+checks at 833 ps and measures its rates. It leaves out the layouts past
+placement, the whole sign-off runs, the own checks on final data and the
+proofs, which `make signoff` runs.
+
+`make signoff` rebuilds release 1.0's two levels, revision 1.1's change and
+the 1.2 GHz grade's two levels to GDS, runs the sign-off command on all six
+configurations (`SIGNOFF_FLAGS=--record` or `--release` as needed), then
+every own check and fault run on each revision's final data, the floorplan
+checks, the hand-off sets with their read-back, the abstracts' comparison
+with release 1.0 and the sets' comparisons, and the documents' generated
+tables; the proofs run beside the layouts. `SIGNOFF_REVISIONS` (default
+`1.0 1.1 1.2`) picks revisions for a working run. `make handoff` gathers
+revision 1.1's hand-off views in `build/handoff/` (`HANDOFF_REVISION=1.0`
+for the release's, `1.2` for the grade's in `build/handoff_1.2/`), and
+`make doc-tables CHECK_REVISION=eco1` or `1200mhz` writes a revision's tables
+into `doc/tables/<revision>/`.
 
 ## What the project needs
 
