@@ -259,8 +259,8 @@ lane-picture: $(LANE)/3_place.odb
 lane-route-picture: $(LANE)/6_final.odb
 	@$(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' PICTURE_DEF=$(LANE)/6_final.def PICTURE_FILE=$(LANE)/reports/6_final.png \
 	  PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) $(PICTURE) flow/lib/picture.tcl > $(LANE)/logs/6_final_picture.log 2>&1
-	@mkdir -p doc/images && cp $(LANE)/reports/6_final.png doc/images/isc_lane.png
-	@echo "picture: doc/images/isc_lane.png"
+	@mkdir -p doc/images && cp $(LANE)/reports/6_final.png doc/images/isc_lane$(GRADE_SUFFIX).png
+	@echo "picture: doc/images/isc_lane$(GRADE_SUFFIX).png"
 
 # the whole sign-off of the routed lane, in both modes
 lane-signoff: $(LANE)/6_final.gds
