@@ -83,6 +83,40 @@ from +15.9 to +1.3 ps at ``u_pixel_input.head_data[77]``, while flat hold
 rose to +3.6 ps. Both remain met; the pixel input is the grade's tightest
 class at both ends, as the re-timing foretold.
 
+Worst paths before and after
+----------------------------
+
+Before, revision 1.1's lane at 833 ps (``make grade-retime``), the update's
+carry-save tree from a weight register, all LVT and RVT:
+
+.. code-block:: text
+
+   slack -69.5 ps, lane update arithmetic
+     from u_control.weight[7]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+     to   u_update.g_weight_color[0].pair_q[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+        436.7    65.5    3  XNOR2x2_ASAP7_75t_R          remap1545/Y
+        629.1    30.1    1  FAx1_ASAP7_75t_L             _29089_/CON
+       1044.7    46.8    1  XOR2x2_ASAP7_75t_L           _29101_/Y
+
+After, the grade flat over both levels at SS (own flat timing check), the
+worst path is no longer in the lane but at the pixel input. Two hold cells
+that the routed change put in front of the register's D pin, behind the
+enable's AO332, lie on the setup path from ``pix_in_valid`` as well:
+
+.. code-block:: text
+
+    372.0  891.0 ^ input external delay
+     16.8  907.8 ^ pix_in_valid (in)
+     63.6 1154.2 v _45569_/Y (AO332x1_ASAP7_75t_R)
+     42.5 1196.7 v hold35680/Y (BUFx4_ASAP7_75t_R)
+     30.1 1226.8 v hold36245/Y (BUFx2_ASAP7_75t_R)
+      0.0 1226.8 v u_pixel_input.head_data[77]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+          1.3   slack (MET)
+
+Hold delay on the data branch ahead of the enable's gate would serve both
+ends; the routed change places its cells at the register instead. That is
+left as it is in this release and listed as the grade's thinnest margin.
+
 Results
 -------
 
