@@ -49,7 +49,7 @@ def column(folder, lane, top):
     skew = float(find(clock, r"^skew, both levels\s+(-?[\d.]+) ps", "skew").group(1))
     mix = f"{folder}/vt_mix.txt"
     share = {}
-    for level, pattern in (("lane", r"^isc_lane own cells .*SLVT ([\d.]+)%"), ("top", r"^isc_top own cells .*SLVT ([\d.]+)%"),
+    for level, pattern in (("lane", r"^isc_lane \(.*SLVT ([\d.]+)%"), ("top", r"^isc_top own cells .*SLVT ([\d.]+)%"),
                            ("whole", r"^whole design, .*SLVT ([\d.]+)%")):
         share[level] = float(find(mix, pattern, f"{level} SLVT share").group(1))
 

@@ -200,3 +200,17 @@ into `doc/tables/<revision>/`.
 | `runs/` | the table of runs and their records |
 | `doc/` | the specification, floorplan note, integration notes, test plan and review table |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
+
+## Release 1.2 run (not made)
+
+One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 8127a9f with
+an empty build folder gave `SIGNOFF PASS` at all six configurations
+(`isc_lane` 28, `isc_top` 29, `isc_lane_eco1` 29, `isc_top_eco1` 30,
+`isc_lane_1200mhz` 28, `isc_top_1200mhz` 29), every own check passing on each
+revision with its 27 faults caught, and the final DEFs of release 1.0 and
+revision 1.1 byte-identical to a build from before the grade's commits; the
+grade's DEFs equal the working build's. The run still exited 2 after 9,214 s
+because its last step, `make grade-table`, did not find the lane's SLVT line
+in the threshold check's output (a wrong pattern, fixed after the run and not
+rerun). Release 1.2 is therefore not tagged. CI was not timed alone after
+the grade's additions; its last quiet timing was 17.0 minutes at d5c0ee6.
