@@ -454,7 +454,7 @@ placer, which placed them elsewhere for the grade's netlists.
      - the same
    * - static IR drop, lane and top (limits)
      - 0.79% and 1.24% (1.0% and 2.0%)
-     - 0.89% and see the grade's record (1.2% and 1.8%)
+     - 0.89% and 1.36% (1.2% and 1.8%)
 
 The abstracts of both levels are compared with release 1.0's by ``make
 handoff-lef-compare``. The top's is the same file as revision 1.1's. The
@@ -468,7 +468,9 @@ The tables above are release 1.0's. Revision 1.1 at 940 ps and the 1.2 GHz
 grade at 833 ps have their own, written by ``make doc-tables
 CHECK_REVISION=eco1`` and ``CHECK_REVISION=1200mhz`` into
 ``doc/tables/eco1/`` and ``doc/tables/1200mhz/``. The grade's lane budgets
-are 50% of 833 ps.
+are 50% of 833 ps. All three sets come from the release run of commit
+6626b59 (a clean clone, ``make signoff SIGNOFF_FLAGS=--release``), whose
+layouts each table's header names by checksum.
 
 Revision 1.1 at 940 ps
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -273,3 +273,25 @@ uncertainty unless the record says otherwise.
      - 0
      - 9,043.9 top of cells
      - ``grade.rst``
+   * - release run of release 1.2, ``make signoff`` with ``--release`` from a clean clone, away from the locked files
+     - 8127a9f
+     - lane and top, three revisions
+     - SIGNOFF PASS at all six configurations, every own check passing; make ended with status 2 on the grade table's pattern (fixed at 6626b59); lock checks not applicable
+     - +20.7 lane, +4.7 top, +1.3 flat (grade)
+     - 0
+     - +9.3 lane, +11.0 top, +3.6 flat (grade, FF)
+     - 0
+     - 0
+     - as the runs before
+     - ``signoff_clean.rst``
+   * - release run of release 1.2, ``make signoff`` with ``--release`` from a clean clone beside the locked files, new machine
+     - 6626b59
+     - lane and top, three revisions
+     - SIGNOFF PASS at all six configurations (29, 30, 30, 31, 29, 30); every own check, fault run, proof, hand-off read-back and table passed; status 0 after 5,209 s; final DEFs equal the earlier builds'
+     - +20.7 lane, +4.7 top, +1.3 flat (grade)
+     - 0
+     - +9.3 lane, +11.0 top, +3.6 flat (grade, FF)
+     - 0
+     - 0
+     - as the runs before
+     - ``signoff_clean.rst``

@@ -177,6 +177,19 @@ IR drop 0.89% against the lane's 1.2%, 22,852 placed cells and 3,373.8 um2
 of cells, utilization 53.2% at placement and 56.0% routed in release 1.0's
 core, and no global-routing overflow.
 
+The release run of commit 6626b59 (``runs/signoff_clean.rst``, section
+"Release 1.2") rebuilt both levels of the grade from a clean clone to the
+same final DEFs and gave the same figures with the release bars (SIGNOFF
+PASS, 29 and 30 checks with the lock compared). The table below is the grade
+against revision 1.1 at 940 ps, written by ``make grade-table`` in that run
+from the four sign-off reports and the own checks of both revisions
+(``doc/tables/grade_1200mhz.rst``). The top's utilization is the sign-off
+command's figure, which counts the lanes and banks as macros (38,228.7 um2
+in the grade) against the top's core of 44,700.1 um2, and so lies above
+100%; it compares the two revisions only with each other.
+
+.. include:: ../doc/tables/grade_1200mhz.rst
+
 Not run or left open: TT is not timed by the flow; the swap's 30% gain is an
 estimate that the rounds correct, not a measured figure per cell; the
 router's threshold repair was not tried with a narrower set of moves.

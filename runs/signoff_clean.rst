@@ -150,3 +150,94 @@ their three fault proofs, the floorplan checks, the hand-off read-back and the
 documents' tables passed in the same call, which ended with status 0 after
 32 minutes. The regenerated tables differ from those of commit 457d1e7 only
 in their first line, which names the run.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.2 GHz grade to release 1.0 and revision 1.1. It was
+run twice from a clean clone with an empty build folder, with ``make signoff
+SIGNOFF_FLAGS=--release`` and the default ``SIGNOFF_REVISIONS`` (1.0, 1.1
+and 1.2).
+
+The first run, at commit 8127a9f, gave ``SIGNOFF PASS`` at all six
+configurations and passed every own check, but the make call ended with
+status 2 after 9,214 s: its last step, ``make grade-table``, looked for the
+lane's SLVT share under a pattern that the threshold check's output does
+not have. The pattern was corrected at commit 6626b59, which changes no
+input of a layout or a check. The clone of that run lay outside the folder
+where the locked files are found, so its lock checks had nothing to compare.
+
+The second run, at commit 6626b59 on a new machine, ran in a clone beside
+the locked files, so every configuration's lock check compared them. It
+ended with status 0 after 5,209 s (87 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS isc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS isc_lane_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS isc_lane_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Report excerpts of the grade from that run:
+
+.. code-block:: text
+
+   isc_top_1200mhz  slack   setup/func/SS | 0.004678 ns (at least 0), pix_in_valid to u_pixel_input.head_data[77]$_DFFE_PP_/D
+   isc_top_1200mhz  slack   hold/func/FF | 0.011047 ns (at least 0), u_pixel_output.collect_data[49]$_DFF_P_/QN to u_pixel_output.g_entry[2].data_q[49]$_DFF_P_/D
+   isc_top_1200mhz  clocks  port_skew/func/SS/clk | 0.010245 ns (at most 0.04165), 0 of 694 port registers over
+   isc_top_1200mhz  ir      drop/VDD | 1.3563 % (at most 1.8), 9.49 mV at clkbuf_0__14817_ (67.176, 112.05)
+   isc_top_1200mhz  lvs     opens | 0 of 54052 nets open
+   isc_top_1200mhz  drc     the deck ran on 125 of the die's 625 windows; 76388 markers lie in 14 rules that stock blocks break too, and are not judged
+   isc_top_1200mhz  power   total | 168.4 mW on the run test=workload, mode func, corner TT
+   isc_top_1200mhz  goals   pixel_rate_gpixel_s | 4.8019 (at least 4.79)
+   isc_lane_1200mhz slack   setup/func/SS | 0.020749 ns (at least 0), u_update.g_blend_color[1].g_blend_term[2].update_q[8]$_DFF_P_/QN to u_update.g_weight_color[1].pair_q[17]$_DFF_P_/D
+   isc_lane_1200mhz slack   hold/func/FF | 0.009311 ns (at least 0), u_recompress.g_tail[0].held[54]$_DFF_P_/QN to u_decompress.word[39]$_DFF_P_/SI
+   isc_lane_1200mhz ir      drop/VSS | 0.88629 % (at most 1.2), 6.2 mV at u_stress_lookup.g_table[1].u_table.u_ram (7.855, 35.136)
+   isc_lane_1200mhz goals   die_area_um2/max | 6748.2 (at most 6748.5)
+   isc_lane_1200mhz power   total | 22.33 mW on the run test=workload, mode func, corner TT
+
+Own checks of the grade in the same call (the other revisions' passed too):
+
+.. code-block:: text
+
+   flat timing func SS: PASS     setup wns 1.3 ps, hold wns 25.3 ps
+   flat timing func FF: PASS     setup wns 176.4 ps, hold wns 3.6 ps
+   flat timing shift SS: PASS    setup wns 5540.3 ps, hold wns 25.3 ps
+   flat timing shift FF: PASS    setup wns 5743.8 ps, hold wns 3.6 ps
+   clock tree SS: PASS           insertion 509.3 ps, skew 33.1 ps (top's own 30.3, each lane 23.3)
+   clock tree FF: PASS           insertion 314.6 ps, skew 31.2 ps
+   bank paths SS, FF: PASS       7 stages for all 32 pairs
+   bank latency: PASS            all 32 pairs take 7 cycles
+   vt mix: PASS                  lane 22852 cells, SLVT 0.6%; top's own 52013, SLVT 7.7%; whole 143421, SLVT 3.2%
+   reset xcheck rtl, netlist: PASS
+   scan shift lane: PASS         2 chains of 1762 and 1763 flops
+   scan shift top: PASS          8 chains of 3387 to 3389 flops, 27102 registers
+   grade floorplan check         utilization 53.2% in the fixed core (at most 60% at placement), global-route overflow 0
+
+Each own check's deliberate fault was caught on each of the three revisions
+(flat timing, clock tree, bank paths, Vt mix, reset on RTL and netlist, scan
+enable, scan cut, bank latency); the proofs of both RTL revisions ran beside
+the layouts and passed; ``eco1-lane-except``, ``eco1-lane-equivalence`` and
+``eco1-top-layout`` passed; the three hand-off sets passed their read-back,
+the abstracts of the grade matched release 1.0's outline, pins and pin order
+(the lane's adds two obstruction layers, the SLVT implant), and the
+documents' tables and the grade table were written (the tables committed
+after the run are its output).
+
+The final DEFs of this run equal those recorded before the grade's commits
+and in the working build (SHA-256 prefixes): release 1.0 lane ``78ae3b01``
+and top ``dd3e97e3``, revision 1.1 lane ``37cdfb35`` (its top is release
+1.0's, ``dd3e97e3``), the grade's lane ``3b3f1656`` and top ``902892b3``.
+The GDS files were not compared, since the stream writes its date into them.
+
+CI alone
+~~~~~~~~
+
+``.ci/run`` in a fresh clone of commit 6626b59 beside the locked files, with
+an empty home folder and an empty build folder, alone on the new machine
+(15 cores), passed in 9 min 58 s. The same call in a clone away from the
+locked files failed at the grade's lock-only run, which then judges nothing
+and therefore fails: CI needs the locked files beside the checkout, as the
+CI service has them.

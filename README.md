@@ -35,9 +35,9 @@ levels give `SIGNOFF PASS` in whole runs with `--record` in the working build
 (lane at commit a7135b9, top at 8127a9f), and every own check passes on the
 grade's final data with its fault caught (records:
 [runs/grade_retime.rst](runs/grade_retime.rst),
-[runs/grade.rst](runs/grade.rst)). The release run of the six
-configurations from a clean clone of 8127a9f is recorded below once it has
-ended; until then release 1.2 is not made.
+[runs/grade.rst](runs/grade.rst)). Release 1.2 adds the grade to releases
+1.0 and 1.1: it is the commit tagged `v1.2` (6626b59), signed off by one
+release run of all six configurations from a clean clone (below).
 
 Revision 1.1 rounds the predistortion's correction to nearest instead of
 flooring it (specification, "Arithmetic", step 5), which takes the mean error
@@ -83,14 +83,17 @@ others) and are argued beyond it ([runs/bench_mutants.rst](runs/bench_mutants.rs
 revision 1.1's draw leaves the same survivors and runs the same proofs. The
 DRC deck runs on a sample of windows (125 of the top's 625 and 36 of the
 lane's 72 in a run). Figures that involve the SRAMs rest on their
-typical-only views (10% derate). The generated tables of the floorplan note
-and the integration notes' clock and budget tables are release 1.0's; the
-hand-off tables compare revision 1.1 with it.
+typical-only views (10% derate). The floorplan note and the integration
+notes give their generated tables for each shipped revision (release 1.0,
+revision 1.1 at 940 ps and the grade at 833 ps), from the release run of
+6626b59; the hand-off tables compare revision 1.1 with release 1.0 and the
+grade with revision 1.1.
 
 Targets of the 1.2 GHz grade at 833 ps (the specification's, with the
 grade's limits), from its sign-off runs in the working build (lane at commit
 a7135b9, top at 8127a9f, both with `--record`) and the own checks on its
-final netlists at 8127a9f, beside revision 1.1 at 940 ps:
+final netlists at 8127a9f, beside revision 1.1 at 940 ps; the release run of
+6626b59 rebuilt the same layouts and gave the same figures:
 
 | Target | Revision 1.1 at 940 ps | 1.2 GHz grade at 833 ps | Run |
 |---|---|---|---|
@@ -156,7 +159,10 @@ its placed netlist. `.ci/run` installs what it needs and calls it.
 CI also checks the 1.2 GHz grade's lock, runs its lane's design and bench
 checks at 833 ps and measures its rates. It leaves out the layouts past
 placement, the whole sign-off runs, the own checks on final data and the
-proofs, which `make signoff` runs.
+proofs, which `make signoff` runs. `.ci/run` alone, from a fresh clone of
+6626b59 with an empty home and build folder, took 9 min 58 s on 15 cores. The
+lock checks need the locked files beside the checkout: in a clone away from
+them the grade's lock-only run judges nothing and fails.
 
 `make signoff` rebuilds release 1.0's two levels, revision 1.1's change and
 the 1.2 GHz grade's two levels to GDS, runs the sign-off command on all six
@@ -201,16 +207,21 @@ into `doc/tables/<revision>/`.
 | `doc/` | the specification, floorplan note, integration notes, test plan and review table |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 
-## Release 1.2 run (not made)
+## Release 1.2
 
-One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 8127a9f with
-an empty build folder gave `SIGNOFF PASS` at all six configurations
-(`isc_lane` 28, `isc_top` 29, `isc_lane_eco1` 29, `isc_top_eco1` 30,
-`isc_lane_1200mhz` 28, `isc_top_1200mhz` 29), every own check passing on each
-revision with its 27 faults caught, and the final DEFs of release 1.0 and
-revision 1.1 byte-identical to a build from before the grade's commits; the
-grade's DEFs equal the working build's. The run still exited 2 after 9,214 s
-because its last step, `make grade-table`, did not find the lane's SLVT line
-in the threshold check's output (a wrong pattern, fixed after the run and not
-rerun). Release 1.2 is therefore not tagged. CI was not timed alone after
-the grade's additions; its last quiet timing was 17.0 minutes at d5c0ee6.
+Release 1.2 is the commit tagged `v1.2` (6626b59). One `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it, beside the locked files,
+with an empty build folder, on a new machine, rebuilt release 1.0's two
+levels, revision 1.1's change and the grade's two levels and gave `SIGNOFF
+PASS` at all six configurations with the release bars and the lock compared
+(`isc_lane` 29, `isc_top` 30, `isc_lane_eco1` 30, `isc_top_eco1` 31,
+`isc_lane_1200mhz` 29, `isc_top_1200mhz` 30 passed). Every own check, fault
+run and proof passed on each revision, the three hand-off sets passed their
+read-back, and the make call ended with status 0 after 5,209 s (87 minutes).
+The final DEFs of all five layouts equal those of the builds before it
+(release 1.0 and revision 1.1 from before the grade's commits, the grade
+from the working build). An earlier release run at 8127a9f, away from the
+locked files, gave the same six verdicts but ended with status 2 on a wrong
+pattern in the grade table's generator, fixed at 6626b59
+([runs/signoff_clean.rst](runs/signoff_clean.rst), "Release 1.2"). Later
+commits add the run's generated tables and records.
