@@ -101,9 +101,9 @@ endif
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
 	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check || status=1;) \
-	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check HANDOFF_REVISION=1.0 || status=1;) \
-	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check || status=1;) \
-	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-lef-compare handoff-lef-fault \
+	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
+	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
+	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
 	  HANDOFF_REVISION=1.2 || status=1;) \
 	$(if $(and $(call signoff_has,1.0),$(call signoff_has,1.1)),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
 	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.2)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \

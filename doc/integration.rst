@@ -22,7 +22,9 @@ set of revision 1.1 into ``build/handoff/``, and ``make handoff
 HANDOFF_REVISION=1.0`` builds the set of release 1.0 into
 ``build/handoff_1.0/``. ``make handoff-check`` reads each view of the chosen
 revision back with the tool that consumes it (*Hand-off set and the reading
-of its views*, in runs/).
+of its views*, in runs/), and ``make handoff-fault`` shows that the reading
+rejects a view without the scan enable's arcs, a view whose port timing is
+off by more than its margin and a flat GDS that has lost a shape.
 
 .. list-table::
    :header-rows: 1

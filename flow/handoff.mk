@@ -219,3 +219,26 @@ handoff-lef-fault:
 	  ( $(call handoff_lef_compare,$(FAULTS)/pin_moved/isc_lane.lef,$(HANDOFF_LEF_TOP),--table $(FAULTS)/pin_moved/table.rst); \
 	    result=$$?; if [ -e $(FAULTS)/pin_moved/table.rst ]; then echo "table written"; exit 0; fi; exit $$result )) \
 	exit $$status
+
+# the read-back's deliberate faults, on a set that handoff-check has read: the lane's view without scan_en's arcs,
+# a port timing table of the view moved by 10 ps (the margin is 5), and the flat GDS with one shape of the lane gone;
+# each must be rejected by the part of handoff-check that reads that file
+.PHONY: handoff-fault
+handoff-fault: FAULTS = $(HANDOFF_CHECKS)/faults
+handoff-fault:
+	@status=0; \
+	$(call fault_run,scan_arcs,^FAIL: scan_en: hold_rising and setup_rising missing$$, \
+	  python3 tests/faults/handoff_faults.py drop-arcs $(HANDOFF)/isc_lane_ss.lib scan_en $(FAULTS)/scan_arcs/isc_lane_ss.lib && \
+	  python3 flow/handoff/liberty_arcs.py $(FAULTS)/scan_arcs/isc_lane_ss.lib --ports $(HANDOFF_SCAN_PINS)) \
+	$(call fault_run,view_off,^FAIL: pixel_in in setup: the view differs from the layout by \+[0-9.]+ ps$$, \
+	  python3 tests/faults/handoff_faults.py shift-slack $(HANDOFF_CHECKS)/isc_lane.func.SS.view.tsv 10 \
+	    $(FAULTS)/view_off/view.tsv && \
+	  python3 flow/handoff/compare_timing.py --name "port timing isc_lane func SS" --margin $(HANDOFF_VIEW_MARGIN_PS) \
+	    --written $(HANDOFF_CHECKS)/isc_lane.func.SS.written.tsv --resolved $(HANDOFF_CHECKS)/isc_lane.func.SS.resolved.tsv \
+	    --model $(FAULTS)/view_off/view.tsv) \
+	$(call fault_run,flat_gds,^FAIL: .*: $(LANE_MASTER_NAME) differs from the top cell of, \
+	  python3 tests/faults/handoff_faults.py drop-shape $(HANDOFF)/isc_top_flat.gds $(LANE_MASTER_NAME) \
+	    $(FAULTS)/flat_gds/isc_top_flat.gds && \
+	  python3 flow/handoff/check_gds.py --top $(HANDOFF)/isc_top.gds --flat $(FAULTS)/flat_gds/isc_top_flat.gds \
+	    --block $(HANDOFF)/isc_lane.gds --top-cell isc_top --block-cell $(LANE_MASTER_NAME) --copies $(CHECK_LANES)) \
+	echo "hand-off faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status

@@ -255,8 +255,17 @@ Open
 - OpenSTA stopped with a segmentation fault in the SPEF check of the lane, so
   the check runs in the router's timer; the annotation proc of
   ``scripts/flat_timing.tcl`` also stopped there on the lane alone.
-- The deliberate faults of the first run were made by hand and have no make
-  target.
+- The deliberate faults of the first run were made by hand. After release
+  1.2, ``make handoff-fault`` (which ``make signoff`` now runs after
+  ``handoff-check`` for each revision) writes three: the lane's SS view
+  without ``scan_en``'s arcs, the lane's view timing table moved by 10 ps
+  against the 5 ps margin, and the flat GDS with one shape of the lane
+  removed. It was run on the sets of release 1.0, revision 1.1 and the grade
+  left by the release run of 6626b59, and each fault was caught on each set
+  (about 20 s a set); no whole ``make signoff`` has run it yet. The other parts of the read-back
+  (the abstracts read by the placer, the SPEF read with the netlist, the
+  constraints' helper lines and the top's shift paths through the lanes) have
+  no scripted fault.
 
 Revision 1.1
 ------------
