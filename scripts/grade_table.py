@@ -78,7 +78,7 @@ def column(folder, lane, top):
 def text(value):
     if isinstance(value, float) and value.is_integer() and abs(value) > 100:
         return f"{int(value):,}"
-    if isinstance(value, int):
+    if isinstance(value, (int, float)):
         return f"{value:,}"
     return str(value)
 
