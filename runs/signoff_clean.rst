@@ -241,3 +241,17 @@ an empty home folder and an empty build folder, alone on the new machine
 locked files failed at the grade's lock-only run, which then judges nothing
 and therefore fails: CI needs the locked files beside the checkout, as the
 CI service has them.
+
+DRC on other windows of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layouts of that run, ``signoff run ... --only drc --seed N`` drew
+other windows of the grade: seeds 2 to 4 at the top (125 of 625 windows
+each) and seeds 2 and 3 at the lane (36 of 72). Every draw passed with no
+judged marker. The draws overlap, so together with the whole run they cover
+more of each die than one run, but not every window was shown to be drawn.
+
+.. code-block:: text
+
+   isc_top_1200mhz seed 2..4   PASS  drc  3 of 3 items passed; the deck ran on 125 of the die's 625 windows
+   isc_lane_1200mhz seed 2, 3  PASS  drc  3 of 3 items passed; the deck ran on 36 of the die's 72 windows
