@@ -82,7 +82,8 @@ hold within their bound only (to edge S+49 for 95, S+15 to S+19 for the
 others) and are argued beyond it ([runs/bench_mutants.rst](runs/bench_mutants.rst));
 revision 1.1's draw leaves the same survivors and runs the same proofs. The
 DRC deck runs on a sample of windows (125 of the top's 625 and 36 of the
-lane's 72 in a run). Figures that involve the SRAMs rest on their
+lane's 72 in a run; on the grade's layouts of the release run, three more
+top draws and two more lane draws passed). Figures that involve the SRAMs rest on their
 typical-only views (10% derate). The floorplan note and the integration
 notes give their generated tables for each shipped revision (release 1.0,
 revision 1.1 at 940 ps and the grade at 833 ps), from the release run of
