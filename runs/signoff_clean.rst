@@ -237,7 +237,8 @@ CI alone
 
 ``.ci/run`` in a fresh clone of commit 6626b59 beside the locked files, with
 an empty home folder and an empty build folder, alone on the new machine
-(15 cores), passed in 9 min 58 s. The same call in a clone away from the
+(15 cores), passed in 9 min 58 s; the same at commit 7948bfc passed in
+12 min 22 s. The same call in a clone away from the
 locked files failed at the grade's lock-only run, which then judges nothing
 and therefore fails: CI needs the locked files beside the checkout, as the
 CI service has them.

@@ -73,7 +73,9 @@ than the registers behind the pixel input's clock gate
 ([runs/grade.rst](runs/grade.rst)). The sign-off's frozen check cannot compare
 revision 1.1's top layout with release 1.0's, because the two are the same
 bytes and the check refuses a start equal to the final layout (tried again
-with the command's version 1.6d, with the same answer); its table
+with the command's version 1.6d, and once more on the layouts of the
+release 1.2 run with the start given as release 1.0's DEF, with the same
+answer); its table
 keeps the top's ports, netlist and clock tree against release 1.0's netlist,
 and the own check `make eco1-top-layout` compares the two layouts for
 placement, pins, outline and wires. The proofs that the top's mutant
@@ -161,7 +163,8 @@ CI also checks the 1.2 GHz grade's lock, runs its lane's design and bench
 checks at 833 ps and measures its rates. It leaves out the layouts past
 placement, the whole sign-off runs, the own checks on final data and the
 proofs, which `make signoff` runs. `.ci/run` alone, from a fresh clone of
-6626b59 with an empty home and build folder, took 9 min 58 s on 15 cores. The
+6626b59 with an empty home and build folder, took 9 min 58 s on 15 cores,
+and 12 min 22 s at 7948bfc (both passed). The
 lock checks need the locked files beside the checkout: in a clone away from
 them the grade's lock-only run judges nothing and fails.
 
