@@ -295,3 +295,14 @@ uncertainty unless the record says otherwise.
      - 0
      - as the runs before
      - ``signoff_clean.rst``
+   * - whole ``make signoff`` with ``--release`` after the release, with the hand-off faults, clean clone beside the locked files
+     - 3be9a4d
+     - lane and top, three revisions
+     - SIGNOFF PASS at all six configurations; every own check and proof passed, 43 faults caught; status 0 after 5,335 s; final DEFs equal the release run's
+     - +20.7 lane, +4.7 top, +1.3 flat (grade)
+     - 0
+     - +9.3 lane, +11.0 top, +3.6 flat (grade, FF)
+     - 0
+     - 0
+     - as the runs before
+     - ``signoff_clean.rst``

@@ -262,7 +262,8 @@ Open
   against the 5 ps margin, and the flat GDS with one shape of the lane
   removed. It was run on the sets of release 1.0, revision 1.1 and the grade
   left by the release run of 6626b59, and each fault was caught on each set
-  (about 20 s a set); no whole ``make signoff`` has run it yet. The other parts of the read-back
+  (about 20 s a set), and again in the whole ``make signoff`` of commit
+3be9a4d, where it passed for all three sets. The other parts of the read-back
   (the abstracts read by the placer, the SPEF read with the netlist, the
   constraints' helper lines and the top's shift paths through the lanes) have
   no scripted fault.

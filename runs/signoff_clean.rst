@@ -256,3 +256,17 @@ more of each die than one run, but not every window was shown to be drawn.
 
    isc_top_1200mhz seed 2..4   PASS  drc  3 of 3 items passed; the deck ran on 125 of the die's 625 windows
    isc_lane_1200mhz seed 2, 3  PASS  drc  3 of 3 items passed; the deck ran on 36 of the die's 72 windows
+
+Whole run after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once more from a clean clone of
+commit 3be9a4d beside the locked files, with an empty build folder, to run
+the hand-off faults added after the release in a whole call. It ended with
+status 0 after 5,335 s: the same six verdicts as the release run (29, 30,
+30, 31, 29 and 30 passed), every own check and proof passing, 43 deliberate
+faults caught over the three revisions with none missed, among them the
+three hand-off faults on each of the three sets (``hand-off faults: PASS``
+three times), and final DEFs equal to the release run's at all six
+configurations. Its regenerated tables differ from the committed ones only in
+the first line, which names the commit, and were not committed.

@@ -228,4 +228,9 @@ from the working build). An earlier release run at 8127a9f, away from the
 locked files, gave the same six verdicts but ended with status 2 on a wrong
 pattern in the grade table's generator, fixed at 6626b59
 ([runs/signoff_clean.rst](runs/signoff_clean.rst), "Release 1.2"). Later
-commits add the run's generated tables and records.
+commits add the run's generated tables and records, and `make handoff-fault`
+(the hand-off read-back's deliberate faults), which `make signoff` now runs
+for each revision. One more whole `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of 3be9a4d gave the same six `SIGNOFF PASS`, every own
+check, proof and fault run passing (43 faults caught, the hand-off faults of
+all three sets among them), the same final DEFs and status 0 after 5,335 s.
