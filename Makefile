@@ -118,3 +118,4 @@ endif
 include flow/handoff.mk
 include eco/eco1/src.mk
 include eco/eco1/layout.mk
+include eco/eco2/src.mk

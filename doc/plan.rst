@@ -61,7 +61,9 @@ of a compensated pixel, with input code x:
 #. Residual: R = floor((sum over the terms of u * w_i) / 4096), where w_i is
    the term's ``WEIGHT`` value. R is at most 16 bits.
 #. Predistortion: y = x - floor((G * R + 2048) / 4096) - O, clamped to
-   0 .. 1023. Release 1.0 takes the correction as floor(G * R / 4096).
+   0 .. 1023. Release 1.0 takes the correction as floor(G * R / 4096). In
+   revision 1.4 a color whose input code x is 0 leaves with y = 0, whatever
+   its state, gain and offset.
 #. Recompress: with f = 14 - w, the term's new code is
    min(2^w - 1, floor((u + r) / 2^f)), where r is the top f bits of the
    16-bit value {e, e} and e = (j + 37 * F) mod 256. Here j is the lane's
@@ -80,11 +82,22 @@ image is under-cancelled by that much in every compensated pixel. The offset
 O is an integer and cannot take the half code out. With the rounding the
 error lies within half a code either way and averages out.
 
+Revision 1.4 keeps black at code 0. With a negative offset, an input code of 0
+leaves above 0 whenever -O exceeds the correction (x = 0, O = -5 and R = 0
+give y = 5), so a subpixel that the scaler turns off would still be driven.
+An OLED subpixel at code 0 must stay off. The output register of each color
+therefore takes the clamped result only when the pixel is compensated and the
+color's input code is not 0. Every other code leaves as in revision 1.1, and
+the update and recompression of the state do not change.
+
 Pixels that are not compensated leave with y = x. The reference model in
 ``model/`` computes every step above bit-exactly, and the testbench compares
 every output pixel and every drained word with it. Release 1.0's RTL, model
 and testbench stay as they are; revision 1.1 applies the patches in
-``eco/eco1/`` to a copy of them.
+``eco/eco1/`` to a copy of them. Revision 1.4 changes the 1.2 GHz grade.
+Its sources are revision 1.1's with the patches in ``eco/eco2/`` applied, and
+its layout is release 1.3, the grade's layout with spare cells, changed in the
+metal layers only.
 
 Lane partition
 --------------

@@ -1,0 +1,84 @@
+{
+  "top": "isc_top",
+  "files": [
+    "build/eco2/src/rtl/common/isc_pkg.sv",
+    "build/eco2/src/rtl/common/isc_clock_gate.sv",
+    "build/eco2/src/rtl/common/isc_sram_64x28.sv",
+    "build/eco2/src/rtl/common/isc_sram_256x128.sv",
+    "build/eco2/src/rtl/lane/isc_lane_control.sv",
+    "build/eco2/src/rtl/lane/isc_decompress.sv",
+    "build/eco2/src/rtl/lane/isc_stress_lookup.sv",
+    "build/eco2/src/rtl/lane/isc_update.sv",
+    "build/eco2/src/rtl/lane/isc_predistort.sv",
+    "build/eco2/src/rtl/lane/isc_recompress.sv",
+    "build/eco2/src/rtl/lane/isc_lane.sv",
+    "build/eco2/src/rtl/top/isc_pixel_input.sv",
+    "build/eco2/src/rtl/top/isc_config_decoder.sv",
+    "build/eco2/src/rtl/top/isc_state_buffer.sv",
+    "build/eco2/src/rtl/top/isc_crossbar.sv",
+    "build/eco2/src/rtl/top/isc_fabric_port.sv",
+    "build/eco2/src/rtl/top/isc_pixel_output.sv",
+    "build/eco2/src/rtl/top/isc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "isc_top_tb",
+    "files": [
+      "build/eco2/src/tb/isc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco2/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=config",
+      "+test=back_to_back",
+      "+test=modes",
+      "+test=odd_height",
+      "+test=edges",
+      "+test=reset",
+      "+test=pause",
+      "+test=reset_traffic",
+      "+test=reset_random +verilator+rand+reset+2",
+      "+test=coefficients",
+      "+test=black"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco2/src/model/isc_ref.py",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x128",
+    "isc_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/isc_top/setup.tcl",
+    "sdc": [
+      "constraints/isc_top_1200mhz.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pixel_rate_gpixel_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
