@@ -107,7 +107,7 @@ $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
 
 $(LANE)/3_place.stamp: $(LANE)/2_floorplan.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/settings/place.env $(call lane_grade,place) \
-	  $(if $(GRADE),flow/lib/vt_swap.tcl))
+	  $(if $(GRADE),flow/lib/vt_swap.tcl flow/lib/spares.tcl))
 
 $(LANE)/3_place.odb: $(LANE)/3_place.stamp
 	$(call run_stage,$(call lane_settings,design place) && $(LANE_ENV) STAGE_INPUT=$(LANE)/2_floorplan.odb \

@@ -65,7 +65,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 
 $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/settings/floorplan.env $(call top_grade,floorplan) \
-	  $(TOP_FLOW)/settings/pdn.env $(call top_grade,pdn))
+	  $(TOP_FLOW)/settings/pdn.env $(call top_grade,pdn) $(if $(GRADE),flow/lib/spares.tcl))
 
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
 	$(call run_stage,$(call top_settings,design floorplan pdn) && $(TOP_ENV) STAGE_INPUT=$(TOP)/2_floorplan.odb \

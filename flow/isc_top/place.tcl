@@ -6,6 +6,14 @@ insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -net $::env(SCAN_ENABLE_PO
 
 # global placement, then the chains through the lanes and the top's flops by location
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# a base for metal-only changes takes its spare islands over the top's own logic, ahead of the chains
+if {[info exists ::env(SPARE_CELLS)]} {
+  source $::env(FLOW_LIB)/spares.tcl
+  puts "spares: [insert_spares $::env(SPARE_PREFIX) $::env(SPARE_CELLS) $::env(SPARE_SUFFIX) $::env(SPARE_SHARE) \
+    $::env(SPARE_TIE) $::env(SPARE_TIE_FANOUT) $::env(SPARE_ROWS) $::env(SPARE_MACRO_HALO) $::env(SPARE_TILE) \
+    $::env(CLOCK_PORT) $::env(SCAN_ENABLE_PORT)] (islands, cells)"
+}
 puts "scan chains: [scan_stitch_lanes $::env(LANE_SCAN_CHAINS) $::env(SCAN_BAND) $::env(SCAN_IN_PORT) $::env(SCAN_OUT_PORT)]"
 
 # port buffers, the scan outputs' too
@@ -29,6 +37,9 @@ check_supply_pins
 estimate_parasitics -placement
 report_stage 4_place
 report_lane_bank_slack $::env(REPORTS_DIR)/4_place.lanes.rpt
+if {[info exists ::env(SPARE_CELLS)]} {
+  report_spares $::env(SPARE_PREFIX) $::env(REPORTS_DIR)/4_place.spares.rpt
+}
 write_stage 4_place {def verilog}
 
 # congestion by a trial global route
