@@ -5,6 +5,8 @@ import sys
 
 import odb
 
+import spare_check
+
 UTILIZATION = 54.0
 ASPECT_MAX = 2.0
 TOP_LAYER = "M6"
@@ -12,7 +14,7 @@ SUPPLY_PIN_LAYER = "M6"
 SCAN_CHAINS = 2
 PIN_LAYER = "M4"
 SUPPLY_NETS = ("VDD", "VSS")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7")
 
 # a speed grade drops into release 1.0's die with its core given as rows and sites
 GRADE_DIE_UM = (59.508, 113.400)
@@ -382,8 +384,10 @@ def options(arguments):
 
 def main():
     grade, route_log, arguments = options(sys.argv[1:])
+    spares, arguments = spare_check.options(arguments)
     if len(arguments) < 3:
-        sys.exit("usage: check_floorplan.py [--grade NAME [--route-log LOG]] DEF SETTINGS_DIR TECH_LEF [LEF...]")
+        sys.exit("usage: check_floorplan.py [--grade NAME [--route-log LOG]] [--spares-only] [--spares-used] "
+                 "[--spare-table FILE] DEF SETTINGS_DIR TECH_LEF [LEF...]")
     def_file, folder, lefs = arguments[0], arguments[1], arguments[2:]
     grade_folder = [os.path.join(folder, f"grade_{grade}")] if grade else []
     missing = [path for path in [def_file, folder] + grade_folder + lefs if not os.path.exists(path)]
@@ -393,6 +397,11 @@ def main():
     route_log = route_log or os.path.join(os.path.dirname(def_file), "logs", "5_1_grt.log")
 
     settings = read_settings(folder, grade)
+    if spares["only"]:
+        spare_check.alone(lambda: load(def_file, lefs)[1], settings, folder, check, spares)
+        print(f"{len(failures)} failed" if failures else "spare targets met")
+        sys.exit(1 if failures else 0)
+
     needed = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "TREE_GROWTH", "REPAIR_GROWTH", "MACRO_HALO_X", "MACRO_HALO_Y",
               "CLOCK_PORT", "PIN_DATA_PORTS", "MAX_ROUTING_LAYER", "SUPPLY_PIN_LAYER", "SCAN_CHAINS", "SCAN_IN_PORT",
               "SCAN_OUT_PORT", "SCAN_ENABLE_PORT", "MAX_FANOUT"] + (["CORE_ROWS", "CORE_SITES"] if grade else [])
@@ -411,6 +420,7 @@ def main():
     pins(block, settings, dbu)
     supply(block, db.getTech())
     scan(block, settings)
+    spare_check.run(block, settings, check, spares)
 
     print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
     sys.exit(1 if failures else 0)

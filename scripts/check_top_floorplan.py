@@ -4,6 +4,8 @@ import sys
 
 import odb
 
+import spare_check
+
 ASPECT_MAX = 1.2
 CHANNEL_MAX_UM = 12.0
 REACH_MAX_UM = 300.0
@@ -247,12 +249,13 @@ def layers(block, settings, tech, def_file):
 
 
 def main():
-    arguments = sys.argv[1:]
+    spares, arguments = spare_check.options(sys.argv[1:])
     grade = ""
     if arguments[:1] == ["--grade"] and len(arguments) > 1:
         grade, arguments = arguments[1], arguments[2:]
     if len(arguments) < 3:
-        sys.exit("usage: check_top_floorplan.py [--grade NAME] DEF SETTINGS_DIR TECH_LEF [LEF...]")
+        sys.exit("usage: check_top_floorplan.py [--grade NAME] [--spares-only] [--spares-used] [--spare-table FILE] "
+                 "DEF SETTINGS_DIR TECH_LEF [LEF...]")
     def_file, folder, lefs = arguments[0], arguments[1], arguments[2:]
     grade_folder = [os.path.join(folder, f"grade_{grade}")] if grade else []
     missing = [path for path in [def_file, folder] + grade_folder + lefs if not os.path.exists(path)]
@@ -260,6 +263,11 @@ def main():
         print("FAIL  missing input: " + " ".join(missing))
         sys.exit(1)
     settings = read_settings(folder, grade)
+    if spares["only"]:
+        spare_check.alone(lambda: load(def_file, lefs)[1], settings, folder, check, spares)
+        print(f"{len(failures)} failed" if failures else "spare targets met")
+        sys.exit(1 if failures else 0)
+
     needed = ["LANE_MASTER", "BANK_MASTER", "CLOCK_PORT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
               "PINS_WEST", "PINS_EAST", "PINS_NORTH", "PINS_SOUTH"]
     absent = [name for name in needed if name not in settings]
@@ -274,6 +282,7 @@ def main():
     banks(block, settings, dbu, lane_insts)
     pins(block, settings, db.getTech(), dbu)
     layers(block, settings, db.getTech(), def_file)
+    spare_check.run(block, settings, check, spares)
 
     print(f"{len(failures)} failed" if failures else "top floorplan targets met")
     sys.exit(1 if failures else 0)
