@@ -73,7 +73,7 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
 
 $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings/place.env $(call top_grade,place) \
-	  $(TOP_FLOW)/settings/pdn.env $(call top_grade,pdn))
+	  $(TOP_FLOW)/settings/pdn.env $(call top_grade,pdn) $(if $(GRADE),flow/lib/spares.tcl))
 
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run_stage,$(call top_settings,design floorplan pdn place) && $(TOP_ENV) STAGE_INPUT=$(TOP)/3_pdn.odb \
@@ -118,7 +118,7 @@ $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 	  ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR) timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(TOP_FLOW)/route.tcl,detailed route)
 
 # engineering changes on the routed top that the flow keeps, in order
-TOP_ROUTED_ECO = $(TOP_FLOW)/eco/clock_trim.tcl $(PNR_ROUTED_HOLD)
+TOP_ROUTED_ECO = $(TOP_FLOW)/eco/clock_trim.tcl $(if $(GRADE),$(TOP_FLOW)/eco/branch_hold.tcl) $(PNR_ROUTED_HOLD)
 
 $(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/eco.tcl flow/lib/eco.tcl $(TOP_ROUTED_ECO) \

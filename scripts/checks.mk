@@ -33,6 +33,7 @@ CHECK_BANK_ADDRESS = addr_in
 CHECK_BANKS = 8
 CHECK_LANE_WORD_REGISTER = u_decompress.word
 CHECK_CLOCK_PORT = clk
+CHECK_PORT_GROUPS = u_pixel_input.head_data* u_pixel_input.skid_data* u_fabric_port.fill_in_*
 CHECK_DESIGN ?= $(if $(CHECK_REVISION),designs/isc_top_$(CHECK_REVISION).json,design.json)
 # a speed grade times against its own functional constraints, and revision 1.1 against release 1.0's
 CHECK_GRADES = 1200mhz
@@ -70,6 +71,7 @@ CHECK_SIM_NETLIST = $(SIM) sim --threads $(CHECK_THREADS) -nospecify -f {files} 
 
 # one timing session of the final netlists: $(1) script, $(2) mode, $(3) corner, $(4) report stem
 check_session = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_LIBERTY='$(call check_libs,$(3))' \
+  CHECK_PORT_GROUPS='$(CHECK_PORT_GROUPS)' \
   CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_LANE_NETLIST=$(CHECK_LANE_FINAL) \
   CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(3)) CHECK_LANE_SPEF=$(CHECK_LANE_SPEF_$(3)) \
   CHECK_TOP_MODULE=$(CHECK_TOP_MODULE) CHECK_LANE_MODULE=$(CHECK_LANE_MODULE) CHECK_LANES=$(CHECK_LANES) \

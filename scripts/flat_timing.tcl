@@ -161,6 +161,18 @@ if {[catch {
   read_flat_design
   report_slack $mode $corner
 
+  # the port registers of the pixel input and the fill stream, whose hold the top repairs at their branches
+  foreach group $::env(CHECK_PORT_GROUPS) {
+    set pins [get_pins -quiet $group/D]
+    if {![llength $pins]} {
+      fail "no D pins of $group"
+      continue
+    }
+    set setup [get_property [find_timing_paths -path_delay max -to $pins] slack]
+    set hold [get_property [find_timing_paths -path_delay min -to $pins] slack]
+    report_line [format "%s %s at %s: setup %.1f ps, hold %.1f ps" $mode $corner $group $setup $hold]
+  }
+
   # unclocked registers, unconstrained endpoints and loops
   with_output_to_variable text {check_setup -verbose}
   set text [string trim $text]
