@@ -21,7 +21,7 @@ model-test:
 	python3 -m pytest -q model/test_isc_ref.py
 
 # lock, design and bench of each level, mutants at the top, revision 1.1's lane with its model tests, and the
-# 1.2 GHz grade's lock, its lane's bench at 833 ps and its rates
+# 1.2 GHz grade's lock, its lane's bench at 833 ps, its rates and its lane's floorplan check with the spares
 bench: bench-top bench-lane bench-lane-eco1 bench-grade
 
 bench-top:
@@ -37,6 +37,7 @@ bench-grade: eco1-src
 	$(SIGNOFF) run signoff/isc_top_1200mhz.toml --only lock --out $(SIGNOFF_OUT)/ci_top_1200mhz
 	$(SIGNOFF) run signoff/isc_lane_1200mhz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_1200mhz
 	@$(MAKE) --no-print-directory grade-rates
+	$(MAKE) --no-print-directory GRADE=1200mhz lane-check
 
 # the grade's sustained rate at 833 ps, the fabric at its bound of 8 cycles and at 9 (a measurement for chip integration)
 .PHONY: grade-rates
@@ -57,7 +58,7 @@ ci-top:
 # release 1.0's routed lane, which it then builds without signing it)
 SIGNOFF_FLAGS ?=
 SIGNOFF_PROOF_JOBS ?= 3
-SIGNOFF_REVISIONS ?= 1.0 1.1 1.2
+SIGNOFF_REVISIONS ?= 1.0 1.1 1.3
 signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 
 signoff:
@@ -68,7 +69,7 @@ signoff-proofs:
 	$(MAKE) --no-print-directory -j 1 eco1-src
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
-	$(if $(call signoff_has,1.1 1.2),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 \
+	$(if $(call signoff_has,1.1 1.3),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 \
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	exit $$status
 
@@ -85,7 +86,7 @@ ifneq ($(call signoff_has,1.1),)
 	$(SIGNOFF) run signoff/isc_lane_eco1.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/isc_top_eco1.toml $(SIGNOFF_FLAGS)
 endif
-ifneq ($(call signoff_has,1.2),)
+ifneq ($(call signoff_has,1.3),)
 	$(MAKE) --no-print-directory -j 1 eco1-src
 	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz lane-gds lane-views
 	$(SIGNOFF) run signoff/isc_lane_1200mhz.toml $(SIGNOFF_FLAGS)
@@ -96,22 +97,23 @@ endif
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
 	  CHECK_REVISION=eco1 || status=1;) \
-	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
+	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
 	  CHECK_REVISION=1200mhz || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
-	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check || status=1;) \
+	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check spare-check spare-fault \
+	  || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
-	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
-	  HANDOFF_REVISION=1.2 || status=1;) \
+	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
+	  HANDOFF_REVISION=1.3 || status=1;) \
 	$(if $(and $(call signoff_has,1.0),$(call signoff_has,1.1)),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
-	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.2)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
-	  HANDOFF_COMPARE='1.1 1.2' || status=1;) \
+	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.1 1.3' || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=eco1 || status=1;) \
-	$(if $(call signoff_has,1.2),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz || status=1;) \
-	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.2)),$(MAKE) --no-print-directory -j 1 grade-table || status=1;) \
+	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz || status=1;) \
+	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 grade-table || status=1;) \
 	exit $$status
 
 # the views handed to chip integration
@@ -119,3 +121,4 @@ include flow/handoff.mk
 include eco/eco1/src.mk
 include eco/eco1/layout.mk
 include eco/eco2/src.mk
+include scripts/spares.mk

@@ -10,7 +10,10 @@ lines ahead to one and stayed there, with no throttling. The design uses the
 striped map of the interface specification anyway, with which the fill
 returns to two lines ahead. Rows from R15 on were found in the implementation
 by the runs and checks that they name. Rows G1 to G4 come from reading the
-plan of the 1.2 GHz grade against its budgets, before its limits were set. Each row gives the failing
+plan of the 1.2 GHz grade against its budgets, before its limits were set.
+Rows E1 to E4 come from reading the plan of release 1.3 (the grade's base with
+spare cells) and revision 1.4 (true black, a metal-only change on it) against
+the requirements and the budgets, before the work began. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the test or run that
 covers it. A row whose test or run does not exist yet says so.
 
@@ -305,3 +308,49 @@ covers it. A row whose test or run does not exist yet says so.
        path whose budget shrank with the period.
      - *1.2 GHz grade: revision 1.1 re-timed at 833 ps* (``make
        grade-retime``); the grade's sign-off and SLVT check
+   * - E1
+     - The cases cannot see revision 1.4's change. Bin 0's offsets are 48 to
+       255 in every generated table, so revision 1.1 leaves every black input
+       at 0 and an RTL patch that changes nothing passes. A large residual
+       also gives 0 under both rules, and the first pixel after reset is in
+       bypass.
+     - high
+     - The patched generator gives bin 0 of all three colors offsets from
+       -256 to -1 and sends an all-black transfer in every 64. The bench's
+       run ``black`` checks x = 0 with O = -256 and G R = 0 (256 under
+       revision 1.1) and with O = -1 and G R at most 2,047 (1), after a reset
+       and after a mode change into compensation.
+     - ``make eco2-black-lift`` (32,088 black subpixels lifted under revision
+       1.1 on the patched cases, none under 1.4, and a failure on revision
+       1.1's own cases); the bench run ``black`` fails on revision 1.1's RTL
+       (11,920 errors) and passes on revision 1.4's
+   * - E2
+     - The change needs ten or more two-input gates per color, not five, and
+       an island of two-input gates would not hold a color's share.
+     - medium
+     - The island mix has NAND, NOR, AND and OR with three and four inputs,
+       two NOR4 and two inverters, so one island holds a color's zero test
+       and select term. The frozen check's limit on re-routed nets is derived
+       from the real patch.
+     - The spare tables (``make spare-check``); the frozen figures of revision
+       1.4's lane
+   * - E3
+     - A constraint change cannot recover the pixel input's setup at release
+       1.2, because the hold cells sit after the enable's gate, on the setup
+       path from ``pix_in_valid``.
+     - medium
+     - The top's routed change takes hold cells out from after the gates of
+       the pixel input's gated port registers and puts the delay on the data
+       branch ahead of the gate, at an input with at least 60 ps of setup
+       slack.
+     - Flat setup and hold at ``head_data``, ``skid_data`` and ``fill_in`` at
+       SS and FF, before (release 1.2) and after (release 1.3), in
+       *Release 1.3: spare cells in the grade's base*
+   * - E4
+     - The flow's ECO step re-routes touched nets on M2 to M6 and moves their
+       neighbours, so an M2 and M3 change can touch M4 to M6.
+     - low
+     - The layout change of revision 1.4 routes only its touched nets, on
+       their own layers, with every other net's wires held.
+     - The frozen check of revision 1.4's lane (``layers`` holding M4 to M6
+       and their vias); the mask comparison

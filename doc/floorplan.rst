@@ -461,6 +461,98 @@ handoff-lef-compare``. The top's is the same file as revision 1.1's. The
 lane's has the same outline, pins and pin order, and its obstruction adds the
 SLVT implant layers, because the grade's lane uses SLVT cells.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the grade's base carries spare cells, the specification's
+provision for metal-only changes after the base layers are fixed. They add no
+pin and leave both outlines, the pins and the pin order as they are.
+
+A spare island holds one mix of RVT cells, chosen so that a wide zero or match
+test and a new term in a select can be built from a few of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - In one island
+   * - NAND2x1, NAND3x1, NAND4xp75
+     - one each
+   * - NOR2x1, NOR3x1
+     - one each
+   * - NOR4xp75
+     - two
+   * - AND2x2, AND3x1, AND4x1, OR2x2, OR3x1, OR4x1
+     - one each
+   * - INVx1
+     - two
+   * - BUFx2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1
+     - one each
+   * - AO22x1, in place of a two-input mux, which the kit does not have
+     - one
+   * - SDFHx1
+     - one
+   * - TIELOx1
+     - six, each for at most 12 inputs
+
+A 10-bit zero test is two NOR4, a NOR2 and a NAND3, and one more AND2 puts it
+into a select, so one island holds a color's share of a change such as
+revision 1.4's. The four-input NAND and NOR exist only as xp75 cells in the
+kit. The synthesis and repair do not use that family, but a spare is never
+sized, so the weaker drive is accepted for these two types.
+
+The islands are 2.3% of the cells at the first global placement, which comes
+to about 2% of the routed level: 16 islands (464 cells) in the lane and 37
+islands (1,073 cells) at the top. They are spread over the area that the
+logic covers. Every 2 um tile that holds a logic cell counts once, k-means
+on these tiles gives the island centres, and each centre goes to the nearest
+logic cell outside the macros, their 2 um halo and the top's keep-outs. The
+lanes' and banks' footprints therefore hold none. An island takes four rows
+about its centre on free sites, and moves outwards where the rows there are
+full. The reach that results is the Manhattan distance from a logic cell to
+the nearest spare of each type, the clock tree's cells aside: at most
+25.4 um in the lane and 40.6 um at the top, held by the floorplan
+check at 28 and 45 um.
+
+Every gate input and the flop's D are tied low through the island's own tie
+cells, and every gate output is left open. The gates and ties are
+dont_touch, and all spares are placed FIRM, so later stages neither size nor
+move them. All spare names begin with ``spare_i`` and the island's number,
+and the scripts find them by that prefix.
+
+The spare flops sit in the scan chains and on the clock tree. A change that
+uses one then takes a flop whose clock is already balanced and whose shift
+and capture are covered by the chains, and the change does not touch the
+tree. The tree builder also stops on a dont_touch flop, so the flops are left
+free of it and only their D is tied. Their cost is 16 clock pins in the lane
+and 37 at the top.
+
+``flow/lib/spares.tcl`` inserts the islands after the first global placement
+of each level, ahead of the scan stitching, when the grade's settings name
+the mix (``SPARE_CELLS``). The floorplan checks (``make lane-check
+top-check GRADE=1200mhz``) hold the count, the mix, the tie-offs, the open
+outputs, the share and the reach. ``make spare-check`` runs the same section
+on the final layouts and writes the spare tables, and ``make spare-fault``
+removes one island from each placed level and passes only if both checks
+fail on it. ``make signoff`` runs all three. CI runs the lane's check, whose
+placement and global route add under a minute to it; the top's check needs
+the grade's lane views and the top's placement, about six minutes more, and
+stays in ``make signoff``.
+
+Hold at the pixel input
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers behind the pixel input's enable gates (``head_data``,
+``head_sof``, ``head_eol``, ``head_header``) take their hold delay on the data
+branch ahead of the gate. Flat timing counts the pixel input from a lane's
+reference register, about 50 ps earlier than the registers behind the pixel
+input's clock gate, so the top's routed change keeps 14 ps of hold. A hold
+cell between the gate and D would also lie on the enable's setup path from
+``pix_in_valid``, which is the grade's tightest. The routed change
+(``flow/isc_top/eco/branch_hold.tcl``) therefore takes such cells out,
+holds the gate's output net, and puts delay cells at the input on the worst
+hold path nearest the gate whose setup slack at SS is at least 60 ps.
+
 Tables of the shipped revisions
 -------------------------------
 

@@ -97,21 +97,23 @@ The 1.2 GHz grade against revision 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1.2 GHz grade is revision 1.1's RTL implemented again at 833 ps in
-release 1.0's outlines and pins. It drops into the same chip floorplan: the
-abstracts of both levels have release 1.0's outline, pins and pin order
-(``make handoff-lef-compare``), and the four lane placements stay. ``make
-handoff HANDOFF_REVISION=1.2`` builds its set into ``build/handoff_1.2/``,
-and ``make handoff-compare HANDOFF_COMPARE='1.1 1.2'`` writes the tables
-below. Every other file of the set differs: both levels were placed and
-routed again, so the netlists, parasitics, layouts and every arc of the
-timing views are new, and the functional constraints carry the shorter
-period and budgets.
+release 1.0's outlines and pins. From release 1.3 its base carries spare
+cells at both levels, which add no pin. It drops into the same chip
+floorplan: the abstracts of both levels have release 1.0's outline, pins and
+pin order (``make handoff-lef-compare``), and the four lane placements stay.
+``make handoff HANDOFF_REVISION=1.3`` builds its set into
+``build/handoff_1.3/``, and ``make handoff-compare HANDOFF_COMPARE='1.1
+1.3'`` writes the tables below. Every other file of the set differs: both
+levels were placed and routed again, so the netlists, parasitics, layouts and
+every arc of the timing views are new, and the functional constraints carry
+the shorter period and budgets. Release 1.2's set is built from its own
+commit.
 
-.. include:: tables/handoff_1.2_files.rst
+.. include:: tables/handoff_1.3_files.rst
 
-.. include:: tables/handoff_1.2_lef.rst
+.. include:: tables/handoff_1.3_lef.rst
 
-.. include:: tables/handoff_1.2_liberty.rst
+.. include:: tables/handoff_1.3_liberty.rst
 
 At 833 ps chip integration must meet the following, in place of the
 1.064 GHz figures in the rest of this note.

@@ -109,6 +109,17 @@ seconds, and all pass there too.
        after them, the frame start directly behind the last payload
      - each frame uses the last values written before its ``pix_in_sof``
      - "Lane partition ports", "Configuration packets"
+   * - ``black`` (revision 1.4 only)
+     - W 256, H 3, most codes 0 or 1; bin 0 of every color with gain 0 and
+       offset -256 or gain 1 and offset -1, decay 4095 and weight 128 so that
+       R stays at most 2,047; frames after a reset with compensation written
+       in the blanking, after leaving and re-entering compensation, and after
+       a second reset with the entries swapped
+     - a black input of a compensated pixel leaves as 0 in every case (256 or
+       1 under revision 1.1's rule, checked code by code apart from the model),
+       x = 1 compensated as before, x = 0 and 1 unchanged in bypass frames and
+       beyond the line's width
+     - "Top ports", "Lane timing"; the plan's "Arithmetic"
 
 Reset cases
 -----------

@@ -1,6 +1,6 @@
 # the set handed to chip integration, gathered afresh from both levels' final layouts and views
 HANDOFF_REVISION ?= 1.1
-HANDOFF_REVISIONS = 1.0 1.1 1.2
+HANDOFF_REVISIONS = 1.0 1.1 1.3
 ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
 $(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
 endif
@@ -22,15 +22,15 @@ HANDOFF_TOP_1.1 = build/isc_top
 HANDOFF_TOP_VIEWS_1.1 = $(ECO1_TOP)
 HANDOFF_FLOW_1.1 = eco1-lane-gds eco1-lane-views eco1-top-gds eco1-top-views
 
-# the 1.2 GHz grade of revision 1.1 is laid out afresh at both levels, with functional constraints of its own; its
-# shift constraints are the release's
-HANDOFF_NAME_1.2 = the 1.2 GHz grade
-HANDOFF_GRADE_1.2 = 1200mhz
-HANDOFF_DIR_1.2 = build/handoff_1.2
-HANDOFF_LANE_1.2 = build/isc_lane_1200mhz
-HANDOFF_TOP_1.2 = build/isc_top_1200mhz
-HANDOFF_TOP_VIEWS_1.2 = build/isc_top_1200mhz
-HANDOFF_FLOW_1.2 = GRADE=$(HANDOFF_GRADE_1.2) lane-gds lane-views top-gds top-views
+# release 1.3, the 1.2 GHz grade of revision 1.1 with spare cells, is laid out afresh at both levels, with functional
+# constraints of its own; its shift constraints are the release's
+HANDOFF_NAME_1.3 = release 1.3, the 1.2 GHz grade
+HANDOFF_GRADE_1.3 = 1200mhz
+HANDOFF_DIR_1.3 = build/handoff_1.3
+HANDOFF_LANE_1.3 = build/isc_lane_1200mhz
+HANDOFF_TOP_1.3 = build/isc_top_1200mhz
+HANDOFF_TOP_VIEWS_1.3 = build/isc_top_1200mhz
+HANDOFF_FLOW_1.3 = GRADE=$(HANDOFF_GRADE_1.3) lane-gds lane-views top-gds top-views
 
 HANDOFF ?= $(HANDOFF_DIR_$(HANDOFF_REVISION))
 HANDOFF_LANE ?= $(HANDOFF_LANE_$(HANDOFF_REVISION))
@@ -165,7 +165,7 @@ handoff-check:
 	  tail -1 $(HANDOFF_CHECKS)/isc_top.shift.$(corner).lanes.rpt;) \
 	echo "hand-off checks: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
-# two sets file by file, revision 1.1 against release 1.0 unless named otherwise (HANDOFF_COMPARE='1.1 1.2'); both
+# two sets file by file, revision 1.1 against release 1.0 unless named otherwise (HANDOFF_COMPARE='1.1 1.3'); both
 # must have been built, and the integration notes take the tables of each pair
 HANDOFF_COMPARE ?= 1.0 1.1
 HANDOFF_BEFORE_REVISION = $(word 1,$(HANDOFF_COMPARE))
@@ -176,7 +176,7 @@ HANDOFF_COMPARE_DIR ?= $(CHECKS)/handoff_compare$(if $(filter-out 1.0 1.1,$(HAND
 HANDOFF_TABLE_STEM = $(DOC_TABLES)/handoff$(if $(filter-out 1.0 1.1,$(HANDOFF_COMPARE)),_$(HANDOFF_AFTER_REVISION))
 HANDOFF_SHORT_1.0 = release
 HANDOFF_SHORT_1.1 = revision
-HANDOFF_SHORT_1.2 = grade
+HANDOFF_SHORT_1.3 = base
 
 .PHONY: handoff-compare
 handoff-compare:
@@ -192,7 +192,7 @@ handoff-compare:
 # a drop-in grade keeps release 1.0's outline, pins and pin order at both levels, while its obstructions may differ;
 # the abstracts are read where the flow writes them, so the check can run before the set is gathered
 HANDOFF_LEF_REFERENCE ?= 1.0
-HANDOFF_LEF_CANDIDATE ?= 1.2
+HANDOFF_LEF_CANDIDATE ?= 1.3
 HANDOFF_LEF_DIR ?= $(CHECKS)/handoff_lef_$(HANDOFF_LEF_CANDIDATE)
 HANDOFF_LEF_TABLE ?= $(DOC_TABLES)/handoff_$(HANDOFF_LEF_CANDIDATE)_lef.rst
 HANDOFF_LEF_LANE = $(HANDOFF_LANE_$(HANDOFF_LEF_REFERENCE))/isc_lane.lef

@@ -23,18 +23,18 @@ isc_lane_1200mhz,bench_frames_end_ns,37681
 isc_lane_1200mhz,bench_frames_start_ns,2415.3
 isc_lane_1200mhz,bench_pause_pixels_per_offered_cycle,4
 isc_lane_1200mhz,bench_pixels_per_offered_cycle,4
-isc_lane_1200mhz,cell_area_um2,3373.81
+isc_lane_1200mhz,cell_area_um2,3411.17
 isc_lane_1200mhz,core_area_um2,6562.63
 isc_lane_1200mhz,die_area_um2,6748.21
 isc_lane_1200mhz,excepted_endpoints,0
 isc_lane_1200mhz,exceptions,2
-isc_lane_1200mhz,hold_slack_ns,0.009311
+isc_lane_1200mhz,hold_slack_ns,0.009545
 isc_lane_1200mhz,period_ns,0.833
-isc_lane_1200mhz,power_mw,22.3275
-isc_lane_1200mhz,setup_slack_ns,0.020749
+isc_lane_1200mhz,power_mw,22.4259
+isc_lane_1200mhz,setup_slack_ns,0.021857
 isc_lane_1200mhz,synth_cells,19545
-isc_lane_1200mhz,timed_endpoints,14366
-isc_lane_1200mhz,wire_length_um,86795.5
+isc_lane_1200mhz,timed_endpoints,14398
+isc_lane_1200mhz,wire_length_um,88339.6
 isc_lane_eco1,bench_back_to_back_pixels_per_offered_cycle,4
 isc_lane_eco1,bench_cycles,45581
 isc_lane_eco1,bench_frames_end_ns,42470.1
@@ -78,19 +78,19 @@ isc_top_1200mhz,bench_frames_end_ns,37681
 isc_top_1200mhz,bench_frames_start_ns,2415.3
 isc_top_1200mhz,bench_pause_pixels_per_offered_cycle,4
 isc_top_1200mhz,bench_pixels_per_offered_cycle,4
-isc_top_1200mhz,cell_area_um2,9043.92
+isc_top_1200mhz,cell_area_um2,9170.44
 isc_top_1200mhz,core_area_um2,44700.1
 isc_top_1200mhz,die_area_um2,61602.2
 isc_top_1200mhz,excepted_endpoints,0
 isc_top_1200mhz,exceptions,2
-isc_top_1200mhz,hold_slack_ns,0.011047
+isc_top_1200mhz,hold_slack_ns,0.011866
 isc_top_1200mhz,period_ns,0.833
 isc_top_1200mhz,pixel_rate_gpixel_s,4.80192
-isc_top_1200mhz,power_mw,168.406
-isc_top_1200mhz,setup_slack_ns,0.004678
-isc_top_1200mhz,synth_cells,30976
-isc_top_1200mhz,timed_endpoints,56722
-isc_top_1200mhz,wire_length_um,688615
+isc_top_1200mhz,power_mw,169.225
+isc_top_1200mhz,setup_slack_ns,0.023451
+isc_top_1200mhz,synth_cells,30995
+isc_top_1200mhz,timed_endpoints,56790
+isc_top_1200mhz,wire_length_um,694324
 isc_top_eco1,bench_back_to_back_pixels_per_offered_cycle,4
 isc_top_eco1,bench_cycles,45581
 isc_top_eco1,bench_frames_end_ns,42470.1

@@ -177,7 +177,7 @@ with release 1.0 and the sets' comparisons, and the documents' generated
 tables; the proofs run beside the layouts. `SIGNOFF_REVISIONS` (default
 `1.0 1.1 1.2`) picks revisions for a working run. `make handoff` gathers
 revision 1.1's hand-off views in `build/handoff/` (`HANDOFF_REVISION=1.0`
-for the release's, `1.2` for the grade's in `build/handoff_1.2/`), and
+for the release's, `1.3` for the grade's in `build/handoff_1.3/`), and
 `make doc-tables CHECK_REVISION=eco1` or `1200mhz` writes a revision's tables
 into `doc/tables/<revision>/`.
 
