@@ -306,3 +306,26 @@ uncertainty unless the record says otherwise.
      - 0
      - as the runs before
      - ``signoff_clean.rst``
+   * - grade base with spares, both grade configurations with ``--record``
+     - 41ca509
+     - lane and top, grade
+     - SIGNOFF PASS at both
+     - +21.9 lane, +23.5 top, +20.4 flat
+     - 0
+     - +9.5 lane, +11.9 top, +8.0 flat (FF)
+     - 0
+     - 0
+     - lane 3,411.2, top 9,170.4 cells
+     - ``spares.rst``
+   * - whole ``make signoff`` with ``--release``, release 1.3, clean clone beside the locked files
+     - 0e7ea48
+     - lane and top, three revisions
+     - SIGNOFF PASS at all six configurations; every own check and proof passed, 43 faults caught; status 0 after 6,355 s; final DEFs equal the working builds'
+     - as the row before (grade)
+     - 0
+     - as the row before (grade)
+     - 0
+     - 0
+     - as the runs before
+     - ``signoff_clean.rst``
+

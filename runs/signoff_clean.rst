@@ -270,3 +270,31 @@ three hand-off faults on each of the three sets (``hand-off faults: PASS``
 three times), and final DEFs equal to the release run's at all six
 configurations. Its regenerated tables differ from the committed ones only in
 the first line, which names the commit, and were not committed.
+
+Release 1.3
+-----------
+
+Release 1.3 replaces the grade's layouts with its base with spare cells. One
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit
+0e7ea48, beside the locked files, with an empty build folder and the default
+``SIGNOFF_REVISIONS`` (1.0, 1.1 and 1.3). It ended with status 0 after
+6,355 s (106 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS isc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS isc_lane_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS isc_lane_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   spare-fault: both checks fail on their spare lines without spare_i01
+
+Every own check, proof and fault run passed on each revision (43 faults
+caught), the floorplan and spare checks passed at both grade levels, and the
+three hand-off sets passed their read-back. The final DEFs equal the earlier
+builds: release 1.0's lane 78ae3b01 and top dd3e97e3, revision 1.1's lane
+37cdfb35, and release 1.3's lane 6c1556b6 and top 772e41c2 (the working build
+of 41ca509). The generated tables of the run are committed after it.
+CI was not timed alone on release 1.3's commit.
+

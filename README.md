@@ -23,6 +23,33 @@ must meet, [doc/verification.rst](doc/verification.rst) is the test plan, and
 
 ## Status
 
+Release 1.3 is the 1.2 GHz grade's base with spare cells: the grade laid out
+again with 16 spare islands in the lane and 37 in the top's own area (464
+and 1,073 cells, about 2% of each routed level), so that a later fix can be
+wired in metal only, and with the pixel input's hold delay moved ahead of
+its enable gates (floorplan description, "Spare cells" and "Hold at the
+pixel input"; record [runs/spares.rst](runs/spares.rst)). RTL, constraints,
+outlines, pins and pin order are release 1.2's. Both grade configurations
+give `SIGNOFF PASS` with `--record` on it (working build at 41ca509), and the
+release run of 0e7ea48 passed (below). `make` on main builds release 1.3, not release
+1.2: release 1.2's layouts are built from its own commit (6626b59, tag
+`v1.2`). Release 1.0 and revision 1.1 are built from main as before.
+
+Revision 1.4 (true black: a black input of a compensated pixel leaves as 0,
+specification, "Arithmetic", step 5) is specified, with its patches of the
+RTL, model and testbench in `eco/eco2/` (`make eco2-src`, `make
+eco2-model-test`, `make eco2-black-lift`). Its metal-only change on release
+1.3's lane, its sign-off configurations and its release are not done yet.
+
+Spares of release 1.3 (`make spare-check` on the final layouts; reach is
+the Manhattan distance from the farthest logic cell, the clock tree's aside,
+to the nearest spare of each type, here the largest over all types):
+
+| Level | Islands | Cells, each island: NAND2, NAND3, NAND4, NOR2, NOR3, 2 NOR4, AND2, AND3, AND4, OR2, OR3, OR4, 2 INV, BUF, AOI21, OAI21, AOI22, OAI22, XOR2, AO22, SDFH, 6 TIELO | Spare area | Reach (limit) |
+|---|---|---|---|---|
+| lane | 16 | 464 | 52.49 um2 (1.5% of cell area) | 22.1 to 25.4 um by type (28 um) |
+| top, own cells | 37 | 1,073 | 121.38 um2 (1.3%) | 38.9 to 40.6 um by type (45 um) |
+
 The 1.2 GHz grade is revision 1.1's RTL, model and testbench implemented
 again at 833 ps by the same flow with `GRADE=1200mhz`, with its own
 constraints, settings, design files and sign-off configurations
@@ -30,14 +57,11 @@ constraints, settings, design files and sign-off configurations
 pins and pin order at both levels, so it drops into the same chip floorplan.
 The lane is synthesized at 833 ps from LVT and RVT and takes SLVT only by a
 threshold swap of the slowest stages of the paths that still miss after
-placement and after the clock tree (128 cells, 0.6% of the lane). Both
-levels give `SIGNOFF PASS` in whole runs with `--record` in the working build
-(lane at commit a7135b9, top at 8127a9f), and every own check passes on the
-grade's final data with its fault caught (records:
+placement and after the clock tree (records:
 [runs/grade_retime.rst](runs/grade_retime.rst),
-[runs/grade.rst](runs/grade.rst)). Release 1.2 adds the grade to releases
+[runs/grade.rst](runs/grade.rst)). Release 1.2 added the grade to releases
 1.0 and 1.1: it is the commit tagged `v1.2` (6626b59), signed off by one
-release run of all six configurations from a clean clone (below).
+release run of all six configurations from a clean clone.
 
 Revision 1.1 rounds the predistortion's correction to nearest instead of
 flooring it (specification, "Arithmetic", step 5), which takes the mean error
@@ -65,56 +89,52 @@ Release 1.0 is the commit tagged `v1.0` (f6c48e9), signed off by the clean
 run of commit 457d1e7 and the release run at the tag
 ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
 
-Open, and listed in the records: the 1.2 GHz grade meets its pixel input
-with little to spare at both ends (top setup +4.7 ps, flat setup +1.3 ps and
-flat hold +3.6 ps at the pixel input's port registers), because flat timing
-counts the port delays from a reference register 50 ps earlier in the tree
-than the registers behind the pixel input's clock gate
-([runs/grade.rst](runs/grade.rst)). The sign-off's frozen check cannot compare
+Open, and listed in the records: revision 1.4's layout change, sign-off and
+release (above). The 1.064 GHz product (revision 1.1 on release 1.0's layout)
+has no spares, so true black would reach it only as an all-layer change like
+revision 1.1's; that is not planned here. The sign-off's frozen check cannot compare
 revision 1.1's top layout with release 1.0's, because the two are the same
 bytes and the check refuses a start equal to the final layout (tried again
 with the command's version 1.6d, and once more on the layouts of the
 release 1.2 run with the start given as release 1.0's DEF, with the same
-answer); its table
-keeps the top's ports, netlist and clock tree against release 1.0's netlist,
-and the own check `make eco1-top-layout` compares the two layouts for
-placement, pins, outline and wires. The proofs that the top's mutant
+answer); its table keeps the top's ports, netlist and clock tree against
+release 1.0's netlist, and the own check `make eco1-top-layout` compares the
+two layouts for placement, pins, outline and wires. The proofs that the top's mutant
 survivors 95, 102 and 11 and the lane's 17 and 100 change no defined output
 hold within their bound only (to edge S+49 for 95, S+15 to S+19 for the
 others) and are argued beyond it ([runs/bench_mutants.rst](runs/bench_mutants.rst));
 revision 1.1's draw leaves the same survivors and runs the same proofs. The
 DRC deck runs on a sample of windows (125 of the top's 625 and 36 of the
-lane's 72 in a run; on the grade's layouts of the release run, three more
-top draws and two more lane draws passed). Figures that involve the SRAMs rest on their
-typical-only views (10% derate). The floorplan note and the integration
-notes give their generated tables for each shipped revision (release 1.0,
-revision 1.1 at 940 ps and the grade at 833 ps), from the release run of
-6626b59; the hand-off tables compare revision 1.1 with release 1.0 and the
-grade with revision 1.1.
+lane's 72 in a run). Figures that involve the SRAMs rest on their
+typical-only views (10% derate). The top's static drop on release 1.3 rose
+from 1.36% to 1.52% (limit 1.8%) on the same grid, not traced to a cause.
+The floorplan note and the integration notes give their generated tables
+for each shipped revision; the hand-off tables compare revision 1.1 with
+release 1.0 and release 1.3 with revision 1.1.
 
 Targets of the 1.2 GHz grade at 833 ps (the specification's, with the
-grade's limits), from its sign-off runs in the working build (lane at commit
-a7135b9, top at 8127a9f, both with `--record`) and the own checks on its
-final netlists at 8127a9f, beside revision 1.1 at 940 ps; the release run of
-6626b59 rebuilt the same layouts and gave the same figures:
+grade's limits), beside revision 1.1 at 940 ps. Release 1.2's column is its
+release run of 6626b59; release 1.3's comes from the sign-off runs with
+`--record` and the own checks on the final netlists in the working build at
+41ca509:
 
-| Target | Revision 1.1 at 940 ps | 1.2 GHz grade at 833 ps | Run |
-|---|---|---|---|
-| Sustained throughput, 4 pixels per offered cycle (4.255 / 4.79 Gpixel/s) | 4.0, 4.255 Gpixel/s | 4.0, 4.802 Gpixel/s | bench `workload` in the top's sign-off, fabric at 8 cycles |
-| Back-to-back lines; rate after a 180-cycle fill pause | 4.0; 4.0 | 4.0; 4.0 | bench `back_to_back`, `pause` |
-| Top setup (SS) / hold (FF), both modes, 5% OCV | +51.7 / +3.8 ps | +4.7 / +11.0 ps | top sign-off |
-| Lane setup (SS) / hold (FF) | +37.9 / +10.0 ps | +20.7 / +9.3 ps | lane sign-off |
-| Flat over both levels, func setup (SS) / hold (FF) | +37.5 / +3.3 ps | +1.3 / +3.6 ps | own flat timing check |
-| Clock insertion at most 595 ps (SS / FF) | 526.9 / 325.0 ps | 509.3 / 314.6 ps | own clock tree check |
-| Skew at most 100 ps over both levels (SS) | 32.9 ps | 33.1 ps | own clock tree check |
-| Bank latency 7 cycles, equal for all 32 pairs | 7 for all 32 | 7 for all 32 | own bank latency check, final netlists |
-| SLVT at most 25% (whole design; lane; top's own cells) | 2.3%; 0%; 6.2% | 3.2%; 0.6%; 7.7% | own Vt check |
-| Static IR drop, lane / top (limits) | 0.79% / 1.24% (1.0 / 2.0) | 0.89% / 1.36% (1.2 / 1.8) | sign-off |
-| Outlines, pins and pin order of both levels | release 1.0's | release 1.0's (abstracts compared) | goals `die_area_um2`; `make handoff-lef-compare` |
-| Lane utilization, routed, in the same core | 54.7% | 56.0% (53.2% at placement, at most 60%) | sign-off; grade floorplan check |
-| Power on the workload at TT, top (whole engine) / lane | 150.0 / 19.8 mW | 168.4 / 22.3 mW | sign-off |
-| Leakage at TT, top / lane | 1.20 / 0.40 mW | 1.23 / 0.40 mW | sign-off |
-| DRC, LVS, routing | clean | clean | sign-off (DRC on sampled windows) |
+| Target | Revision 1.1 at 940 ps | Release 1.2 at 833 ps | Release 1.3 at 833 ps, with spares | Run |
+|---|---|---|---|---|
+| Sustained throughput, 4 pixels per offered cycle (4.255 / 4.79 Gpixel/s) | 4.0, 4.255 Gpixel/s | 4.0, 4.802 Gpixel/s | 4.0, 4.802 Gpixel/s | bench `workload` in the top's sign-off, fabric at 8 cycles |
+| Back-to-back lines; rate after a 180-cycle fill pause | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | bench `back_to_back`, `pause` |
+| Top setup (SS) / hold (FF), both modes, 5% OCV | +51.7 / +3.8 ps | +4.7 / +11.0 ps | +23.5 / +11.9 ps | top sign-off |
+| Lane setup (SS) / hold (FF) | +37.9 / +10.0 ps | +20.7 / +9.3 ps | +21.9 / +9.5 ps | lane sign-off |
+| Flat over both levels, func setup (SS) / hold (FF) | +37.5 / +3.3 ps | +1.3 / +3.6 ps | +20.4 / +8.0 ps | own flat timing check |
+| Clock insertion at most 595 ps (SS / FF) | 526.9 / 325.0 ps | 509.3 / 314.6 ps | 537.7 / 332.3 ps | own clock tree check |
+| Skew at most 100 ps over both levels (SS) | 32.9 ps | 33.1 ps | 32.2 ps | own clock tree check |
+| Bank latency 7 cycles, equal for all 32 pairs | 7 for all 32 | 7 for all 32 | 7 for all 32 | own bank latency check, final netlists |
+| SLVT at most 25% (whole design; lane; top's own cells) | 2.3%; 0%; 6.2% | 3.2%; 0.6%; 7.7% | 3.6%; 1.2%; 7.8% | own Vt check |
+| Static IR drop, lane / top (limits) | 0.79% / 1.24% (1.0 / 2.0) | 0.89% / 1.36% (1.2 / 1.8) | 0.89% / 1.52% (1.2 / 1.8) | sign-off |
+| Outlines, pins and pin order of both levels | release 1.0's | release 1.0's | release 1.0's | goals `die_area_um2`; `make handoff-lef-compare` |
+| Lane utilization, routed, in the same core (at placement, at most 60%) | 54.7% | 56.0% (53.2%) | 56.5% (53.8%) | sign-off; grade floorplan check |
+| Power on the workload at TT, top (whole engine) / lane | 150.0 / 19.8 mW | 168.4 / 22.3 mW | 169.2 / 22.4 mW | sign-off |
+| Leakage at TT, top / lane | 1.20 / 0.40 mW | 1.23 / 0.40 mW | 1.23 / 0.40 mW | sign-off |
+| DRC, LVS, routing | clean | clean | clean | sign-off (DRC on sampled windows) |
 
 The fabric's bound is 8 cycles in both grades (6.66 ns at 833 ps). At 9
 cycles the grade sustains 3.60 pixels per offered cycle, 4.32 Gpixel/s
@@ -160,7 +180,8 @@ sign-off of its constraints, and the early sign-off of the top's constraints on
 its placed netlist. `.ci/run` installs what it needs and calls it.
 
 CI also checks the 1.2 GHz grade's lock, runs its lane's design and bench
-checks at 833 ps and measures its rates. It leaves out the layouts past
+checks at 833 ps, measures its rates, and lays its lane out with the spares
+through global route for the floorplan check. It leaves out the other layouts past
 placement, the whole sign-off runs, the own checks on final data and the
 proofs, which `make signoff` runs. `.ci/run` alone, from a fresh clone of
 6626b59 with an empty home and build folder, took 9 min 58 s on 15 cores,
@@ -169,13 +190,13 @@ lock checks need the locked files beside the checkout: in a clone away from
 them the grade's lock-only run judges nothing and fails.
 
 `make signoff` rebuilds release 1.0's two levels, revision 1.1's change and
-the 1.2 GHz grade's two levels to GDS, runs the sign-off command on all six
+release 1.3's two levels (the 1.2 GHz grade with spares) to GDS, runs the sign-off command on all six
 configurations (`SIGNOFF_FLAGS=--record` or `--release` as needed), then
 every own check and fault run on each revision's final data, the floorplan
 checks, the hand-off sets with their read-back, the abstracts' comparison
 with release 1.0 and the sets' comparisons, and the documents' generated
 tables; the proofs run beside the layouts. `SIGNOFF_REVISIONS` (default
-`1.0 1.1 1.2`) picks revisions for a working run. `make handoff` gathers
+`1.0 1.1 1.3`) picks revisions for a working run. `make handoff` gathers
 revision 1.1's hand-off views in `build/handoff/` (`HANDOFF_REVISION=1.0`
 for the release's, `1.3` for the grade's in `build/handoff_1.3/`), and
 `make doc-tables CHECK_REVISION=eco1` or `1200mhz` writes a revision's tables
@@ -202,6 +223,7 @@ into `doc/tables/<revision>/`.
 | `model/` | the bit-exact reference model, its case generator and the Murphi models of the state buffer |
 | `formal/` | proofs that drawn mutants which the bench does not catch change no defined output |
 | `eco/eco1/` | revision 1.1: the patches of the RTL, model and testbench, the make steps that apply them to a copy, and the change on the routed lane |
+| `eco/eco2/` | revision 1.4: the patches of the RTL, model and testbench, the make steps that apply them to a copy, and the measurement of black inputs lifted under revision 1.1's rule |
 | `tests/` | generated cases, the reset, scan and bank latency testbenches and the deliberate faults of the project's checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow of each level and its settings, and the hand-off set |
@@ -210,6 +232,21 @@ into `doc/tables/<revision>/`.
 | `runs/` | the table of runs and their records |
 | `doc/` | the specification, floorplan note, integration notes, test plan and review table |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
+
+## Release 1.3
+
+Release 1.3 is commit 0e7ea48 (tag `v1.3`). One `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it, beside the locked files,
+with an empty build folder, gave `SIGNOFF PASS` at all six configurations
+(`isc_lane` 29, `isc_top` 30, `isc_lane_eco1` 30, `isc_top_eco1` 31,
+`isc_lane_1200mhz` 29, `isc_top_1200mhz` 30 passed), every own check, proof
+and fault run passing (43 faults caught, the spare fault among the checks),
+the same final DEFs as the working builds (release 1.0 and revision 1.1
+unchanged byte for byte), and status 0 after 6,355 s
+([runs/signoff_clean.rst](runs/signoff_clean.rst), "Release 1.3"). The
+figures of release 1.3 in the tables above come from the working build at
+41ca509, whose layouts the release run rebuilt byte for byte. Its generated
+tables are committed at 8b4b6b2. CI was not timed alone on this commit.
 
 ## Release 1.2
 
