@@ -2,11 +2,11 @@ include tools/tools.mk
 
 # the registers whose next state differs between two netlists, register by register with scan held off: $(1) folder,
 # $(2) golden netlist, $(3) candidate netlist, $(4) liberty files, $(5) top module, $(6) list written, $(7) ports
-# taken off both
+# taken off both, $(8) patterns of cells taken off both (such as spare cells, which have no partner)
 define changed_registers
 	@rm -rf $(1) && mkdir -p $(1)/in
-	@python3 tools/eqcheck_netlist.py $(2) $(1)/in/golden.v $(7)
-	@python3 tools/eqcheck_netlist.py $(3) $(1)/in/candidate.v $(7)
+	@python3 tools/eqcheck_netlist.py $(2) $(1)/in/golden.v $(7) $(addprefix --drop ,$(8))
+	@python3 tools/eqcheck_netlist.py $(3) $(1)/in/candidate.v $(7) $(addprefix --drop ,$(8))
 	@sed -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(4)))]|" -e "s|@GOLDEN@|in/golden.v|" \
 	  -e "s|@CANDIDATE@|in/candidate.v|" -e "s|@TOP@|$(5)|" -e "s|@REPORT@|report.json|" -e "s|@LOG@|eqcheck.log|" \
 	  tools/eqcheck_changed.yaml > $(1)/job.yaml
