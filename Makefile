@@ -122,3 +122,4 @@ include eco/eco1/src.mk
 include eco/eco1/layout.mk
 include eco/eco2/src.mk
 include scripts/spares.mk
+include eco/eco2/layout.mk

@@ -1,0 +1,111 @@
+include tools/eco.mk
+
+# revision 1.4 of the grade's lane, a metal-only change on release 1.3's routed lane (GRADE=1200mhz) with its spares
+ECO2_LANE ?= build/isc_lane_1200mhz_eco2
+ECO2_LANE_DESIGN = designs/isc_lane_1200mhz_eco2.json
+ECO2_LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_LANE_DESIGN)"))["files"]))')
+ECO2_LANE_VIEWS = $(ECO2_LANE)/isc_lane.lef $(ECO2_LANE)/isc_lane_ss.lib $(ECO2_LANE)/isc_lane_tt.lib $(ECO2_LANE)/isc_lane_ff.lib
+ECO2_LANE_ENV = $(LANE_ROUTED_ENV) RESULTS_DIR=$(ECO2_LANE) REPORTS_DIR=$(ECO2_LANE)/reports
+ECO2_TOUCHED = $(ECO2_LANE)/eco2.touched.txt
+ECO2_WIRING = python3 eco/eco2/wiring.py
+ECO2_ROUTE = eco/eco2/route_change.tcl eco/eco2/read_change.tcl
+
+# layers whose masks must stay as they are; new wires keep to the layers below them
+ECO2_HELD_LAYERS = V3 M4 V4 M5 V5 M6
+
+.PHONY: eco2-lane-synth eco2-lane-change eco2-lane-final eco2-lane-gds eco2-lane-views eco2-lane-equivalence eco2-masks \
+  eco2-masks-fault
+
+eco2-lane-synth: $(ECO2_LANE)/1_synth.v
+eco2-lane-change: $(ECO2_LANE)/5_eco2.odb
+eco2-lane-final: $(ECO2_LANE)/6_final.odb
+eco2-lane-gds: $(ECO2_LANE)/6_final.gds
+eco2-lane-views: $(ECO2_LANE_VIEWS)
+
+# synthesis of the revised RTL by the lane's own stage, in a make of its own folder, which takes none of the rules below
+ifneq ($(LANE),$(ECO2_LANE))
+$(ECO2_LANE)/1_synth.v: $(ECO2)/src.done FORCE
+	@$(MAKE) --no-print-directory LANE=$(ECO2_LANE) LANE_RTL='$(ECO2_LANE_RTL)' $@
+
+# the spares wired and the pins moved on release 1.3's final lane; every wire stays as it was
+$(ECO2_LANE)/eco2_edit.stamp: $(LANE)/6_final.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) flow/lib/cone_eco.tcl eco/eco2/layout_change.tcl \
+	  $(LANE_FLOW)/settings/route.env $(LANE_FLOW)/settings/eco.env $(call lane_grade,place))
+
+$(ECO2_LANE)/eco2_edit.def: $(ECO2_LANE)/eco2_edit.stamp
+	$(call run_stage,$(call lane_settings,design place route eco) && $(ECO2_LANE_ENV) STAGE_INPUT=$(LANE)/6_final.odb \
+	  ECO_NAME=eco2 ECO_TOUCHED=$(ECO2_TOUCHED) $(PNR) eco/eco2/layout_change.tcl,functional change)
+
+# the router cuts back the nets that lost pins; their dead branches then go to the nets that the pins moved to, and
+# the touched nets are routed with every other net held and the held layers blocked
+$(ECO2_LANE)/eco2_prune.def: $(ECO2_LANE)/eco2_edit.def $(ECO2_ROUTE)
+	@: > $(ECO2_LANE)/eco2_prune.blockages
+	$(call run_stage,$(call lane_settings,design route) && $(ECO2_LANE_ENV) ECO_ROUTE_DEF=$< ECO_TOUCHED=$(ECO2_TOUCHED) \
+	  ECO_BLOCKAGES=$(ECO2_LANE)/eco2_prune.blockages ECO_ROUTING_LAYERS=$$MIN_ROUTING_LAYER-$$MAX_ROUTING_LAYER \
+	  ECO_NAME=eco2_prune $(PNR) eco/eco2/route_change.tcl,cut back)
+
+$(ECO2_LANE)/eco2_route_in.def: $(ECO2_LANE)/eco2_prune.def eco/eco2/wiring.py eco/eco2/mask_compare.py
+	$(ECO2_WIRING) prepare --tech $(ASAP7_TECH_LEF) --def-in $(ECO2_LANE)/eco2_edit.def --touched $(ECO2_TOUCHED) \
+	  --pruned $< --changes $(ECO2_LANE)/reports/eco2.changes.tsv --lefs $(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF) --def-out $@ \
+	  --held-layers $(ECO2_HELD_LAYERS) --blockages $(ECO2_LANE)/eco2_route.blockages
+
+$(ECO2_LANE)/eco2_route.def: $(ECO2_LANE)/eco2_route_in.def $(ECO2_ROUTE)
+	$(call run_stage,$(call lane_settings,design route) && $(ECO2_LANE_ENV) ECO_ROUTE_DEF=$< ECO_TOUCHED=$(ECO2_TOUCHED) \
+	  ECO_BLOCKAGES=$(ECO2_LANE)/eco2_route.blockages ECO_ROUTING_LAYERS=$$MIN_ROUTING_LAYER-$$MAX_ROUTING_LAYER \
+	  ECO_NAME=eco2_route $(PNR) eco/eco2/route_change.tcl,touched nets routed)
+
+$(ECO2_LANE)/5_eco2.def: $(ECO2_LANE)/eco2_route.def
+	$(ECO2_WIRING) splice --tech $(ASAP7_TECH_LEF) --def-in $(ECO2_LANE)/eco2_edit.def --routed $< \
+	  --touched $(ECO2_TOUCHED) --def-out $@
+
+$(ECO2_LANE)/5_eco2.odb: $(ECO2_LANE)/5_eco2.def eco/eco2/save_change.tcl
+	$(call run_stage,$(ECO2_LANE_ENV) ECO_ROUTE_DEF=$< ECO_NAME=5_eco2 $(PNR) eco/eco2/save_change.tcl,database)
+
+$(ECO2_LANE)/6_final.stamp: $(ECO2_LANE)/5_eco2.odb FORCE
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/finish.tcl)
+
+$(ECO2_LANE)/6_final.odb: $(ECO2_LANE)/6_final.stamp
+	$(call run_stage,$(call lane_settings,design route) && $(ECO2_LANE_ENV) STAGE_INPUT=$(ECO2_LANE)/5_eco2.odb \
+	  $(PNR) $(LANE_FLOW)/finish.tcl,fill and final database)
+
+$(ECO2_LANE)/6_final.def $(ECO2_LANE)/6_final.v $(ECO2_LANE)/6_final.spef: $(ECO2_LANE)/6_final.odb
+
+$(eval $(call lane_outputs,$(ECO2_LANE)))
+
+# the changed lane against the revised netlist: no register may differ; the spare flops have no partner
+ECO2_SPARE_FLOPS = spare_i[0-9][0-9]_sdfh_
+
+eco2-lane-equivalence: $(ECO2_LANE)/6_final.v $(ECO2_LANE)/1_synth.v
+	$(call changed_registers,$(ECO2_LANE)/equivalence,$(ECO2_LANE)/6_final.v,$(ECO2_LANE)/1_synth.v, \
+	  $(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB),isc_lane,$(ECO2_LANE)/equivalence/differences.txt,scan_out,$(ECO2_SPARE_FLOPS))
+	@test ! -s $(ECO2_LANE)/equivalence/differences.txt || \
+	  { echo "eco2-lane-equivalence: registers differ:"; cat $(ECO2_LANE)/equivalence/differences.txt; exit 1; }
+	@echo "eco2-lane-equivalence: the changed lane equals the revised netlist"
+
+# the wiring of every net against release 1.3's: only the touched nets may change, and no held layer
+ECO2_MASKS = python3 eco/eco2/mask_compare.py --tech $(ASAP7_TECH_LEF) --before $(LANE)/6_final.def \
+  --held $(ECO2_HELD_LAYERS) --allowed $(ECO2_TOUCHED)
+
+eco2-masks: $(ECO2_LANE)/6_final.def
+	$(ECO2_MASKS) --after $< --report $(ECO2_LANE)/reports/eco2.masks.tsv --nets $(ECO2_LANE)/reports/eco2.nets.txt
+
+# the comparison fails on a copy of the changed lane in which one untouched net's first M2 wire moves by a track
+ECO2_FAULT_DEF = $(ECO2_LANE)/faults/6_final_moved_wire.def
+
+eco2-masks-fault: $(ECO2_LANE)/6_final.def
+	@mkdir -p $(dir $(ECO2_FAULT_DEF))
+	@python3 -c 'import re, sys; \
+	  touched = set(open(sys.argv[2]).read().split()); text = open(sys.argv[1]).read(); \
+	  start = text.index("\nNETS "); \
+	  match = next(m for m in re.finditer(r"\n    - (\S+) [^;]*?NEW M2 \( (\d+) (\d+) \) \( (\d+) \* \)", text[start:]) \
+	    if m.group(1) not in touched); \
+	  at = start + match.start(3); \
+	  open(sys.argv[3], "w").write(text[:at] + str(int(match.group(3)) + 270) + text[match.end(3) + start:]); \
+	  print("eco2-masks-fault: moved an M2 wire of", match.group(1))' $< $(ECO2_TOUCHED) $(ECO2_FAULT_DEF)
+	@! $(ECO2_MASKS) --after $(ECO2_FAULT_DEF) --report $(dir $(ECO2_FAULT_DEF))masks.tsv \
+	  > $(dir $(ECO2_FAULT_DEF))masks.txt || { echo "eco2-masks-fault: the comparison passed a moved wire"; exit 1; }
+	@grep -q "changed, not allowed" $(dir $(ECO2_FAULT_DEF))masks.txt || \
+	  { echo "eco2-masks-fault: the comparison failed, but not on the moved wire"; exit 1; }
+	@grep "changed, not allowed" $(dir $(ECO2_FAULT_DEF))masks.txt
+	@echo "eco2-masks-fault: the comparison fails on a moved wire"
+endif
