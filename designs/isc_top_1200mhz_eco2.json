@@ -55,8 +55,7 @@
       "+test=pause",
       "+test=reset_traffic",
       "+test=reset_random +verilator+rand+reset+2",
-      "+test=coefficients",
-      "+test=black"
+      "+test=coefficients"
     ]
   },
   "spec": "doc/plan.rst",

@@ -109,9 +109,11 @@ seconds, and all pass there too.
        after them, the frame start directly behind the last payload
      - each frame uses the last values written before its ``pix_in_sof``
      - "Lane partition ports", "Configuration packets"
-   * - ``black`` (revision 1.4 only)
-     - W 256, H 3, most codes 0 or 1; bin 0 of every color with gain 0 and
-       offset -256 or gain 1 and offset -1, decay 4095 and weight 128 so that
+   * - ``coefficients``, then black frames (revision 1.4 only; the bench
+       allows twelve runs, so the black frames continue this run and also run
+       alone as ``black``)
+     - after a reset, W 256, H 3, most codes 0 or 1; bin 0 of every color
+       with gain 0 and offset -256 or gain 1 and offset -1, decay 4095 and weight 128 so that
        R stays at most 2,047; frames after a reset with compensation written
        in the blanking, after leaving and re-entering compensation, and after
        a second reset with the entries swapped

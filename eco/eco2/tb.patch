@@ -33,7 +33,7 @@
  
      dither = (index + 37 * frame_count) % 256;
      dither = (dither << 8) | dither;
-@@ -315,11 +321,28 @@
+@@ -315,11 +321,29 @@
    logic [119:0] expect_out_input [QUEUE];
    int expect_out_fill [QUEUE];
    logic [119:0] expect_out_stale [QUEUE];
@@ -58,11 +58,12 @@
 +  int plan_width [PLANNED_FRAMES];
 +  int black_seen [BLACK_CASES][3];
 +  int black_wrong [BLACK_CASES];
++  int frames_before [3];
 +
    // Expected drained words: the new slices, and the fill word for the slices of
    // pixels that did not arrive. A group that no pixel reached is drained as
    // filled, a partly filled group with bits 31:30 of every slice cleared.
-@@ -560,6 +583,7 @@
+@@ -560,6 +584,7 @@
      expect_out_input[slot] = source;
      expect_out_fill[slot] = fill_index;
      expect_out_stale[slot] = stale_result;
@@ -70,7 +71,7 @@
      expect_out_frame[slot] = frame_count;
      expect_out_line[slot] = in_frame ? line : -1;
      expect_out_position[slot] = position;
-@@ -600,6 +624,16 @@
+@@ -600,6 +625,16 @@
      line_id++;
    endfunction
  
@@ -87,7 +88,7 @@
    // waits for the deciding fill word
    function automatic bit frame_start(longint when);
      bit early = in_frame && line < frame_height;
-@@ -636,6 +670,7 @@
+@@ -636,6 +671,7 @@
      end
  
      frame_count++;
@@ -95,7 +96,7 @@
      frame_decay = decay_register;
      frame_weight = weight_register;
      settling = 1'b0;
-@@ -649,6 +684,7 @@
+@@ -649,6 +685,7 @@
      end else begin
        bypass_frames++;
      end
@@ -103,7 +104,7 @@
      frame_width = width;
      frame_height = height;
      in_frame = 1'b1;
-@@ -798,6 +834,68 @@
+@@ -798,6 +835,68 @@
      end
    endfunction
  
@@ -172,7 +173,7 @@
    function automatic void check_output();
      logic [121:0] actual = {pix_out_sof, pix_out_eol, pix_out_data};
      int slot = expect_out_read & (QUEUE - 1);
-@@ -819,6 +917,7 @@
+@@ -819,6 +918,7 @@
                         expect_out[slot][121], expect_out[slot][120], expect_out[slot][119:0]));
          if (errors <= 3 && expect_out_fill[slot] >= 0) explain_output(slot);
        end
@@ -180,10 +181,15 @@
        expect_out_read++;
      end
      if (case_active) begin
-@@ -2146,6 +2245,89 @@
-     finish_run();
-   endtask
- 
+@@ -2143,6 +2243,95 @@
+     push_frame(256, 2, 4, 0, 1'b0);
+     wait_quiet("coefficients");
+     expect_frames(6, 1, 0);
++
++    // the black frames follow in this run, since the bench is held to twelve runs
++    run_black();
++  endtask
++
 +  // Bin 0 of every color with stress 1023. With every decay 4095 and every weight 128, four terms give R = 2,045
 +  // from zero state, and no state gives more than 2,047.
 +  task automatic black_entries(int gain, int offset);
@@ -218,8 +224,12 @@
 +    $display("RUN black: and on entering compensation from bypass, in bypass frames and beyond W/4 transfers of a line;");
 +    $display("RUN black: x 1 must leave as 1 - O where compensated and as 1 elsewhere; every output and drained word is");
 +    $display("RUN black: also checked against the model");
-+    watchdog = 80000;
++    watchdog = cycle + 80000;
 +    black_percent = 70;
++    frames_before[0] = compensated_frames;
++    frames_before[1] = zero_frames;
++    frames_before[2] = bypass_frames;
++    planned_frames = frame_starts;
 +    reset_engine(40);
 +
 +    // compensation written in the first blanking after reset
@@ -254,7 +264,7 @@
 +    black_frame(FRAME_ZERO_ENTRY, -1, -1, 300);
 +    black_frame(FRAME_COMPENSATED, -1, 1, 20);
 +    wait_quiet("black");
-+    expect_frames(12, 4, 3);
++    expect_frames(frames_before[0] + 12, frames_before[1] + 4, frames_before[2] + 3);
 +
 +    for (int index = 0; index < BLACK_CASES; index++) begin
 +      $display("CHECK black: %s: %s; red %0d, green %0d, blue %0d codes, %0d wrong", black_case(index),
@@ -264,13 +274,10 @@
 +        if (black_seen[index][color] == 0)
 +          scenario_error($sformatf("black: color %0d has no code for %s", color, black_case(index)));
 +    end
-+    finish_run();
-+  endtask
-+
-   task automatic run_case();
-     $display("RUN case: case %s from %s, outputs and drained words against the model and the case files", case_name,
-              case_folder);
-@@ -2171,6 +2353,7 @@
+     finish_run();
+   endtask
+ 
+@@ -2171,6 +2360,7 @@
        "reset_traffic": run_reset_traffic();
        "reset_random": run_reset_random();
        "coefficients": run_coefficients();
@@ -278,7 +285,7 @@
        "case": run_case();
        default: begin
          fail({"unknown test ", test_name});
-@@ -2194,13 +2377,22 @@
+@@ -2194,13 +2384,22 @@
          table_written[color][bin] = 1'b0;
        end
      for (int i = 0; i < 64; i++) mark_cycle[i] = 0;
