@@ -12,7 +12,7 @@ include formal/formal.mk
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade ci-top signoff signoff-levels signoff-proofs
+.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 ci-top signoff signoff-levels signoff-proofs
 
 # the continuous-integration run: the README's test command
 ci: model-test bench ci-lane ci-top
@@ -21,8 +21,9 @@ model-test:
 	python3 -m pytest -q model/test_isc_ref.py
 
 # lock, design and bench of each level, mutants at the top, revision 1.1's lane with its model tests, and the
-# 1.2 GHz grade's lock, its lane's bench at 833 ps, its rates and its lane's floorplan check with the spares
-bench: bench-top bench-lane bench-lane-eco1 bench-grade
+# 1.2 GHz grade's lock, its lane's bench at 833 ps, its rates and its lane's floorplan check with the spares, and
+# revision 1.4's model tests and its lane's design and bench at 833 ps
+bench: bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2
 
 bench-top:
 	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
@@ -38,6 +39,9 @@ bench-grade: eco1-src
 	$(SIGNOFF) run signoff/isc_lane_1200mhz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_1200mhz
 	@$(MAKE) --no-print-directory grade-rates
 	$(MAKE) --no-print-directory GRADE=1200mhz lane-check
+
+bench-grade-eco2: eco2-model-test
+	$(SIGNOFF) run signoff/isc_lane_1200mhz_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_1200mhz_eco2
 
 # the grade's sustained rate at 833 ps, the fabric at its bound of 8 cycles and at 9 (a measurement for chip integration)
 .PHONY: grade-rates
@@ -55,10 +59,10 @@ ci-top:
 # on each revision's final data, the floorplan checks, the hand-off sets read back and compared, and the documents'
 # tables; the proofs need only the RTL and run beside the layouts; SIGNOFF_FLAGS takes --record, which writes the
 # figures to runs/signoff.csv, or --release; SIGNOFF_REVISIONS picks revisions for a working run (1.1 needs
-# release 1.0's routed lane, which it then builds without signing it)
+# release 1.0's routed lane and 1.4 release 1.3's, which they then build without signing them)
 SIGNOFF_FLAGS ?=
 SIGNOFF_PROOF_JOBS ?= 3
-SIGNOFF_REVISIONS ?= 1.0 1.1 1.3
+SIGNOFF_REVISIONS ?= 1.0 1.1 1.3 1.4
 signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 
 signoff:
@@ -93,32 +97,50 @@ ifneq ($(call signoff_has,1.3),)
 	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz top-gds top-views
 	$(SIGNOFF) run signoff/isc_top_1200mhz.toml $(SIGNOFF_FLAGS)
 endif
+ifneq ($(call signoff_has,1.4),)
+	$(MAKE) --no-print-directory -j 1 eco1-src eco2-src
+	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz eco2-lane-gds eco2-lane-views eco2-lane-equivalence eco2-masks \
+	  eco2-masks-fault
+	$(SIGNOFF) run signoff/isc_lane_1200mhz_eco2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz eco2-top-gds eco2-top-views
+	$(SIGNOFF) run signoff/isc_top_1200mhz_eco2.toml $(SIGNOFF_FLAGS)
+endif
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
 	  CHECK_REVISION=eco1 || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
 	  CHECK_REVISION=1200mhz || status=1;) \
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
+	  CHECK_REVISION=1200mhz_eco2 || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check spare-check spare-fault \
 	  || status=1;) \
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
 	  HANDOFF_REVISION=1.3 || status=1;) \
 	$(if $(and $(call signoff_has,1.0),$(call signoff_has,1.1)),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.4 \
+	  || status=1;) \
 	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
 	  HANDOFF_COMPARE='1.1 1.3' || status=1;) \
+	$(if $(and $(call signoff_has,1.3),$(call signoff_has,1.4)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.3 1.4' || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=eco1 || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz || status=1;) \
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz_eco2 \
+	  || status=1;) \
 	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 grade-table || status=1;) \
 	exit $$status
 
 # the views handed to chip integration
 include flow/handoff.mk
 include eco/eco1/src.mk
+include flow/eco_top.mk
 include eco/eco1/layout.mk
 include eco/eco2/src.mk
 include scripts/spares.mk

@@ -1,6 +1,6 @@
 # the set handed to chip integration, gathered afresh from both levels' final layouts and views
 HANDOFF_REVISION ?= 1.1
-HANDOFF_REVISIONS = 1.0 1.1 1.3
+HANDOFF_REVISIONS = 1.0 1.1 1.3 1.4
 ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
 $(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
 endif
@@ -31,6 +31,16 @@ HANDOFF_LANE_1.3 = build/isc_lane_1200mhz
 HANDOFF_TOP_1.3 = build/isc_top_1200mhz
 HANDOFF_TOP_VIEWS_1.3 = build/isc_top_1200mhz
 HANDOFF_FLOW_1.3 = GRADE=$(HANDOFF_GRADE_1.3) lane-gds lane-views top-gds top-views
+
+# revision 1.4 changes release 1.3's lane in metal only; the top's database, netlist, parasitics and DEF stay release
+# 1.3's, while its flat GDS and its views are rebuilt on the changed lane
+HANDOFF_NAME_1.4 = revision 1.4 of the 1.2 GHz grade
+HANDOFF_GRADE_1.4 = 1200mhz
+HANDOFF_DIR_1.4 = build/handoff_1.4
+HANDOFF_LANE_1.4 = $(ECO2_LANE)
+HANDOFF_TOP_1.4 = build/isc_top_1200mhz
+HANDOFF_TOP_VIEWS_1.4 = $(ECO2_TOP)
+HANDOFF_FLOW_1.4 = GRADE=$(HANDOFF_GRADE_1.4) eco2-lane-gds eco2-lane-views eco2-top-gds eco2-top-views
 
 HANDOFF ?= $(HANDOFF_DIR_$(HANDOFF_REVISION))
 HANDOFF_LANE ?= $(HANDOFF_LANE_$(HANDOFF_REVISION))
@@ -177,6 +187,7 @@ HANDOFF_TABLE_STEM = $(DOC_TABLES)/handoff$(if $(filter-out 1.0 1.1,$(HANDOFF_CO
 HANDOFF_SHORT_1.0 = release
 HANDOFF_SHORT_1.1 = revision
 HANDOFF_SHORT_1.3 = base
+HANDOFF_SHORT_1.4 = change
 
 .PHONY: handoff-compare
 handoff-compare:

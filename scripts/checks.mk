@@ -2,8 +2,8 @@ ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
-# release 1.0 with an empty revision, revision 1.1 with eco1 and its 1.2 GHz grade with 1200mhz; the revision picks
-# the data that the checks read
+# release 1.0 with an empty revision, revision 1.1 with eco1, its 1.2 GHz grade with 1200mhz and the grade's
+# revision 1.4 with 1200mhz_eco2; the revision picks the data that the checks read
 CHECK_REVISION ?=
 CHECK_SUFFIX = $(if $(CHECK_REVISION),_$(CHECK_REVISION))
 
@@ -35,9 +35,11 @@ CHECK_LANE_WORD_REGISTER = u_decompress.word
 CHECK_CLOCK_PORT = clk
 CHECK_PORT_GROUPS = u_pixel_input.head_data* u_pixel_input.skid_data* u_fabric_port.fill_in_*
 CHECK_DESIGN ?= $(if $(CHECK_REVISION),designs/isc_top_$(CHECK_REVISION).json,design.json)
-# a speed grade times against its own functional constraints, and revision 1.1 against release 1.0's
+# a speed grade and its revisions time against the grade's functional constraints, and revision 1.1 against
+# release 1.0's
 CHECK_GRADES = 1200mhz
-CHECK_SDC_func = constraints/isc_top$(if $(filter $(CHECK_GRADES),$(CHECK_REVISION)),_$(CHECK_REVISION)).func.sdc
+CHECK_GRADE = $(filter $(CHECK_GRADES),$(firstword $(subst _, ,$(CHECK_REVISION))))
+CHECK_SDC_func = constraints/isc_top$(if $(CHECK_GRADE),_$(CHECK_GRADE)).func.sdc
 CHECK_SDC_shift = constraints/isc_top.shift.sdc
 CHECK_MODES = func shift
 CHECK_CORNERS = SS FF

@@ -11,7 +11,7 @@ DOC_BANK_CORNERS = SS FF
 DOC_LATENCY ?= $(CHECKS)/bank_latency
 
 # a speed grade has constraints and limits of its own, while revision 1.1 keeps the release's
-DOC_GRADE_SUFFIX = $(if $(filter $(CHECK_GRADES),$(CHECK_REVISION)),_$(CHECK_REVISION))
+DOC_GRADE_SUFFIX = $(if $(CHECK_GRADE),_$(CHECK_GRADE))
 DOC_LANE_SDC = constraints/isc_lane$(DOC_GRADE_SUFFIX).func.sdc
 DOC_LIMITS = signoff/isc_top$(DOC_GRADE_SUFFIX).limits.toml signoff/isc_lane$(DOC_GRADE_SUFFIX).limits.toml
 DOC_LAYOUTS = build/isc_top$(CHECK_SUFFIX)/6_final.def build/isc_lane$(CHECK_SUFFIX)/6_final.def

@@ -82,53 +82,8 @@ eco1-lane-except: $(ECO1_LANE)/5_eco1.odb
 	  [print("  removed, not listed:", name) for name in sorted(removed - listed)]; \
 	  sys.exit(listed != removed or not removed)' $(ECO1_LANE_CONFIG) $(ECO1_LANE)/reports/5_eco1.changes.tsv
 
-# the top is release 1.0's database; its GDS takes the changed lane, and its timing views the changed lane's
+# the top is release 1.0's database; its GDS takes the changed lane, and its timing views the changed lane's. The
+# sign-off of revision 1.1's top compares its layout with release 1.0's
 ECO1_TOP = build/isc_top_eco1
-ECO1_TOP_VIEWS = $(ECO1_TOP)/isc_top.lef $(ECO1_TOP)/isc_top_ss.lib $(ECO1_TOP)/isc_top_tt.lib $(ECO1_TOP)/isc_top_ff.lib
-ECO1_TOP_VIEW_ENV = $(ASAP7_KIT_ENV) DESIGN_NAME=isc_top STAGE_INPUT=$(TOP)/6_final.odb STAGE_SPEF=$(TOP)/6_final.spef \
-  SDC_FILE=$(TOP_VIEW_SDC) RESULTS_DIR=$(ECO1_TOP) REPORTS_DIR=$(ECO1_TOP)/reports
-
-.PHONY: eco1-top-gds eco1-top-views
-eco1-top-gds: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.def
-
-# revision 1.1's top layout is release 1.0's, carried over unchanged, so that its sign-off compares the two
-$(ECO1_TOP)/6_final.def: $(TOP)/6_final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-# the top's layout of revision 1.1 against release 1.0's: placement, pins, outline and wires on every layer
-ECO1_TOP_START = $(TOP)/6_final.def
-
-.PHONY: eco1-top-layout
-eco1-top-layout: $(ECO1_TOP)/6_final.def
-	@if cmp -s $(ECO1_TOP_START) $<; then echo "eco1-top-layout: PASS, the top's layout equals release 1.0's"; \
-	else echo "eco1-top-layout: FAIL, the top's layout differs from release 1.0's"; \
-	  diff $(ECO1_TOP_START) $< | head -5; exit 1; fi
-eco1-top-views: $(ECO1_TOP_VIEWS)
-
-$(ECO1_TOP)/6_final.gds.stamp: $(TOP)/6_final.def $(ECO1_LANE)/6_final.gds FORCE
-	$(call stamp,,$(filter-out FORCE,$^) flow/lib/stream_gds.py $(TOP_FLOW)/merge_gds.py $(ASAP7_LAYER_MAP) $(TOP_LEFS) \
-	  $(ASAP7_CELL_GDS))
-
-$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.gds.stamp
-	$(call run_stage,$(call stream_gds,$(TOP)/6_final.def,$(ASAP7_CELL_LEFS) $(TOP_BANK_LEF) $(abspath $(TOP_LANE_LEF)),\
-	  $(ASAP7_CELL_GDS),$(TOP_BLACK_BOXES)|$(LANE_MASTER_NAME))_top.gds && \
-	  python3 $(TOP_FLOW)/merge_gds.py --top $@_top.gds --block $(ECO1_LANE)/6_final.gds --black-boxes '$(TOP_BLACK_BOXES)' \
-	  --out $@ && rm $@_top.gds,GDS,6_final_gds)
-
-$(ECO1_TOP)/views.stamp: $(TOP)/6_final.odb $(TOP_VIEW_SDC) $(ECO1_LANE_VIEWS) FORCE
-	$(call stamp,$(NUM_CORES),$(filter-out FORCE,$^) $(TOP)/6_final.spef $(TOP_FLOW)/views.tcl $(TOP_BANK_LIB) tools/tools.mk)
-
-define eco1_top_view
-$(ECO1_TOP)/isc_top_$(1).lib: $(ECO1_TOP)/views.stamp
-	$$(call run_stage,$(ECO1_TOP_VIEW_ENV) LIB_FILES='$$(call ASAP7_LIBS,$(2)) $(TOP_BANK_LIB) $(ECO1_LANE)/isc_lane_$(1).lib' \
-	  VIEW_NAME=isc_top_$(1) VIEW_LIB=$$@ $(PNR) $(TOP_FLOW)/views.tcl,timing view $(2))
-endef
-$(eval $(call eco1_top_view,ss,SS))
-$(eval $(call eco1_top_view,tt,TT))
-$(eval $(call eco1_top_view,ff,FF))
-
-$(ECO1_TOP)/isc_top.lef: $(ECO1_TOP)/views.stamp
-	$(call run_stage,$(ECO1_TOP_VIEW_ENV) LIB_FILES='$(call ASAP7_LIBS,SS) $(TOP_BANK_LIB) $(ECO1_LANE)/isc_lane_ss.lib' \
-	  VIEW_LEF=$@ $(PNR) $(TOP_FLOW)/views.tcl,abstract)
+$(eval $(call eco_top,$(ECO1_TOP),$(ECO1_LANE),eco1))
 endif

@@ -13,8 +13,15 @@ ECO2_ROUTE = eco/eco2/route_change.tcl eco/eco2/read_change.tcl
 # layers whose masks must stay as they are; new wires keep to the layers below them
 ECO2_HELD_LAYERS = V3 M4 V4 M5 V5 M6
 
-.PHONY: eco2-lane-synth eco2-lane-change eco2-lane-final eco2-lane-gds eco2-lane-views eco2-lane-equivalence eco2-masks \
-  eco2-masks-fault
+ECO2_TARGETS = eco2-lane-synth eco2-lane-change eco2-lane-final eco2-lane-gds eco2-lane-views eco2-lane-equivalence \
+  eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views eco2-top-layout eco2-spare-check
+.PHONY: $(ECO2_TARGETS)
+
+# revision 1.4 changes the grade's layout, so its targets build with the grade's settings
+ifneq ($(GRADE),1200mhz)
+$(ECO2_TARGETS):
+	@$(MAKE) --no-print-directory GRADE=1200mhz $@
+else
 
 eco2-lane-synth: $(ECO2_LANE)/1_synth.v
 eco2-lane-change: $(ECO2_LANE)/5_eco2.odb
@@ -108,4 +115,14 @@ eco2-masks-fault: $(ECO2_LANE)/6_final.def
 	  { echo "eco2-masks-fault: the comparison failed, but not on the moved wire"; exit 1; }
 	@grep "changed, not allowed" $(dir $(ECO2_FAULT_DEF))masks.txt
 	@echo "eco2-masks-fault: the comparison fails on a moved wire"
+
+# the top is release 1.3's database; its GDS takes the changed lane, and its timing views the changed lane's
+ECO2_TOP = build/isc_top_1200mhz_eco2
+$(eval $(call eco_top,$(ECO2_TOP),$(ECO2_LANE),eco2))
+
+# the spare islands of both levels after the change, with the spares that it used
+eco2-spare-check: $(ECO2_LANE)/6_final.def $(ECO2_TOP)/6_final.def
+	@$(MAKE) --no-print-directory spare-check SPARE_CHECK_LANE_DEF=$(ECO2_LANE)/6_final.def \
+	  SPARE_CHECK_TOP_DEF=$(ECO2_TOP)/6_final.def SPARE_CHECK_FLAGS=--spares-used SPARE_TABLES=build/spare_tables_eco2
+endif
 endif
