@@ -44,7 +44,8 @@ $(ECO2_LANE)/eco2_edit.def: $(ECO2_LANE)/eco2_edit.stamp
 	  ECO_NAME=eco2 ECO_TOUCHED=$(ECO2_TOUCHED) $(PNR) eco/eco2/layout_change.tcl,functional change)
 
 # the router cuts back the nets that lost pins; their dead branches then go to the nets that the pins moved to, and
-# the touched nets are routed with every other net held and the held layers blocked
+# the touched nets are routed with every other net held, their own wiring on the held layers fixed and the held layers
+# blocked
 $(ECO2_LANE)/eco2_prune.def: $(ECO2_LANE)/eco2_edit.def $(ECO2_ROUTE)
 	@: > $(ECO2_LANE)/eco2_prune.blockages
 	$(call run_stage,$(call lane_settings,design route) && $(ECO2_LANE_ENV) ECO_ROUTE_DEF=$< ECO_TOUCHED=$(ECO2_TOUCHED) \

@@ -28,20 +28,26 @@ class Design:
             self.nets[match.group(1)] = match.group(0)
 
     def elements(self, net):
-        """The net's header and its wiring elements, each as the text after ROUTED or NEW."""
+        """The net's header and its wiring elements, fixed and routed, each as the text after FIXED, ROUTED or
+        NEW."""
         item = self.nets[net].rstrip()[:-1].rstrip()
-        if "+ ROUTED" not in item:
+        start = re.search(r"\+ (ROUTED|FIXED)\b", item)
+        if not start:
             return item, []
-        header, routing = item.split("+ ROUTED", 1)
-        if re.search(r"\+ (?!ROUTED)[A-Z]", routing):
+        header, routing = item[:start.start()], item[start.start():]
+        if re.search(r"\+ (?!ROUTED|FIXED)[A-Z]", routing):
             sys.exit("wiring: net %s has properties after its routing" % net)
-        return header.rstrip(), [part.strip() for part in re.split(r"\n\s*NEW ", routing) if part.strip()]
+        elements = []
+        for part in re.split(r"\+ (?:ROUTED|FIXED)\b", routing):
+            elements.extend(element.strip() for element in re.split(r"\n\s*NEW ", part) if element.strip())
+        return header.rstrip(), elements
 
-    def set_elements(self, net, header, elements):
-        if elements:
-            routing = "\n      + ROUTED " + "\n      NEW ".join(elements)
-        else:
-            routing = ""
+    def set_elements(self, net, header, elements, fixed=()):
+        routing = ""
+        for keyword, group in (("FIXED", [element for element in elements if element in fixed]),
+                               ("ROUTED", [element for element in elements if element not in fixed])):
+            if group:
+                routing += "\n      + %s " % keyword + "\n      NEW ".join(group)
         self.nets[net] = header + routing + " ;"
 
     def shapes(self, element):
@@ -159,11 +165,37 @@ def branches(design, pruned, touched, changes, lefs):
     return taken, given
 
 
+def landing(design, element, others, before):
+    """A short wire under a held via whose lower pad meets no other wiring of its net, along the wire that ran on from
+    the pad before the edit, so that the pad keeps its layer's minimum area. None where the pad is met."""
+    words = element.replace("(", " ").replace(")", " ").split()
+    layer = words[0]
+    if words[-1] not in design.vias or layer in UPPER_LAYERS or not is_upper(design.shapes(element)):
+        return None
+    pad = [box for name, box in design.shapes(element) if name == layer][0]
+    if layer in others and not others[layer].interacting(kdb.Region(pad)).is_empty():
+        return None
+    x, y = int(words[1]), int(words[2])
+    width = design.widths[layer]
+    step = 2 * width
+    for box in [box for name, box in before if name == layer and box.overlaps(pad)]:
+        if box.height() > box.width() and box.top - width // 2 >= y + step:
+            return "%s ( %d %d ) ( * %d )" % (layer, x, y, y + step)
+        if box.height() > box.width() and box.bottom + width // 2 <= y - step:
+            return "%s ( %d %d ) ( * %d )" % (layer, x, y, y - step)
+        if box.width() > box.height() and box.right - width // 2 >= x + step:
+            return "%s ( %d %d ) ( %d * )" % (layer, x, y, x + step)
+        if box.width() > box.height() and box.left + width // 2 <= x - step:
+            return "%s ( %d %d ) ( %d * )" % (layer, x, y, x - step)
+    sys.exit("wiring: no wire ran on from the via %s" % element)
+
+
 def prepare(args):
     """The router's input: the nets that lost pins lose their dead branches, which go to the nets that the pins moved
-    to."""
+    to. The touched nets' wiring on the held layers, with all of their wiring that it meets, is fixed."""
     design = Design(args.def_in, args.tech)
     touched = [line.strip() for line in open(args.touched) if line.strip()]
+    before = [shape for net in touched for element in design.elements(net)[1] for shape in design.shapes(element)]
     taken, given = {}, {}
     if args.pruned:
         taken, given = branches(design, Design(args.pruned, args.tech), touched, args.changes, args.lefs)
@@ -171,10 +203,29 @@ def prepare(args):
         header, elements = design.elements(net)
         elements = [element for element in elements if element not in taken.get(net, [])] + given.get(net, [])
         design.set_elements(net, header, elements)
+
+    # a held via whose pad lost the wire below it keeps a short piece of that wire, and every group of wiring that
+    # holds a held layer's shape is fixed: the router would take a dead branch or a lone via off
+    landings = 0
+    fixed = 0
+    for net in touched:
+        header, elements = design.elements(net)
+        for element in list(elements):
+            piece = landing(design, element, region(design, [other for other in elements if other != element]), before)
+            if piece:
+                for other in touched:
+                    if other != net and touches(design, piece, region(design, design.elements(other)[1])):
+                        sys.exit("wiring: the wire under %s of %s meets %s" % (element, net, other))
+                elements.append(piece)
+                landings += 1
+        held = [element for group in components(design, elements)
+                if any(is_upper(design.shapes(item)) for item in group) for element in group]
+        design.set_elements(net, header, elements, held)
+        fixed += len(held)
     design.write(args.def_out)
 
     # the held layers are blocked but for the touched nets' own wires and some room about them, so that new wires
-    # keep below them and the old ones stay
+    # keep below them
     own = {}
     for net in touched:
         for element in design.elements(net)[1]:
@@ -189,7 +240,8 @@ def prepare(args):
                 box = piece.bbox()
                 stream.write("%s %d %d %d %d\n" % (layer, box.left, box.bottom, box.right, box.top))
                 count += 1
-    print("wiring: %d touched nets, %d give branches away, %d blockages" % (len(touched), len(taken), count))
+    print("wiring: %d touched nets, %d give branches away, %d wires under held vias, %d elements fixed, %d blockages"
+          % (len(touched), len(taken), landings, fixed, count))
 
 
 def splice(args):
