@@ -35,6 +35,24 @@ isc_lane_1200mhz,setup_slack_ns,0.021857
 isc_lane_1200mhz,synth_cells,19545
 isc_lane_1200mhz,timed_endpoints,14398
 isc_lane_1200mhz,wire_length_um,88339.6
+isc_lane_1200mhz_eco2,bench_back_to_back_pixels_per_offered_cycle,4
+isc_lane_1200mhz_eco2,bench_cycles,45566
+isc_lane_1200mhz_eco2,bench_frames_end_ns,37668.4
+isc_lane_1200mhz_eco2,bench_frames_start_ns,2398.6
+isc_lane_1200mhz_eco2,bench_pause_pixels_per_offered_cycle,4
+isc_lane_1200mhz_eco2,bench_pixels_per_offered_cycle,4
+isc_lane_1200mhz_eco2,cell_area_um2,3411.17
+isc_lane_1200mhz_eco2,core_area_um2,6562.63
+isc_lane_1200mhz_eco2,die_area_um2,6748.21
+isc_lane_1200mhz_eco2,excepted_endpoints,0
+isc_lane_1200mhz_eco2,exceptions,2
+isc_lane_1200mhz_eco2,hold_slack_ns,0.009583
+isc_lane_1200mhz_eco2,period_ns,0.833
+isc_lane_1200mhz_eco2,power_mw,22.5961
+isc_lane_1200mhz_eco2,setup_slack_ns,0.021857
+isc_lane_1200mhz_eco2,synth_cells,19339
+isc_lane_1200mhz_eco2,timed_endpoints,14398
+isc_lane_1200mhz_eco2,wire_length_um,88894.1
 isc_lane_eco1,bench_back_to_back_pixels_per_offered_cycle,4
 isc_lane_eco1,bench_cycles,45581
 isc_lane_eco1,bench_frames_end_ns,42470.1
