@@ -14,7 +14,7 @@ ECO2_ROUTE = eco/eco2/route_change.tcl eco/eco2/read_change.tcl
 ECO2_HELD_LAYERS = V3 M4 V4 M5 V5 M6
 
 ECO2_TARGETS = eco2-lane-synth eco2-lane-change eco2-lane-final eco2-lane-gds eco2-lane-views eco2-lane-equivalence \
-  eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views eco2-top-layout eco2-spare-check
+  eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views eco2-top-layout eco2-spare-check eco2-picture
 .PHONY: $(ECO2_TARGETS)
 
 # revision 1.4 changes the grade's layout, so its targets build with the grade's settings
@@ -116,6 +116,12 @@ eco2-masks-fault: $(ECO2_LANE)/6_final.def
 	  { echo "eco2-masks-fault: the comparison failed, but not on the moved wire"; exit 1; }
 	@grep "changed, not allowed" $(dir $(ECO2_FAULT_DEF))masks.txt
 	@echo "eco2-masks-fault: the comparison fails on a moved wire"
+
+# the changed lane with the touched nets and the spares used in highlight, for the documents
+eco2-picture: $(ECO2_LANE)/6_final.def
+	@$(PYTHON_EXE) eco/eco2/picture.py --def $< --tech $(ASAP7_TECH_LEF) --lefs $(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF) \
+	  --nets $(ECO2_TOUCHED) --changes $(ECO2_LANE)/reports/eco2.changes.tsv --width 700 \
+	  --out doc/images/isc_lane_1200mhz_eco2.png
 
 # the top is release 1.3's database; its GDS takes the changed lane, and its timing views the changed lane's
 ECO2_TOP = build/isc_top_1200mhz_eco2
