@@ -317,13 +317,15 @@ covers it. A row whose test or run does not exist yet says so.
      - high
      - The patched generator gives bin 0 of all three colors offsets from
        -256 to -1 and sends an all-black transfer in every 64. The bench's
-       run ``black`` checks x = 0 with O = -256 and G R = 0 (256 under
+       black frames (run ``coefficients`` continues with them, and they also
+       run alone as ``black``) check x = 0 with O = -256 and G R = 0 (256 under
        revision 1.1) and with O = -1 and G R at most 2,047 (1), after a reset
        and after a mode change into compensation.
      - ``make eco2-black-lift`` (32,088 black subpixels lifted under revision
        1.1 on the patched cases, none under 1.4, and a failure on revision
        1.1's own cases); the bench run ``black`` fails on revision 1.1's RTL
-       (11,920 errors) and passes on revision 1.4's
+       (11,920 errors) and passes on revision 1.4's, and so does
+       ``coefficients`` with the black frames in it
    * - E2
      - The change needs ten or more two-input gates per color, not five, and
        an island of two-input gates would not hold a color's share.
@@ -350,7 +352,10 @@ covers it. A row whose test or run does not exist yet says so.
      - The flow's ECO step re-routes touched nets on M2 to M6 and moves their
        neighbours, so an M2 and M3 change can touch M4 to M6.
      - low
-     - The layout change of revision 1.4 routes only its touched nets, on
-       their own layers, with every other net's wires held.
-     - The frozen check of revision 1.4's lane (``layers`` holding M4 to M6
-       and their vias); the mask comparison
+     - The layout change of revision 1.4 routes only its touched nets, with
+       every other net's wires held, and their own wiring on V3 and above
+       fixed: with only the other nets held, the router still took 10 VIA34
+       cuts and some M4 off the touched nets.
+     - The frozen check of revision 1.4's lane (``layers`` holding V3 to V6)
+       and ``make eco2-masks``: M1 to M3, V1 and V2 change, nothing above
+       (*Engineering change 2*)

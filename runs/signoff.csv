@@ -109,6 +109,25 @@ isc_top_1200mhz,setup_slack_ns,0.023451
 isc_top_1200mhz,synth_cells,30995
 isc_top_1200mhz,timed_endpoints,56790
 isc_top_1200mhz,wire_length_um,694324
+isc_top_1200mhz_eco2,bench_back_to_back_pixels_per_offered_cycle,4
+isc_top_1200mhz_eco2,bench_cycles,45566
+isc_top_1200mhz_eco2,bench_frames_end_ns,37668.4
+isc_top_1200mhz_eco2,bench_frames_start_ns,2398.6
+isc_top_1200mhz_eco2,bench_pause_pixels_per_offered_cycle,4
+isc_top_1200mhz_eco2,bench_pixels_per_offered_cycle,4
+isc_top_1200mhz_eco2,cell_area_um2,9170.44
+isc_top_1200mhz_eco2,core_area_um2,44700.1
+isc_top_1200mhz_eco2,die_area_um2,61602.2
+isc_top_1200mhz_eco2,excepted_endpoints,0
+isc_top_1200mhz_eco2,exceptions,2
+isc_top_1200mhz_eco2,hold_slack_ns,0.011866
+isc_top_1200mhz_eco2,period_ns,0.833
+isc_top_1200mhz_eco2,pixel_rate_gpixel_s,4.80192
+isc_top_1200mhz_eco2,power_mw,169.938
+isc_top_1200mhz_eco2,setup_slack_ns,0.023451
+isc_top_1200mhz_eco2,synth_cells,30995
+isc_top_1200mhz_eco2,timed_endpoints,56790
+isc_top_1200mhz_eco2,wire_length_um,694324
 isc_top_eco1,bench_back_to_back_pixels_per_offered_cycle,4
 isc_top_eco1,bench_cycles,45581
 isc_top_eco1,bench_frames_end_ns,42470.1

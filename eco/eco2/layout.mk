@@ -2,6 +2,7 @@ include tools/eco.mk
 
 # revision 1.4 of the grade's lane, a metal-only change on release 1.3's routed lane (GRADE=1200mhz) with its spares
 ECO2_LANE ?= build/isc_lane_1200mhz_eco2
+ECO2_TOP = build/isc_top_1200mhz_eco2
 ECO2_LANE_DESIGN = designs/isc_lane_1200mhz_eco2.json
 ECO2_LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_LANE_DESIGN)"))["files"]))')
 ECO2_LANE_VIEWS = $(ECO2_LANE)/isc_lane.lef $(ECO2_LANE)/isc_lane_ss.lib $(ECO2_LANE)/isc_lane_tt.lib $(ECO2_LANE)/isc_lane_ff.lib
@@ -124,7 +125,6 @@ eco2-picture: $(ECO2_LANE)/6_final.def
 	  --out doc/images/isc_lane_1200mhz_eco2.png
 
 # the top is release 1.3's database; its GDS takes the changed lane, and its timing views the changed lane's
-ECO2_TOP = build/isc_top_1200mhz_eco2
 $(eval $(call eco_top,$(ECO2_TOP),$(ECO2_LANE),eco2))
 
 # the spare islands of both levels after the change, with the spares that it used
