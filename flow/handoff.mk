@@ -221,7 +221,8 @@ handoff-lef-compare:
 	  $(HANDOFF_TOP_VIEWS_$(HANDOFF_LEF_CANDIDATE))/isc_top.lef,--table $(HANDOFF_LEF_TABLE)) \
 	  > $(HANDOFF_LEF_DIR)/compare.txt 2>&1; status=$$?; cat $(HANDOFF_LEF_DIR)/compare.txt; exit $$status
 
-# the reference's own lane abstract with one pin moved along its edge must fail the comparison and leave no table
+# the reference's own lane abstract with one pin moved along its edge must fail the comparison and leave no table,
+# and with two signal pins swapped in order it must fail too
 handoff-lef-fault: FAULTS = $(HANDOFF_LEF_DIR)/faults
 handoff-lef-fault:
 	@status=0; rm -f $(FAULTS)/pin_moved/table.rst; \
@@ -229,6 +230,9 @@ handoff-lef-fault:
 	  python3 flow/handoff/move_pin.py $(HANDOFF_LEF_LANE) $(FAULTS)/pin_moved/isc_lane.lef && \
 	  ( $(call handoff_lef_compare,$(FAULTS)/pin_moved/isc_lane.lef,$(HANDOFF_LEF_TOP),--table $(FAULTS)/pin_moved/table.rst); \
 	    result=$$?; if [ -e $(FAULTS)/pin_moved/table.rst ]; then echo "table written"; exit 0; fi; exit $$result )) \
+	$(call fault_run,pin_swapped,^FAIL: isc_lane: 2 differences in outline.*\(2 pin order\)$$, \
+	  python3 flow/handoff/move_pin.py --swap $(HANDOFF_LEF_LANE) $(FAULTS)/pin_swapped/isc_lane.lef && \
+	  $(call handoff_lef_compare,$(FAULTS)/pin_swapped/isc_lane.lef,$(HANDOFF_LEF_TOP))) \
 	exit $$status
 
 # the read-back's deliberate faults, on a set that handoff-check has read: the lane's view without scan_en's arcs,

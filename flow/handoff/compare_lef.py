@@ -139,6 +139,10 @@ def shape_text(shape, scale):
     return f"{layer} {kind.lower()} {' '.join(coordinates)}"
 
 
+def supply(pin):
+    return pin["use"] in ("POWER", "GROUND")
+
+
 def compare(reference, candidate):
     """Every difference as (kind, text)."""
     found = []
@@ -159,8 +163,10 @@ def compare(reference, candidate):
     for name in new_pins:
         if name not in old_pins:
             found.append(("pin added", name))
-    old_order = [pin["name"] for pin in reference["pins"] if pin["name"] in new_pins]
-    new_order = [pin["name"] for pin in candidate["pins"] if pin["name"] in old_pins]
+    # supply pins stand where the database that wrote the abstract took them in, which a layout read back from DEF
+    # changes; their shapes are compared below
+    old_order = [pin["name"] for pin in reference["pins"] if pin["name"] in new_pins and not supply(pin)]
+    new_order = [pin["name"] for pin in candidate["pins"] if pin["name"] in old_pins and not supply(pin)]
     for index, (old, new) in enumerate(zip(old_order, new_order)):
         if old != new:
             found.append(("pin order", f"position {index + 1}: {old} to {new}"))

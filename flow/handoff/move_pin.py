@@ -1,4 +1,5 @@
-"""Writes a copy of an abstract with the first signal pin moved along its edge, for the comparison's fault run."""
+"""Writes a copy of an abstract with the first signal pin moved along its edge, or with the first two signal pins
+swapped in order, for the comparison's fault runs."""
 
 import argparse
 import re
@@ -8,6 +9,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("lef")
 parser.add_argument("out")
 parser.add_argument("--step", type=float, default=0.192, help="um along the edge")
+parser.add_argument("--swap", action="store_true", help="swap the first two signal pins instead")
 args = parser.parse_args()
 
 text = Path(args.lef).read_text()
@@ -17,6 +19,15 @@ if not size or not pin:
     raise SystemExit(f"{args.lef}: no SIZE or no signal pin")
 width = float(size.group(1))
 block = pin.group(0)
+
+if args.swap:
+    second = re.compile(pin.re.pattern, re.M).search(text, pin.end())
+    if not second or second.start() != pin.end():
+        raise SystemExit(f"{args.lef}: the first signal pin has no signal pin right behind it")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text[:pin.start()] + second.group(0) + block + text[second.end():])
+    print(f"{args.out}: pins {pin.group(1)} and {second.group(1)} swapped")
+    raise SystemExit(0)
 
 
 def moved(match):
