@@ -15,7 +15,7 @@ ECO2_ROUTE = eco/eco2/route_change.tcl eco/eco2/read_change.tcl
 ECO2_HELD_LAYERS = V3 M4 V4 M5 V5 M6
 
 ECO2_TARGETS = eco2-lane-synth eco2-lane-change eco2-lane-final eco2-lane-gds eco2-lane-views eco2-lane-equivalence \
-  eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views eco2-top-layout eco2-spare-check eco2-picture
+  eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views eco2-top-layout eco2-spare-check eco2-picture eco2-drc-windows
 .PHONY: $(ECO2_TARGETS)
 
 # revision 1.4 changes the grade's layout, so its targets build with the grade's settings
@@ -118,9 +118,28 @@ eco2-masks-fault: $(ECO2_LANE)/6_final.def
 	@grep "changed, not allowed" $(dir $(ECO2_FAULT_DEF))masks.txt
 	@echo "eco2-masks-fault: the comparison fails on a moved wire"
 
+# the drc check runs its deck on a sample of the die's windows; every window that holds a wire of the change must be
+# drawn by a passing run of this layout, and seeds 1 and 3 draw them all
+ECO2_DRC_SEEDS ?= 1 3
+ECO2_DRC_DRAWS = build/drc_eco2
+ECO2_DRC_RUNS = $(addprefix $(ECO2_DRC_DRAWS)/seed_,$(ECO2_DRC_SEEDS))
+
+# a draw is redone when the layout's DEF changes, since its GDS holds the dates of writing; the run empties its folder,
+# so the stamp stands beside it
+$(ECO2_DRC_DRAWS)/seed_%.stamp: $(ECO2_LANE)/6_final.def $(ECO2_LANE)/6_final.gds FORCE
+	$(call stamp,$*,$< signoff/isc_lane_1200mhz_eco2.toml)
+
+.PRECIOUS: $(ECO2_DRC_DRAWS)/seed_%.stamp
+$(ECO2_DRC_DRAWS)/seed_%/report.json: $(ECO2_DRC_DRAWS)/seed_%.stamp
+	$(SIGNOFF) run signoff/isc_lane_1200mhz_eco2.toml --only drc --seed $* -j $(NUM_CORES) --out $(@D)
+
+eco2-drc-windows: $(ECO2_LANE)/6_final.def $(addsuffix /report.json,$(ECO2_DRC_RUNS))
+	python3 eco/eco2/drc_windows.py --tech $(ASAP7_TECH_LEF) --before $(LANE)/6_final.def --after $< \
+	  --nets $(ECO2_TOUCHED) $(addprefix --run ,$(ECO2_DRC_RUNS)) --table $(ECO2_LANE)/reports/eco2.drc_windows.rst
+
 # the changed lane with the touched nets and the spares used in highlight, for the documents
 eco2-picture: $(ECO2_LANE)/6_final.def
-	@$(PYTHON_EXE) eco/eco2/picture.py --def $< --tech $(ASAP7_TECH_LEF) --lefs $(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF) \
+	@python3 eco/eco2/picture.py --def $< --tech $(ASAP7_TECH_LEF) --lefs $(ASAP7_CELL_LEFS) $(LANE_MACRO_LEF) \
 	  --nets $(ECO2_TOUCHED) --changes $(ECO2_LANE)/reports/eco2.changes.tsv --width 700 \
 	  --out doc/images/isc_lane_1200mhz_eco2.png
 
