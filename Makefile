@@ -68,12 +68,14 @@ signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 signoff:
 	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-proofs
 
-# revision 1.1's RTL is also the grade's, so its proofs serve both
+# revision 1.1's RTL is also the grade's, so its proofs serve both; revision 1.4 changes the RTL and runs them again
 signoff-proofs:
-	$(MAKE) --no-print-directory -j 1 eco1-src
+	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src)
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	$(if $(call signoff_has,1.1 1.3),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 \
+	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=1200mhz_eco2 \
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	exit $$status
 
@@ -117,14 +119,15 @@ endif
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check spare-check spare-fault \
 	  || status=1;) \
-	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift || status=1;) \
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift \
+	  eco2-drc-windows || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
 	  HANDOFF_REVISION=1.3 || status=1;) \
 	$(if $(and $(call signoff_has,1.0),$(call signoff_has,1.1)),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
-	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.4 \
-	  || status=1;) \
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare \
+	  HANDOFF_REVISION=1.4 HANDOFF_LEF_CANDIDATE=1.4 || status=1;) \
 	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
 	  HANDOFF_COMPARE='1.1 1.3' || status=1;) \
 	$(if $(and $(call signoff_has,1.3),$(call signoff_has,1.4)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
