@@ -539,6 +539,17 @@ placement and global route add under a minute to it; the top's check needs
 the grade's lane views and the top's placement, about six minutes more, and
 stays in ``make signoff``.
 
+Revision 1.4 used 16 spares of the lane, all in islands 00 to 02 next to the
+predistortion's output registers: an AND4, an AND3, a NAND2, a NAND3 and an
+OAI21 for each color, and one INV. The code registers have only QN, so the
+zero test is built from AND gates of the inverted bits rather than NOR
+gates. ``make eco2-spare-check`` runs the spare section on revision 1.4's
+layouts with the used spares allowed and lists them. With every spare
+counted the reach stays 25.4 um. From the spares left, the nearest AND3,
+AND4, NAND2, NAND3 and OAI21 lie up to 42.2 to 43.9 um from the farthest
+logic cell, so a later change near the predistortion reaches one island
+further for those types.
+
 Hold at the pixel input
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -560,9 +571,9 @@ The tables above are release 1.0's. Revision 1.1 at 940 ps and the 1.2 GHz
 grade at 833 ps have their own, written by ``make doc-tables
 CHECK_REVISION=eco1`` and ``CHECK_REVISION=1200mhz`` into
 ``doc/tables/eco1/`` and ``doc/tables/1200mhz/``. The grade's lane budgets
-are 50% of 833 ps. All three sets come from the release run of commit
-6626b59 (a clean clone, ``make signoff SIGNOFF_FLAGS=--release``), whose
-layouts each table's header names by checksum.
+are 50% of 833 ps. Each set comes from the last release run (a clean clone,
+``make signoff SIGNOFF_FLAGS=--release``), whose commit and layouts each
+table's header names.
 
 Revision 1.1 at 940 ps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -597,6 +608,29 @@ Revision 1.1 at 940 ps
 .. include:: tables/1200mhz/clock_tree.rst
 
 .. include:: tables/1200mhz/supply.rst
+
+Revision 1.4 of the grade at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.4's tables (``make doc-tables CHECK_REVISION=1200mhz_eco2``) come
+from its own final netlists and parasitics. The change touches no clock net,
+and its slack and latency figures lie within 0.5 ps of the grade's above
+(most within 0.1 ps). The power differs by the revision's workload, whose
+tables and cases changed.
+
+.. include:: tables/1200mhz_eco2/lane_budgets.rst
+
+.. include:: tables/1200mhz_eco2/lane_boundary_setup.rst
+
+.. include:: tables/1200mhz_eco2/lane_boundary_hold.rst
+
+.. include:: tables/1200mhz_eco2/bank_paths_func.rst
+
+.. include:: tables/1200mhz_eco2/bank_paths_shift.rst
+
+.. include:: tables/1200mhz_eco2/clock_tree.rst
+
+.. include:: tables/1200mhz_eco2/supply.rst
 
 Generated tables
 ----------------

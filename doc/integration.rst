@@ -115,6 +115,34 @@ commit.
 
 .. include:: tables/handoff_1.3_liberty.rst
 
+Revision 1.4 of the 1.2 GHz grade against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.4 keeps a black input black in compensated pixels (the plan's
+"Arithmetic", step 5). It is a metal-only change of release 1.3's lane: 16 of
+the lane's spare gates are wired in, and only M1, V1, M2, V2 and M3 of the
+lane change; cells, fill and every layer from V3 up are release 1.3's. The
+top's own database, netlist, parasitics and DEF are release 1.3's. ``make
+handoff HANDOFF_REVISION=1.4`` builds its set into ``build/handoff_1.4/``, and
+``make handoff-compare HANDOFF_COMPARE='1.3 1.4'`` writes the tables below.
+
+Chip integration must take again the lane's GDS and netlist, its parasitics
+and its three timing views, the top's three timing views and the flat GDS,
+and the constraints of the lane, whose port references moved by fractions
+of a picosecond. The abstracts of both levels keep release 1.3's outline,
+pins and pin order (the lane's abstract lists its supply pins first, its only
+difference), so the chip floorplan, its routing to the engine and the
+engine's own constraints stay. The port budgets, the reference latencies of
+the grade's table and the supply figures below are unchanged: the own checks
+on revision 1.4's final netlists give the same clock tree and flat timing as
+release 1.3's within 0.1 ps.
+
+.. include:: tables/handoff_1.4_files.rst
+
+.. include:: tables/handoff_1.4_lef.rst
+
+.. include:: tables/handoff_1.4_liberty.rst
+
 At 833 ps chip integration must meet the following, in place of the
 1.064 GHz figures in the rest of this note.
 

@@ -329,3 +329,25 @@ uncertainty unless the record says otherwise.
      - as the runs before
      - ``signoff_clean.rst``
 
+   * - revision 1.4 lane change, first wiring (other nets held, touched nets free)
+     - 375994c
+     - lane, revision 1.4
+     - frozen check alone: 10 of 12, V3 and M4 changed (10 VIA34 cuts, 0.16 um2 of M4 taken off touched nets)
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers
+     - 3,411.2 cells
+     - ``eco2.rst``
+   * - revision 1.4 lane change, touched nets' upper wiring fixed, both configurations with ``--record``
+     - c27529a (lane), 30357bc (top)
+     - lane and top, revision 1.4
+     - SIGNOFF PASS at both; frozen 12 of 12, 61 nets rerouted; masks M1 to M3, V1, V2 only
+     - +21.9 lane, +23.5 top, +20.4 flat
+     - 0
+     - +9.6 lane, +11.9 top, +8.0 flat (FF)
+     - 0
+     - 0
+     - lane 3,411.2, top 9,170.4 cells
+     - ``eco2.rst``

@@ -35,11 +35,20 @@ release run of 0e7ea48 passed (below). `make` on main builds release 1.3, not re
 1.2: release 1.2's layouts are built from its own commit (6626b59, tag
 `v1.2`). Release 1.0 and revision 1.1 are built from main as before.
 
-Revision 1.4 (true black: a black input of a compensated pixel leaves as 0,
-specification, "Arithmetic", step 5) is specified, with its patches of the
-RTL, model and testbench in `eco/eco2/` (`make eco2-src`, `make
-eco2-model-test`, `make eco2-black-lift`). Its metal-only change on release
-1.3's lane, its sign-off configurations and its release are not done yet.
+Revision 1.4 keeps a black input black: a color whose input code is 0 leaves
+a compensated pixel as 0, where revision 1.1 drove it up to code 247 in the
+patched cases (specification, "Arithmetic", step 5). It is a metal-only change of release
+1.3's routed lane: 16 spare gates of islands 00 to 02 take each color's zero
+test and select, 61 nets are touched, and only M1, V1, M2, V2 and M3 of the
+lane change; cells, fill and V3 to M6 are release 1.3's, and the top's own
+layout is release 1.3's byte for byte (record [runs/eco2.rst](runs/eco2.rst),
+picture below). Its patches of the RTL, model and testbench are in
+`eco/eco2/`. Both of its configurations (`isc_lane_1200mhz_eco2`,
+`isc_top_1200mhz_eco2`) give `SIGNOFF PASS` with `--record` in the working
+build (lane at c27529a, top at 30357bc), and every own check on its final
+netlists passes. Its release run is described below.
+
+![Revision 1.4's change on the lane: cells in grey, the spares used in red, the touched nets' wires after the change by layer (M2 blue, M3 green, M4 orange)](doc/images/isc_lane_1200mhz_eco2.png)
 
 Spares of release 1.3 (`make spare-check` on the final layouts; reach is
 the Manhattan distance from the farthest logic cell, the clock tree's aside,
@@ -89,8 +98,7 @@ Release 1.0 is the commit tagged `v1.0` (f6c48e9), signed off by the clean
 run of commit 457d1e7 and the release run at the tag
 ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
 
-Open, and listed in the records: revision 1.4's layout change, sign-off and
-release (above). The 1.064 GHz product (revision 1.1 on release 1.0's layout)
+Open, and listed in the records: the 1.064 GHz product (revision 1.1 on release 1.0's layout)
 has no spares, so true black would reach it only as an all-layer change like
 revision 1.1's; that is not planned here. The sign-off's frozen check cannot compare
 revision 1.1's top layout with release 1.0's, because the two are the same
@@ -110,31 +118,49 @@ typical-only views (10% derate). The top's static drop on release 1.3 rose
 from 1.36% to 1.52% (limit 1.8%) on the same grid, not traced to a cause.
 The floorplan note and the integration notes give their generated tables
 for each shipped revision; the hand-off tables compare revision 1.1 with
-release 1.0 and release 1.3 with revision 1.1.
+release 1.0, release 1.3 with revision 1.1 and revision 1.4 with release
+1.3. Revision 1.4's top has the same limit of the frozen check as revision
+1.1's (tried again with version 1.6d on revision 1.4's top, with release
+1.3's DEF as start: "frozen.start is the final layout itself"), so its table
+keeps release 1.3's ports, netlist and clock tree and `make eco2-top-layout`
+compares the layouts. Revision 1.4's layout stage names the instances of
+release 1.3's netlist whose pins move, so it serves that database only, and
+stops if a pin is not where it expects. After the change the nearest unused
+AND3, AND4, NAND2, NAND3 and OAI21 lie up to 42 to 44 um from the farthest
+logic cell (28 um with every spare counted), because islands 00 to 02 gave
+theirs. The held upper vias whose branches left stay as dead-end stubs on
+short M3 landings (in three nets). The figures at revision 1.4's changed D
+pins (setup +29.0 ps at SS, hold +40.5 ps at FF) come from a timing session
+run by hand on the final database, not from a make target; the sign-off
+times every path. CI was not timed alone on revision 1.4's commits.
 
 Targets of the 1.2 GHz grade at 833 ps (the specification's, with the
 grade's limits), beside revision 1.1 at 940 ps. Release 1.2's column is its
 release run of 6626b59; release 1.3's comes from the sign-off runs with
 `--record` and the own checks on the final netlists in the working build at
-41ca509:
+41ca509; revision 1.4's from its sign-off runs with `--record` (lane at
+c27529a, top at 30357bc) and the own checks on its final netlists
+(`make checks CHECK_REVISION=1200mhz_eco2` at 30357bc):
 
-| Target | Revision 1.1 at 940 ps | Release 1.2 at 833 ps | Release 1.3 at 833 ps, with spares | Run |
-|---|---|---|---|---|
-| Sustained throughput, 4 pixels per offered cycle (4.255 / 4.79 Gpixel/s) | 4.0, 4.255 Gpixel/s | 4.0, 4.802 Gpixel/s | 4.0, 4.802 Gpixel/s | bench `workload` in the top's sign-off, fabric at 8 cycles |
-| Back-to-back lines; rate after a 180-cycle fill pause | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | bench `back_to_back`, `pause` |
-| Top setup (SS) / hold (FF), both modes, 5% OCV | +51.7 / +3.8 ps | +4.7 / +11.0 ps | +23.5 / +11.9 ps | top sign-off |
-| Lane setup (SS) / hold (FF) | +37.9 / +10.0 ps | +20.7 / +9.3 ps | +21.9 / +9.5 ps | lane sign-off |
-| Flat over both levels, func setup (SS) / hold (FF) | +37.5 / +3.3 ps | +1.3 / +3.6 ps | +20.4 / +8.0 ps | own flat timing check |
-| Clock insertion at most 595 ps (SS / FF) | 526.9 / 325.0 ps | 509.3 / 314.6 ps | 537.7 / 332.3 ps | own clock tree check |
-| Skew at most 100 ps over both levels (SS) | 32.9 ps | 33.1 ps | 32.2 ps | own clock tree check |
-| Bank latency 7 cycles, equal for all 32 pairs | 7 for all 32 | 7 for all 32 | 7 for all 32 | own bank latency check, final netlists |
-| SLVT at most 25% (whole design; lane; top's own cells) | 2.3%; 0%; 6.2% | 3.2%; 0.6%; 7.7% | 3.6%; 1.2%; 7.8% | own Vt check |
-| Static IR drop, lane / top (limits) | 0.79% / 1.24% (1.0 / 2.0) | 0.89% / 1.36% (1.2 / 1.8) | 0.89% / 1.52% (1.2 / 1.8) | sign-off |
-| Outlines, pins and pin order of both levels | release 1.0's | release 1.0's | release 1.0's | goals `die_area_um2`; `make handoff-lef-compare` |
-| Lane utilization, routed, in the same core (at placement, at most 60%) | 54.7% | 56.0% (53.2%) | 56.5% (53.8%) | sign-off; grade floorplan check |
-| Power on the workload at TT, top (whole engine) / lane | 150.0 / 19.8 mW | 168.4 / 22.3 mW | 169.2 / 22.4 mW | sign-off |
-| Leakage at TT, top / lane | 1.20 / 0.40 mW | 1.23 / 0.40 mW | 1.23 / 0.40 mW | sign-off |
-| DRC, LVS, routing | clean | clean | clean | sign-off (DRC on sampled windows) |
+| Target | Revision 1.1 at 940 ps | Release 1.2 at 833 ps | Release 1.3 at 833 ps, with spares | Revision 1.4 at 833 ps, true black | Run |
+|---|---|---|---|---|---|
+| Sustained throughput, 4 pixels per offered cycle (4.255 / 4.79 Gpixel/s) | 4.0, 4.255 Gpixel/s | 4.0, 4.802 Gpixel/s | 4.0, 4.802 Gpixel/s | 4.0, 4.802 Gpixel/s | bench `workload` in the top's sign-off, fabric at 8 cycles |
+| Back-to-back lines; rate after a 180-cycle fill pause | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | bench `back_to_back`, `pause` |
+| Top setup (SS) / hold (FF), both modes, 5% OCV | +51.7 / +3.8 ps | +4.7 / +11.0 ps | +23.5 / +11.9 ps | +23.5 / +11.9 ps | top sign-off |
+| Lane setup (SS) / hold (FF) | +37.9 / +10.0 ps | +20.7 / +9.3 ps | +21.9 / +9.5 ps | +21.9 / +9.6 ps | lane sign-off |
+| Flat over both levels, func setup (SS) / hold (FF) | +37.5 / +3.3 ps | +1.3 / +3.6 ps | +20.4 / +8.0 ps | +20.4 / +8.0 ps | own flat timing check |
+| Clock insertion at most 595 ps (SS / FF) | 526.9 / 325.0 ps | 509.3 / 314.6 ps | 537.7 / 332.3 ps | 537.7 / 332.3 ps | own clock tree check |
+| Skew at most 100 ps over both levels (SS) | 32.9 ps | 33.1 ps | 32.2 ps | 32.2 ps | own clock tree check |
+| Bank latency 7 cycles, equal for all 32 pairs | 7 for all 32 | 7 for all 32 | 7 for all 32 | 7 for all 32 | own bank latency check, final netlists |
+| SLVT at most 25% (whole design; lane; top's own cells) | 2.3%; 0%; 6.2% | 3.2%; 0.6%; 7.7% | 3.6%; 1.2%; 7.8% | 3.6%; 1.2%; 7.8% | own Vt check |
+| Static IR drop, lane / top (limits) | 0.79% / 1.24% (1.0 / 2.0) | 0.89% / 1.36% (1.2 / 1.8) | 0.89% / 1.52% (1.2 / 1.8) | 0.89% / 1.52% (1.2 / 1.8) | sign-off |
+| Outlines, pins and pin order of both levels | release 1.0's | release 1.0's | release 1.0's | release 1.0's | goals `die_area_um2`; `make handoff-lef-compare` |
+| Lane utilization, routed, in the same core (at placement, at most 60%) | 54.7% | 56.0% (53.2%) | 56.5% (53.8%) | 56.5% (53.8%) | sign-off; grade floorplan check |
+| Power on the workload at TT, top (whole engine) / lane | 150.0 / 19.8 mW | 168.4 / 22.3 mW | 169.2 / 22.4 mW | 169.9 / 22.6 mW | sign-off |
+| Leakage at TT, top / lane | 1.20 / 0.40 mW | 1.23 / 0.40 mW | 1.23 / 0.40 mW | 1.23 / 0.40 mW | sign-off |
+| DRC, LVS, routing | clean | clean | clean | clean | sign-off (DRC on sampled windows) |
+| Revision 1.4's change: cells added, removed, moved, resized (0 each); nets routed again (at most 81); masks changed | | | | 0, 0, 0, 0; 61; M1, V1, M2, V2, M3 (V3 to M6 held) | lane sign-off `frozen`; `make eco2-masks` |
+| Every window of the DRC sample that holds a changed wire drawn by a passing run | | | | 7 of 7 (seeds 1 and 3) | `make eco2-drc-windows` |
 
 The fabric's bound is 8 cycles in both grades (6.66 ns at 833 ps). At 9
 cycles the grade sustains 3.60 pixels per offered cycle, 4.32 Gpixel/s
@@ -174,7 +200,8 @@ make ci
 
 It runs the reference model's self-tests, the sign-off command's lock, design,
 bench, coverage and mutant checks, revision 1.1's model tests and its lane's
-lock, design and bench, the lane's flow through placement with its
+lock, design and bench, revision 1.4's model tests and its lane's lock,
+design and bench at 833 ps, the lane's flow through placement with its
 floorplan check, equivalence of the placed lane with the RTL and the early
 sign-off of its constraints, and the early sign-off of the top's constraints on
 its placed netlist. `.ci/run` installs what it needs and calls it.
@@ -189,17 +216,18 @@ and 12 min 22 s at 7948bfc (both passed). The
 lock checks need the locked files beside the checkout: in a clone away from
 them the grade's lock-only run judges nothing and fails.
 
-`make signoff` rebuilds release 1.0's two levels, revision 1.1's change and
-release 1.3's two levels (the 1.2 GHz grade with spares) to GDS, runs the sign-off command on all six
-configurations (`SIGNOFF_FLAGS=--record` or `--release` as needed), then
+`make signoff` rebuilds release 1.0's two levels, revision 1.1's change,
+release 1.3's two levels (the 1.2 GHz grade with spares) and revision 1.4's
+change to GDS, runs the sign-off command on all eight configurations (`SIGNOFF_FLAGS=--record` or `--release` as needed), then
 every own check and fault run on each revision's final data, the floorplan
 checks, the hand-off sets with their read-back, the abstracts' comparison
 with release 1.0 and the sets' comparisons, and the documents' generated
 tables; the proofs run beside the layouts. `SIGNOFF_REVISIONS` (default
-`1.0 1.1 1.3`) picks revisions for a working run. `make handoff` gathers
+`1.0 1.1 1.3 1.4`) picks revisions for a working run. `make handoff` gathers
 revision 1.1's hand-off views in `build/handoff/` (`HANDOFF_REVISION=1.0`
-for the release's, `1.3` for the grade's in `build/handoff_1.3/`), and
-`make doc-tables CHECK_REVISION=eco1` or `1200mhz` writes a revision's tables
+for the release's, `1.3` for the grade's in `build/handoff_1.3/`, `1.4` for
+revision 1.4's in `build/handoff_1.4/`), and `make doc-tables
+CHECK_REVISION=eco1`, `1200mhz` or `1200mhz_eco2` writes a revision's tables
 into `doc/tables/<revision>/`.
 
 ## What the project needs
@@ -223,7 +251,7 @@ into `doc/tables/<revision>/`.
 | `model/` | the bit-exact reference model, its case generator and the Murphi models of the state buffer |
 | `formal/` | proofs that drawn mutants which the bench does not catch change no defined output |
 | `eco/eco1/` | revision 1.1: the patches of the RTL, model and testbench, the make steps that apply them to a copy, and the change on the routed lane |
-| `eco/eco2/` | revision 1.4: the patches of the RTL, model and testbench, the make steps that apply them to a copy, and the measurement of black inputs lifted under revision 1.1's rule |
+| `eco/eco2/` | revision 1.4: the patches of the RTL, model and testbench, the make steps that apply them to a copy, the measurement of black inputs lifted under revision 1.1's rule, and the metal-only change on release 1.3's routed lane with its mask comparison and DRC window check |
 | `tests/` | generated cases, the reset, scan and bank latency testbenches and the deliberate faults of the project's checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow of each level and its settings, and the hand-off set |
