@@ -351,3 +351,14 @@ uncertainty unless the record says otherwise.
      - 0
      - lane 3,411.2, top 9,170.4 cells
      - ``eco2.rst``
+   * - whole ``make signoff`` with ``--release``, release 1.4, clean clone beside the locked files
+     - 64ba795
+     - lane and top, four revisions
+     - SIGNOFF PASS at all eight configurations; every own check and proof passed, every fault caught; status 0 after 7,880 s; final DEFs equal the working builds'
+     - as the rows before (grade and revision 1.4)
+     - 0
+     - as the rows before
+     - 0
+     - 0
+     - as the runs before
+     - ``signoff_clean.rst``

@@ -186,8 +186,8 @@ counts 46,026 markers, which are its blockages lying over other nets' held
 wiring on V3 to M6 and are not faults of the layout. The final database's
 rule check reports 0 router markers. The held vias whose branches left stay
 as dead ends on legal M3 landings, on ``net219``, ``output_comp`` and
-``eco2_c0_hold``; a wiring check in the router, run by hand on the final DEF
-and not part of the make flow, found 0 opens and 13 dead ends, all of them
+``eco2_c0_hold``; a wiring check in the router on the final DEF, outside the
+make flow, found 0 opens and 13 dead ends, all of them
 there.
 
 Checks of the change
@@ -342,9 +342,9 @@ Not done, or open
 
 - The layout stage names the instances of release 1.3's netlist whose pins
   move; it serves that database only, and stops on any other.
-- The timing at the 30 changed D pins was read in a timing session run by
-  hand on the final database with its extraction, not by a make target. The
-  sign-off times every path of the lane at every corner.
+- The timing at the 30 changed D pins was read in a timing session outside
+  the make flow, on the final database with its extraction. The sign-off
+  times every path of the lane at every corner.
 - The dead-end stubs of held vias (13 in the router's wiring check, in three
   nets) stay in the layout.
 - The 1.064 GHz product has no spares, and true black is not planned for it.

@@ -298,3 +298,42 @@ builds: release 1.0's lane 78ae3b01 and top dd3e97e3, revision 1.1's lane
 of 41ca509). The generated tables of the run are committed after it.
 CI was not timed alone on release 1.3's commit.
 
+
+Release 1.4
+-----------
+
+Release 1.4 adds revision 1.4 of the 1.2 GHz grade (true black, a metal-only
+change on release 1.3's lane) to the releases before it. One ``make signoff
+SIGNOFF_FLAGS=--release`` ran from a clean clone of commit 64ba795, beside
+the locked files, with an empty build folder and the default
+``SIGNOFF_REVISIONS`` (1.0, 1.1, 1.3 and 1.4). It ended with status 0 after
+7,880 s (131 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS isc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS isc_lane_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS isc_lane_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   eco2-masks-fault: the comparison fails on a moved wire
+   SIGNOFF PASS isc_lane_1200mhz_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS isc_top_1200mhz_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   spare-fault: both checks fail on their spare lines without spare_i01
+   not drawn: none
+
+Every own check passed on each of the four revisions (flat timing, clock
+tree, bank paths, Vt mix, reset on the RTL and the netlists, scan shift of
+lane and top, bank latency), and each of their deliberate faults was caught
+(58 caught fault runs of the checks, the hand-off read-back, the abstract
+comparison and the tables, none missed). The proofs of the mutant survivors
+passed on the RTL of release 1.0, revision 1.1 and revision 1.4, each with
+its fault proofs. Revision 1.4's changed lane proved equal to its synthesis,
+its mask comparison and DRC window check passed, the spare checks passed at
+both levels of both grade revisions, the four hand-off sets passed their
+read-back, and the comparisons of set 1.3 with 1.1 and of 1.4 with 1.3
+passed. The final DEFs equal the working builds: release 1.0's lane 78ae3b01
+and top dd3e97e3, revision 1.1's lane 37cdfb35, release 1.3's lane 6c1556b6
+and top 772e41c2, and revision 1.4's lane 9746a503 (its top is release 1.3's).
+The run's generated tables are committed at 90104d9.

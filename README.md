@@ -23,6 +23,11 @@ must meet, [doc/verification.rst](doc/verification.rst) is the test plan, and
 
 ## Status
 
+Release 1.4 is commit 64ba795 (tag `v1.4`): releases 1.0 to 1.3 as before,
+and revision 1.4 of the 1.2 GHz grade below. One `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it gave `SIGNOFF PASS` at all
+eight configurations (section "Release 1.4" below).
+
 Release 1.3 is the 1.2 GHz grade's base with spare cells: the grade laid out
 again with 16 spare islands in the lane and 37 in the top's own area (464
 and 1,073 cells, about 2% of each routed level), so that a later fix can be
@@ -45,8 +50,8 @@ layout is release 1.3's byte for byte (record [runs/eco2.rst](runs/eco2.rst),
 picture below). Its patches of the RTL, model and testbench are in
 `eco/eco2/`. Both of its configurations (`isc_lane_1200mhz_eco2`,
 `isc_top_1200mhz_eco2`) give `SIGNOFF PASS` with `--record` in the working
-build (lane at c27529a, top at 30357bc), and every own check on its final
-netlists passes. Its release run is described below.
+build (lane at c27529a, top at 30357bc), every own check on its final
+netlists passes, and release 1.4's run signed it off.
 
 ![Revision 1.4's change on the lane: cells in grey, the spares used in red, the touched nets' wires after the change by layer (M2 blue, M3 green, M4 orange)](doc/images/isc_lane_1200mhz_eco2.png)
 
@@ -131,7 +136,7 @@ logic cell (28 um with every spare counted), because islands 00 to 02 gave
 theirs. The held upper vias whose branches left stay as dead-end stubs on
 short M3 landings (in three nets). The figures at revision 1.4's changed D
 pins (setup +29.0 ps at SS, hold +40.5 ps at FF) come from a timing session
-run by hand on the final database, not from a make target; the sign-off
+outside the make flow on the final database; the sign-off
 times every path. CI was not timed alone on revision 1.4's commits.
 
 Targets of the 1.2 GHz grade at 833 ps (the specification's, with the
@@ -260,6 +265,23 @@ into `doc/tables/<revision>/`.
 | `runs/` | the table of runs and their records |
 | `doc/` | the specification, floorplan note, integration notes, test plan and review table |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
+
+## Release 1.4
+
+Release 1.4 is commit 64ba795 (tag `v1.4`). One `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it, beside the locked files,
+with an empty build folder, gave `SIGNOFF PASS` at all eight configurations
+(`isc_lane` 29, `isc_top` 30, `isc_lane_eco1` 30, `isc_top_eco1` 31,
+`isc_lane_1200mhz` 29, `isc_top_1200mhz` 30, `isc_lane_1200mhz_eco2` 30,
+`isc_top_1200mhz_eco2` 31 passed). Every own check, proof and fault run
+passed on each of the four revisions, with revision 1.4's equivalence, mask
+comparison, DRC window check, spare check and hand-off comparison with
+release 1.3 among them. The final DEFs equal the working builds (release
+1.0, revision 1.1 and release 1.3 unchanged byte for byte; revision 1.4's
+lane 9746a503), and the call ended with status 0 after 7,880 s
+([runs/signoff_clean.rst](runs/signoff_clean.rst), "Release 1.4"). Its
+generated tables are committed at 90104d9; later commits are records and
+documents.
 
 ## Release 1.3
 
