@@ -137,7 +137,7 @@ theirs. The held upper vias whose branches left stay as dead-end stubs on
 short M3 landings (in three nets). The figures at revision 1.4's changed D
 pins (setup +29.0 ps at SS, hold +40.5 ps at FF) come from a timing session
 outside the make flow on the final database; the sign-off
-times every path. CI was not timed alone on revision 1.4's commits.
+times every path.
 
 Targets of the 1.2 GHz grade at 833 ps (the specification's, with the
 grade's limits), beside revision 1.1 at 940 ps. Release 1.2's column is its
@@ -217,7 +217,8 @@ through global route for the floorplan check. It leaves out the other layouts pa
 placement, the whole sign-off runs, the own checks on final data and the
 proofs, which `make signoff` runs. `.ci/run` alone, from a fresh clone of
 6626b59 with an empty home and build folder, took 9 min 58 s on 15 cores,
-and 12 min 22 s at 7948bfc (both passed). The
+12 min 22 s at 7948bfc, and 15 min 16 s at 90104d9 with revision 1.4's
+model tests and lane bench added (all passed). The
 lock checks need the locked files beside the checkout: in a clone away from
 them the grade's lock-only run judges nothing and fails.
 
