@@ -362,3 +362,14 @@ uncertainty unless the record says otherwise.
      - 0
      - as the runs before
      - ``signoff_clean.rst``
+   * - releases 1.0 to 1.4, how each was made and signed off, what stayed open, run and CI times
+     - f6c48e9, 9d98fd5, 6626b59, 0e7ea48, 64ba795
+     - lane and top, every revision
+     - release runs, SIGNOFF PASS at every configuration
+     - as the rows of each release run
+     - 0
+     - as the rows of each release run
+     - 0
+     - 0
+     - as the runs before
+     - ``releases.rst``
