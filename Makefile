@@ -12,7 +12,8 @@ include formal/formal.mk
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 ci-top signoff signoff-levels signoff-proofs
+.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power ci-top signoff \
+  signoff-levels signoff-proofs
 
 # the continuous-integration run: the README's test command
 ci: model-test bench ci-lane ci-top
@@ -21,9 +22,10 @@ model-test:
 	python3 -m pytest -q model/test_isc_ref.py
 
 # lock, design and bench of each level, mutants at the top, revision 1.1's lane with its model tests, and the
-# 1.2 GHz grade's lock, its lane's bench at 833 ps, its rates and its lane's floorplan check with the spares, and
-# revision 1.4's model tests and its lane's design and bench at 833 ps
-bench: bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2
+# 1.2 GHz grade's lock, its lane's bench at 833 ps, its rates and its lane's floorplan check with the spares,
+# revision 1.4's model tests and its lane's design and bench at 833 ps, and revision 1.5's model tests, lock, and its
+# lane's design and bench
+bench: bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power
 
 bench-top:
 	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
@@ -42,6 +44,10 @@ bench-grade: eco1-src
 
 bench-grade-eco2: eco2-model-test
 	$(SIGNOFF) run signoff/isc_lane_1200mhz_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_1200mhz_eco2
+
+bench-low-power: low-power-model-test
+	$(SIGNOFF) run signoff/isc_top_low_power.toml --only lock --out $(SIGNOFF_OUT)/ci_top_low_power
+	$(SIGNOFF) run signoff/isc_lane_low_power.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_low_power
 
 # the grade's sustained rate at 833 ps, the fabric at its bound of 8 cycles and at 9 (a measurement for chip integration)
 .PHONY: grade-rates
@@ -62,20 +68,23 @@ ci-top:
 # release 1.0's routed lane and 1.4 release 1.3's, which they then build without signing them)
 SIGNOFF_FLAGS ?=
 SIGNOFF_PROOF_JOBS ?= 3
-SIGNOFF_REVISIONS ?= 1.0 1.1 1.3 1.4
+SIGNOFF_REVISIONS ?= 1.0 1.1 1.3 1.4 1.5
 signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-proofs
 
-# revision 1.1's RTL is also the grade's, so its proofs serve both; revision 1.4 changes the RTL and runs them again
+# revision 1.1's RTL is also the grade's, so its proofs serve both; revisions 1.4 and 1.5 change the RTL and run
+# them again
 signoff-proofs:
-	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src)
+	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5),low-power-src)
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	$(if $(call signoff_has,1.1 1.3),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 \
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=1200mhz_eco2 \
+	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=low_power \
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	exit $$status
 
@@ -107,6 +116,14 @@ ifneq ($(call signoff_has,1.4),)
 	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz eco2-top-gds eco2-top-views
 	$(SIGNOFF) run signoff/isc_top_1200mhz_eco2.toml $(SIGNOFF_FLAGS)
 endif
+ifneq ($(call signoff_has,1.5),)
+	$(MAKE) --no-print-directory -j 1 eco1-src low-power-src
+	$(MAKE) --no-print-directory -j 1 GRADE=low_power lane-gds lane-views
+	$(SIGNOFF) run signoff/isc_lane_low_power.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 1 GRADE=low_power top-gds top-views
+	$(SIGNOFF) run signoff/isc_top_low_power.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 1 eco1-lane-gds eco1-lane-views eco1-top-gds power-baseline
+endif
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
@@ -115,12 +132,19 @@ endif
 	  CHECK_REVISION=1200mhz || status=1;) \
 	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
 	  CHECK_REVISION=1200mhz_eco2 || status=1;) \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
+	  CHECK_REVISION=low_power || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check spare-check spare-fault \
 	  || status=1;) \
 	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift \
 	  eco2-drc-windows || status=1;) \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k GRADE=low_power lane-check top-check || status=1;) \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k spare-check spare-fault SPARE_GRADE=low_power \
+	  SPARE_TABLES=build/spare_tables_low_power SPARE_FAULTS=build/spare_faults_low_power || status=1;) \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k power-tables power-breakdown-fault \
+	  power-estimate-compare || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
@@ -132,10 +156,16 @@ endif
 	  HANDOFF_COMPARE='1.1 1.3' || status=1;) \
 	$(if $(and $(call signoff_has,1.3),$(call signoff_has,1.4)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
 	  HANDOFF_COMPARE='1.3 1.4' || status=1;) \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare \
+	  HANDOFF_REVISION=1.5 HANDOFF_LEF_CANDIDATE=1.5 || status=1;) \
+	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.5)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.1 1.5' || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=eco1 || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz || status=1;) \
 	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz_eco2 \
+	  || status=1;) \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=low_power \
 	  || status=1;) \
 	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 grade-table || status=1;) \
 	exit $$status
@@ -148,3 +178,6 @@ include eco/eco1/layout.mk
 include eco/eco2/src.mk
 include scripts/spares.mk
 include eco/eco2/layout.mk
+include eco/low_power/src.mk
+include scripts/power.mk
+include scripts/power_estimate.mk

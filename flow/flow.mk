@@ -48,9 +48,12 @@ FORCE:
 
 # a speed grade of the same RTL (GRADE=1200mhz) builds in folders of its own, from its own design file and
 # constraints, and reads its folder of settings after each stage's own file of the same name; with no grade, the
-# release at 940 ps
+# release at 940 ps; the low-power base (GRADE=low_power) is built the same way at the product's own period, so it
+# keeps the release's constraints
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+SPEED_GRADES = 1200mhz
+GRADE_SDC_SUFFIX = $(if $(filter $(SPEED_GRADES),$(GRADE)),$(GRADE_SUFFIX))
 
 # lane partition
 LANE ?= build/isc_lane$(GRADE_SUFFIX)
@@ -60,13 +63,14 @@ ifndef LANE_RTL
 LANE_RTL := $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))'))
 endif
-LANE_SDC = constraints/isc_lane$(GRADE_SUFFIX).func.sdc
+LANE_SDC = constraints/isc_lane$(GRADE_SDC_SUFFIX).func.sdc
 LANE_GRADE_SETTINGS = $(if $(GRADE),$(LANE_FLOW)/settings/grade_$(GRADE))
 lane_grade = $(if $(GRADE),$(wildcard $(LANE_GRADE_SETTINGS)/$(1).env))
 LANE_MACRO_LEF = $(ASAP7)/lef/fakeram7_64x28.lef
 LANE_MACRO_LIB = $(ASAP7)/lib/NLDM/fakeram7_64x28.lib
 LANE_ENV = $(ASAP7_KIT_ENV) MACRO_LEFS='$(LANE_MACRO_LEF)' LIB_FILES='$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB)' \
-  DONT_USE_CELLS="$(ASAP7_DONT_USE) $$VT_DONT_USE" SDC_FILE=$(LANE_SDC) FLOW_DIR=$(LANE_FLOW) RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports
+  DONT_USE_CELLS="$(ASAP7_DONT_USE) $$VT_DONT_USE" SDC_FILE=$(LANE_SDC) FLOW_DIR=$(LANE_FLOW) RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports \
+  HOLD_REPAIR_TCL=$(PNR_HOLD_REPAIR)
 lane_settings = set -a && $(foreach file,$(1),. $(LANE_FLOW)/settings/$(file).env && \
   $(foreach grade,$(call lane_grade,$(file)),. $(grade) &&)) set +a
 LANE_VIEWS = $(LANE)/isc_lane.lef $(LANE)/isc_lane_ss.lib $(LANE)/isc_lane_tt.lib $(LANE)/isc_lane_ff.lib
@@ -117,7 +121,7 @@ $(LANE)/3_place.def $(LANE)/3_place.v: $(LANE)/3_place.odb
 
 $(LANE)/4_cts.stamp: $(LANE)/3_place.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/settings/clock.env $(call lane_grade,clock) \
-	  $(if $(GRADE),flow/lib/vt_swap.tcl))
+	  $(if $(GRADE),flow/lib/vt_swap.tcl) $(PNR_HOLD_REPAIR))
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	$(call run_stage,$(call lane_settings,design clock) && $(LANE_ENV) STAGE_INPUT=$(LANE)/3_place.odb \
@@ -125,13 +129,14 @@ $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	  $(PNR) $(LANE_FLOW)/clock.tcl,clock tree)
 
 # routing, repair and fill; behind the tree every stage times both corners with the port budgets on its mean arrival
-# a grade's threshold swap brings the fastest threshold, whose implant its own fillers continue
-LANE_FILLERS = $(ASAP7_FILLERS) $(if $(GRADE),FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL)
+# a speed grade's threshold swap brings the fastest threshold, whose implant its own fillers continue
+LANE_FILLERS = $(ASAP7_FILLERS) $(if $(filter $(SPEED_GRADES),$(GRADE)),FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL)
 LANE_ROUTED_ENV = $(LANE_ENV) FAST_LIB_FILES='$(call ASAP7_LIBS,FF) $(LANE_MACRO_LIB)' CLOCK_TREE_BUILT=1 \
   FILL_CELLS='$(LANE_FILLERS)' PHYSICAL_CELLS='TAPCELL_ASAP7_75t_R $(LANE_FILLERS)'
 
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/settings/route.env $(call lane_grade,route))
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/settings/route.env $(call lane_grade,route) \
+	  $(PNR_HOLD_REPAIR))
 
 $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
 	$(call run_stage,$(call lane_settings,design route) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/4_cts.odb \
@@ -156,12 +161,12 @@ $(LANE)/5_3_repair.odb: $(LANE)/5_3_repair.stamp
 LANE_ROUTED_ECO = $(LANE_FLOW)/eco/hold_margin.tcl
 
 $(LANE)/5_4_eco.stamp: $(LANE)/5_3_repair.odb FORCE
-	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/eco.tcl flow/lib/eco.tcl $(LANE_ROUTED_ECO) \
+	$(call stamp,$(NUM_CORES),$< $(LANE_SCRIPTS) $(LANE_FLOW)/eco.tcl flow/lib/eco.tcl $(LANE_ROUTED_ECO) $(PNR_ROUTED_HOLD) \
 	  $(LANE_FLOW)/settings/route.env $(call lane_grade,route) $(LANE_FLOW)/settings/eco.env $(call lane_grade,eco))
 
 $(LANE)/5_4_eco.odb: $(LANE)/5_4_eco.stamp
 	$(call run_stage,$(call lane_settings,design route eco) && $(LANE_ROUTED_ENV) STAGE_INPUT=$(LANE)/5_3_repair.odb \
-	  ECO_SCRIPT=$(LANE_ROUTED_ECO) ECO_NAME=5_4_eco timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(LANE_FLOW)/eco.tcl,routed change)
+	  ECO_SCRIPT=$(LANE_ROUTED_ECO) ROUTED_HOLD_TCL=$(PNR_ROUTED_HOLD) ECO_NAME=5_4_eco timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(LANE_FLOW)/eco.tcl,routed change)
 
 $(LANE)/6_final.stamp: $(LANE)/5_4_eco.odb FORCE
 	$(call stamp,$(NUM_CORES) $(if $(GRADE),$(LANE_FILLERS)),$< $(LANE_SCRIPTS) $(LANE_FLOW)/finish.tcl)

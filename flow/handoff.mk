@@ -1,6 +1,6 @@
 # the set handed to chip integration, gathered afresh from both levels' final layouts and views
 HANDOFF_REVISION ?= 1.1
-HANDOFF_REVISIONS = 1.0 1.1 1.3 1.4
+HANDOFF_REVISIONS = 1.0 1.1 1.3 1.4 1.5
 ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
 $(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
 endif
@@ -41,6 +41,16 @@ HANDOFF_LANE_1.4 = $(ECO2_LANE)
 HANDOFF_TOP_1.4 = build/isc_top_1200mhz
 HANDOFF_TOP_VIEWS_1.4 = $(ECO2_TOP)
 HANDOFF_FLOW_1.4 = GRADE=$(HANDOFF_GRADE_1.4) eco2-lane-gds eco2-lane-views eco2-top-gds eco2-top-views
+
+# revision 1.5, the 1.064 GHz product's low-power base, is laid out afresh at both levels with the release's
+# constraints, so it names no grade of constraints
+HANDOFF_NAME_1.5 = revision 1.5, the low-power base
+HANDOFF_GRADE_1.5 =
+HANDOFF_DIR_1.5 = build/handoff_1.5
+HANDOFF_LANE_1.5 = build/isc_lane_low_power
+HANDOFF_TOP_1.5 = build/isc_top_low_power
+HANDOFF_TOP_VIEWS_1.5 = build/isc_top_low_power
+HANDOFF_FLOW_1.5 = GRADE=low_power lane-gds lane-views top-gds top-views
 
 HANDOFF ?= $(HANDOFF_DIR_$(HANDOFF_REVISION))
 HANDOFF_LANE ?= $(HANDOFF_LANE_$(HANDOFF_REVISION))
@@ -188,6 +198,7 @@ HANDOFF_SHORT_1.0 = release
 HANDOFF_SHORT_1.1 = revision
 HANDOFF_SHORT_1.3 = base
 HANDOFF_SHORT_1.4 = change
+HANDOFF_SHORT_1.5 = low-power
 
 .PHONY: handoff-compare
 handoff-compare:

@@ -8,7 +8,7 @@ TOP_RTL := $(shell python3 -c 'import json, os; top = json.load(open("$(TOP_DESI
   lane = json.load(open("$(LANE_DESIGN)"))["files"]; \
   print(" ".join(f for f in top if f not in lane or os.path.basename(f) in "$(TOP_SHARED_RTL)".split()))')
 endif
-TOP_SDC = constraints/isc_top$(GRADE_SUFFIX).func.sdc
+TOP_SDC = constraints/isc_top$(GRADE_SDC_SUFFIX).func.sdc
 TOP_GRADE_SETTINGS = $(if $(GRADE),$(TOP_FLOW)/settings/grade_$(GRADE))
 top_grade = $(if $(GRADE),$(wildcard $(TOP_GRADE_SETTINGS)/$(1).env))
 TOP_BANK_LEF = $(ASAP7)/lef/fakeram_256x128.lef

@@ -1,11 +1,13 @@
 include = "signoff/isc_lane.limits.toml"
+name = "$run_name"
 design = "designs/isc_lane_$revision.json"
 patience = 2
 
-# revision 1.5 is a new base of the product at 940 ps; revision=eco1 measures revision 1.1's layout with the same
-# settings, as the power baseline
+# revision 1.5 is a new base of the product at 940 ps; revision=eco1 with run_name=isc_lane_power_baseline
+# measures revision 1.1's layout with the same settings, as the power baseline, under its own record
 [vars]
 revision = "low_power"
+run_name = "isc_lane_low_power"
 
 [files]
 synth = "build/isc_lane_$revision/1_synth.v"

@@ -9,7 +9,12 @@ report_stage 5_1_grt_before_repair
 # repair on the global routes, then route the changed nets again
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+if {![info exists ::env(HOLD_MISSED_ONLY)]} {
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+} else {
+  set hold_margin $::env(ROUTE_HOLD_MARGIN)
+  source $::env(HOLD_REPAIR_TCL)
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -10,12 +10,16 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 
 # the banks' clock pins come off the net and are hung on the register tree once it is built, so that the
-# tree builder does not give them a tree of their own
+# tree builder does not give them a tree of their own; a bank whose clock is gated is hung by its gate's clock pin
 set bank_pins {}
+set bank_gates {}
 foreach bank [banks_in_order] {
-  set pin [$bank findITerm clk]
+  set pin [bank_clock_pin $bank]
+  if {[$pin getInst] ne $bank} {
+    lappend bank_gates [$pin getInst]
+  }
   $pin disconnect
-  lappend bank_pins $pin
+  lappend bank_pins [list [$bank getName] $pin]
 }
 
 # the trunk follows the soft blockages that the floorplan left: along the south margin to the foot of the column,
@@ -106,7 +110,7 @@ foreach inst [clock_tree_cells] {
 # the quadrants' register trees below the taps, gated branches included
 set gated {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $bank_gates} {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -120,9 +124,9 @@ foreach nets [list $gated [lmap net $taps {$net getName}]] {
 unset_timing_derate
 estimate_parasitics -placement
 set banks {}
-foreach pin $bank_pins {
+foreach entry $bank_pins {
+  lassign $entry bank pin
   lassign [pin_centre $pin] x y
-  set bank [[$pin getInst] getName]
   clock_buffer ${bank}_clock $::env(CLOCK_BANK_BUFFER) "" [list $x $y] [list $pin]
   lappend banks ${bank}_clock
 }

@@ -447,6 +447,25 @@ proc quadrant_units {tap} {
   return $units
 }
 
+# the pin by which a bank is hung on the tree: its macro's clock pin, or the clock pin of the gate in front of it,
+# which then moves beside the macro's pin
+proc bank_clock_pin {bank} {
+  set pin [$bank findITerm clk]
+  set gate [net_driver [$pin getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    return $pin
+  }
+  lassign [pin_centre $pin] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # the macro's clock pin is a 25 fF load, on which the wrapper's smallest gate takes 190 ps at SS
+  if {[info exists ::env(CLOCK_BANK_GATE)]} {
+    $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_BANK_GATE)]
+  }
+  return [$gate findITerm CLK]
+}
+
 proc net_driver_name {net} {
   return [[net_driver $net] getName]
 }
@@ -459,6 +478,9 @@ proc hang_bank {driver tap target} {
     if {[$iterm isInputSignal]} {
       set pin $iterm
     }
+  }
+  if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    set pin [lindex [tree_walk [[[$pin getInst] findITerm GCLK] getNet]] 0 0]
   }
   lassign [pin_centre $pin] x y
   set feeds {}
