@@ -13,7 +13,9 @@ by the runs and checks that they name. Rows G1 to G4 come from reading the
 plan of the 1.2 GHz grade against its budgets, before its limits were set.
 Rows E1 to E4 come from reading the plan of release 1.3 (the grade's base with
 spare cells) and revision 1.4 (true black, a metal-only change on it) against
-the requirements and the budgets, before the work began. Each row gives the failing
+the requirements and the budgets, before the work began. Rows P1 to P5 come
+from reading the plan of revision 1.5 (the 1.064 GHz product's base laid out
+again for power) in the same way. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the test or run that
 covers it. A row whose test or run does not exist yet says so.
 
@@ -359,3 +361,46 @@ covers it. A row whose test or run does not exist yet says so.
      - The frozen check of revision 1.4's lane (``layers`` holding V3 to V6)
        and ``make eco2-masks``: M1 to M3, V1 and V2 change, nothing above
        (*Engineering change 2*)
+   * - P1
+     - Gating memory accesses saves nothing: each SRAM's Liberty view charges
+       its clock pin on every edge whatever the enable does, and the wrappers
+       already enable only on access.
+     - high
+     - Each macro's clock is gated in its wrapper by the access enable, which
+       leaves a register a cycle ahead of the macro's edge, with the scan
+       enable on the gate's test input. At the top the gate is sized for the
+       macro's 25 fF clock pin.
+     - The power breakdown before and after (*Power recovery of the 1.064 GHz
+       product*), and the bank path and bank latency checks on revision 1.5's
+       final netlists
+   * - P2
+     - The cell levers alone stop well short of the 15 mW needed: the stages
+       are already gated, and the hold cells are worth about 1.3 mW.
+     - high
+     - Memory clock gating comes first, and each lever's bound is summed
+       against the saving needed before the first layout.
+     - The plan's sum in *Power recovery of the 1.064 GHz product*
+   * - P3
+     - The lane and the top are measured over different windows (the lane over
+       its whole run), so savings in idle cycles are over-credited.
+     - medium
+     - The lane's configuration takes the top's frames window, revision 1.1 is
+       measured again the same way as the baseline, and each lever's saving
+       is split into busy and idle cycles.
+     - ``make power-baseline`` (152.6 mW against 150.0 mW over the old
+       windows)
+   * - P4
+     - The tree, skew, sizing, hold and gate levers share one small margin
+       (68 ps of insertion, 27.5 ps of setup above the floor, 3.3 ps of hold).
+     - medium
+     - The margins are shared out in the plan, the skew is kept where paths are
+       critical, and those levers are judged together with hold cells counted.
+     - Flat timing, clock tree and hold cell counts of each layout in *Power
+       recovery of the 1.064 GHz product*
+   * - P5
+     - The flow's estimate reads Liberty only and misses the 27.2 mW of macro
+       constants.
+     - low
+     - The estimate adds the locked macro constants as lines of their own.
+     - ``make power-estimate-compare``: revision 1.5's final lane measured by
+       the flow and by the sign-off

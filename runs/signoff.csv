@@ -71,6 +71,42 @@ isc_lane_eco1,setup_slack_ns,0.037896
 isc_lane_eco1,synth_cells,18686
 isc_lane_eco1,timed_endpoints,14366
 isc_lane_eco1,wire_length_um,86331.7
+isc_lane_low_power,bench_back_to_back_pixels_per_offered_cycle,4
+isc_lane_low_power,bench_cycles,45581
+isc_lane_low_power,bench_frames_end_ns,42470.1
+isc_lane_low_power,bench_frames_start_ns,2722.2
+isc_lane_low_power,bench_pause_pixels_per_offered_cycle,4
+isc_lane_low_power,bench_pixels_per_offered_cycle,4
+isc_lane_low_power,cell_area_um2,3270.69
+isc_lane_low_power,core_area_um2,6562.63
+isc_lane_low_power,die_area_um2,6748.21
+isc_lane_low_power,excepted_endpoints,0
+isc_lane_low_power,exceptions,2
+isc_lane_low_power,hold_slack_ns,0.007612
+isc_lane_low_power,period_ns,0.94
+isc_lane_low_power,power_mw,19.3598
+isc_lane_low_power,setup_slack_ns,0.036256
+isc_lane_low_power,synth_cells,18964
+isc_lane_low_power,timed_endpoints,14406
+isc_lane_low_power,wire_length_um,85254.1
+isc_lane_power_baseline,bench_back_to_back_pixels_per_offered_cycle,4
+isc_lane_power_baseline,bench_cycles,45581
+isc_lane_power_baseline,bench_frames_end_ns,42470.1
+isc_lane_power_baseline,bench_frames_start_ns,2722.2
+isc_lane_power_baseline,bench_pause_pixels_per_offered_cycle,4
+isc_lane_power_baseline,bench_pixels_per_offered_cycle,4
+isc_lane_power_baseline,cell_area_um2,3293.65
+isc_lane_power_baseline,core_area_um2,6562.63
+isc_lane_power_baseline,die_area_um2,6748.21
+isc_lane_power_baseline,excepted_endpoints,0
+isc_lane_power_baseline,exceptions,2
+isc_lane_power_baseline,hold_slack_ns,0.010015
+isc_lane_power_baseline,period_ns,0.94
+isc_lane_power_baseline,power_mw,20.3953
+isc_lane_power_baseline,setup_slack_ns,0.037896
+isc_lane_power_baseline,synth_cells,18686
+isc_lane_power_baseline,timed_endpoints,14366
+isc_lane_power_baseline,wire_length_um,86331.7
 isc_top,bench_back_to_back_pixels_per_offered_cycle,4
 isc_top,bench_cycles,45581
 isc_top,bench_frames_end_ns,42470.1
