@@ -143,7 +143,7 @@ endif
 	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k GRADE=low_power lane-check top-check || status=1;) \
 	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k spare-check spare-fault SPARE_GRADE=low_power \
 	  SPARE_TABLES=build/spare_tables_low_power SPARE_FAULTS=build/spare_faults_low_power || status=1;) \
-	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k power-tables power-breakdown-fault \
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k power-tables power-breakdown-fault power-cycles \
 	  power-estimate-compare || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
@@ -181,3 +181,4 @@ include eco/eco2/layout.mk
 include eco/low_power/src.mk
 include scripts/power.mk
 include scripts/power_estimate.mk
+include scripts/power_cycles.mk
