@@ -117,8 +117,10 @@ $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 	$(call run_stage,$(TOP_ROUTE_SETTINGS) && $(TOP_ROUTED_ENV) STAGE_INPUT=$(TOP)/5_2_grt.odb \
 	  ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR) timeout $$DETAILED_ROUTE_TIME_LIMIT $(PNR) $(TOP_FLOW)/route.tcl,detailed route)
 
-# engineering changes on the routed top that the flow keeps, in order
-TOP_ROUTED_ECO = $(TOP_FLOW)/eco/clock_trim.tcl $(if $(GRADE),$(TOP_FLOW)/eco/branch_hold.tcl) $(PNR_ROUTED_HOLD)
+# engineering changes on the routed top that the flow keeps, in order; the low-power base also repairs the scan
+# enable's tree, which the release's and the grade's layouts did not need
+TOP_ROUTED_ECO = $(TOP_FLOW)/eco/clock_trim.tcl $(if $(GRADE),$(TOP_FLOW)/eco/branch_hold.tcl) \
+  $(if $(filter low_power,$(GRADE)),$(TOP_FLOW)/eco/scan_enable_slew.tcl) $(PNR_ROUTED_HOLD)
 
 $(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb FORCE
 	$(call stamp,$(NUM_CORES),$< $(TOP_SCRIPTS) $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/eco.tcl flow/lib/eco.tcl $(TOP_ROUTED_ECO) \

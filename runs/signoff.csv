@@ -183,3 +183,22 @@ isc_top_eco1,setup_slack_ns,0.051711
 isc_top_eco1,synth_cells,31888
 isc_top_eco1,timed_endpoints,56708
 isc_top_eco1,wire_length_um,679695
+isc_top_low_power,bench_back_to_back_pixels_per_offered_cycle,4
+isc_top_low_power,bench_cycles,45581
+isc_top_low_power,bench_frames_end_ns,42470.1
+isc_top_low_power,bench_frames_start_ns,2722.2
+isc_top_low_power,bench_pause_pixels_per_offered_cycle,4
+isc_top_low_power,bench_pixels_per_offered_cycle,4
+isc_top_low_power,cell_area_um2,9275.81
+isc_top_low_power,core_area_um2,44700.1
+isc_top_low_power,die_area_um2,61602.2
+isc_top_low_power,excepted_endpoints,0
+isc_top_low_power,exceptions,2
+isc_top_low_power,hold_slack_ns,0.001597
+isc_top_low_power,period_ns,0.94
+isc_top_low_power,pixel_rate_gpixel_s,4.25532
+isc_top_low_power,power_mw,136.686
+isc_top_low_power,setup_slack_ns,0.063256
+isc_top_low_power,synth_cells,31655
+isc_top_low_power,timed_endpoints,56820
+isc_top_low_power,wire_length_um,704887

@@ -292,6 +292,9 @@ proc pad_to {entry sinks target tolerance cells} {
         set best $cell
         set best_error $error
       }
+      # with CLOCK_PAD_FIRST_FIT the list runs from the cell that draws least, and the first one that lands within
+      # the tolerance is taken, where the closest landing often took the largest cell
+      if {[info exists ::env(CLOCK_PAD_FIRST_FIT)] && $best eq $cell && $error <= $tolerance} break
     }
     if {$best eq ""} break
     set name [get_full_name [pad_clock $entry $best]]
