@@ -19,6 +19,7 @@ def read_estimate(path):
             rows = list(csv.DictReader(handle, delimiter="\t"))
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
+    # the total line already holds the macro constants; the macro line holds Liberty's part alone
     lines = {row["line"]: row for row in rows}
     for name in ("total", "sequential", "combinational", "clock", "macro"):
         if name not in lines:
@@ -27,7 +28,7 @@ def read_estimate(path):
         constants = sum(float(row["total_mw"]) for name, row in lines.items() if name.startswith("macro_constant_"))
         total = lines["total"]
         estimate = {
-            "total": float(total["total_mw"]) + constants,
+            "total": float(total["total_mw"]),
             "internal": float(total["internal_mw"]),
             "switching": float(total["switching_mw"]),
             "leakage": float(total["leakage_mw"]),
