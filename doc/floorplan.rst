@@ -550,6 +550,57 @@ AND4, NAND2, NAND3 and OAI21 lie up to 42.2 to 43.9 um from the farthest
 logic cell, so a later change near the predistortion reaches one island
 further for those types.
 
+The low-power base
+~~~~~~~~~~~~~~~~~~
+
+Revision 1.5 lays the 1.064 GHz product out again for power, at 940 ps with
+release 1.0's constraints, as a setting of the same flow (``GRADE=low_power``)
+in release 1.0's core, die and pins. Its RTL differs from revision 1.1's only
+in the two SRAM wrappers, each of which now passes the clock to its macro
+through the clock gate wrapper, enabled by the registered access enable and
+opened by ``scan_en`` (*Power recovery of the 1.064 GHz product*, in runs/).
+
+Each macro's clock pin is a 25 fF load. In the lane the tree builder puts a
+buffer behind each table's gate, which then sits in its gated branch like any
+other. At the top the banks stay off the tree builder's nets, as in the
+release, and each bank's gate moves beside its macro's clock pin, is sized to
+ICGx8DC (44 ps at SS, where the wrapper's ICGx1 took 190 ps) and hangs on the
+register tree by the bank's own driver.
+
+The lane's tree builds leaves of up to 40 sinks within 40 um from the
+release's buffers, and its hold repair, after the tree, after the global
+route and in the routed change, pads only the ends that miss the margin. The
+top's balance takes its delay cells from the one that draws least, the first
+that lands within the tolerance. The top's routed change also repairs the
+scan enable's tree with its functional case analysis taken off, since under
+that case the flow's timing does not see the slew of the tree.
+
+The base carries spares in the same mix as release 1.3's. In this smaller
+netlist 2.3% of the cells over 2 um tiles gave the lane 15 islands and
+29.8 um of reach, so the lane takes 2.5% over 3 um tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+     - Share of the routed cell area
+     - Reach (limit)
+   * - lane
+     - 17
+     - 493
+     - 1.71%
+     - 26.9 um (28 um)
+   * - top
+     - 38
+     - 1,102
+     - 1.34%
+     - 38.2 um (45 um)
+
+The floorplan checks hold this base's island counts, 17 and 38, so that
+``make spare-fault`` fails on either level without one island.
+
 Hold at the pixel input
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -567,10 +618,11 @@ hold path nearest the gate whose setup slack at SS is at least 60 ps.
 Tables of the shipped revisions
 -------------------------------
 
-The tables above are release 1.0's. Revision 1.1 at 940 ps and the 1.2 GHz
-grade at 833 ps have their own, written by ``make doc-tables
-CHECK_REVISION=eco1`` and ``CHECK_REVISION=1200mhz`` into
-``doc/tables/eco1/`` and ``doc/tables/1200mhz/``. The grade's lane budgets
+The tables above are release 1.0's. Revision 1.1 at 940 ps, the 1.2 GHz
+grade at 833 ps and revision 1.5 at 940 ps have their own, written by ``make
+doc-tables CHECK_REVISION=eco1``, ``CHECK_REVISION=1200mhz`` and
+``CHECK_REVISION=low_power`` into ``doc/tables/eco1/``,
+``doc/tables/1200mhz/`` and ``doc/tables/low_power/``. The grade's lane budgets
 are 50% of 833 ps. Each set comes from the last release run (a clean clone,
 ``make signoff SIGNOFF_FLAGS=--release``), whose commit and layouts each
 table's header names.
@@ -631,6 +683,23 @@ tables and cases changed.
 .. include:: tables/1200mhz_eco2/clock_tree.rst
 
 .. include:: tables/1200mhz_eco2/supply.rst
+
+Revision 1.5, the low-power base at 940 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/low_power/lane_budgets.rst
+
+.. include:: tables/low_power/lane_boundary_setup.rst
+
+.. include:: tables/low_power/lane_boundary_hold.rst
+
+.. include:: tables/low_power/bank_paths_func.rst
+
+.. include:: tables/low_power/bank_paths_shift.rst
+
+.. include:: tables/low_power/clock_tree.rst
+
+.. include:: tables/low_power/supply.rst
 
 Generated tables
 ----------------

@@ -14,8 +14,9 @@ name their run in the text.
 Hand-off views
 --------------
 
-The current set at 1.064 GHz is revision 1.1, and the 1.2 GHz grade of
-revision 1.1 has its own set (see below). Revision 1.1 changes the lane alone, whose
+The current set at 1.064 GHz is revision 1.1, the product's next base is
+revision 1.5, and the 1.2 GHz grade of revision 1.1 has its own set (see
+below). Revision 1.1 changes the lane alone, whose
 predistortion rounds its correction to the nearest code instead of flooring
 it, and it keeps the interface of release 1.0. ``make handoff`` builds the
 set of revision 1.1 into ``build/handoff/``, and ``make handoff
@@ -188,6 +189,43 @@ come from the grade's bench at ``+period_ns=0.833`` (``make grade-rates``).
 .. include:: tables/1200mhz/port_slack.rst
 
 .. include:: tables/1200mhz/supply.rst
+
+Revision 1.5 against revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.5 is the 1.064 GHz product's next base: revision 1.1's function at
+940 ps, laid out again at both levels for power, with spare cells. Each SRAM
+macro's clock now passes through a clock gate in its wrapper, enabled by the
+access enable, and the engine draws 136.7 mW on the workload at TT against
+revision 1.1's 152.6 mW over the same window. ``make handoff
+HANDOFF_REVISION=1.5`` builds its set into ``build/handoff_1.5/``, and
+``make handoff-compare HANDOFF_COMPARE='1.1 1.5'`` writes the tables below.
+
+The abstracts of both levels are revision 1.1's byte for byte, so the chip
+floorplan, its routing to the engine and the pins stay. Every other file
+differs, since both levels were placed and routed again: chip integration
+takes the new GDS, netlists, parasitics, timing views and resolved
+constraints. The clock gates add no port. They are cells inside the levels
+(the ``u_ram_gate`` of each wrapper), which chip integration sees only
+through the clock arcs and latencies of the timing views and in the
+netlists, where scan shift passes the clock through them. Their tables'
+indices moved with the new layouts, so the Liberty comparison compares
+values at other loads and slews, and its largest changes (at the top's
+output pins, at 369 fF) lie far above the 5 fF that the specification gives.
+
+.. include:: tables/handoff_1.5_files.rst
+
+.. include:: tables/handoff_1.5_lef.rst
+
+.. include:: tables/handoff_1.5_liberty.rst
+
+The port budgets, the clock period and the supply limits are revision 1.1's.
+The neighbours' interface registers must see the clock at the reference
+latency of revision 1.5's own table, since its tree was built again.
+
+.. include:: tables/low_power/port_clock.rst
+
+.. include:: tables/low_power/supply.rst
 
 Clock
 -----

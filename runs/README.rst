@@ -373,3 +373,36 @@ uncertainty unless the record says otherwise.
      - 0
      - as the runs before
      - ``releases.rst``
+   * - revision 1.1's final layouts measured with revision 1.5's power settings (``make power-baseline``)
+     - 5194bdd
+     - lane and top, revision 1.1
+     - lane SIGNOFF PASS as ``isc_lane_power_baseline`` (20.395 mW over the frames window); top power check alone, 152.60 mW
+     - +37.9 lane
+     - 0
+     - +10.0 lane
+     - 0
+     - 0
+     - lane 3,293.7
+     - ``power.rst``
+   * - revision 1.5 lane layouts 1, A to D, E to G (tree cells, clusters, slew aim, leaf cell, spares) and top layouts 1 to 7 (bank gate size, clusters, delay cells, scan enable tree)
+     - 5194bdd to 3c6eaf0
+     - lane and top, revision 1.5
+     - estimate or sign-off power check alone; top 1 failed at 600 ps of insertion (ICGx1 bank gates)
+     - +24.1 to +37.1 lane, +17.3 to +64.6 top (flow)
+     - 0
+     - +6.1 top (flow)
+     - 0
+     - 0
+     - -
+     - ``power.rst``
+   * - revision 1.5, both configurations with ``--record``
+     - 734fc02 (lane), 3c6eaf0 (top)
+     - lane and top, revision 1.5
+     - SIGNOFF PASS at both; power 136.69 mW (goal at most 137.3), lane 19.36 mW
+     - +36.3 lane, +63.3 top, +36.2 flat
+     - 0
+     - +7.6 lane, +1.6 top, +1.2 flat (FF)
+     - 0
+     - 0
+     - lane 3,270.7, top 9,275.8 cells
+     - ``power.rst``
