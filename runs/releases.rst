@@ -394,7 +394,8 @@ CI alone
 ``make ci`` runs the reference model's self-tests, the sign-off command's
 lock, design, bench, coverage and mutant checks, revision 1.1's model tests
 and its lane's lock, design and bench, revision 1.4's model tests and its
-lane's lock, design and bench at 833 ps, the lane's flow through placement
+lane's lock, design and bench at 833 ps, revision 1.5's model tests, its
+top's lock and its lane's lock, design and bench, the lane's flow through placement
 with its floorplan check, equivalence of the placed lane with the RTL and
 the early sign-off of its constraints, and the early sign-off of the top's
 constraints on its placed netlist. It also checks the 1.2 GHz grade's lock,
@@ -427,6 +428,9 @@ nothing and fails.
    * - 90104d9
      - 15 min 16 s
      - revision 1.4's model tests and lane bench added
+   * - e72da95
+     - 11 min 22 s
+     - revision 1.5's model tests, lock and lane bench added; nothing else ran on the machine
 
 Run times
 ---------
