@@ -406,3 +406,14 @@ uncertainty unless the record says otherwise.
      - 0
      - lane 3,270.7, top 9,275.8 cells
      - ``power.rst``
+   * - whole ``make signoff`` with ``--release``, release 1.5, clean clone beside the locked files
+     - 3324cab
+     - lane and top, five revisions
+     - SIGNOFF PASS at all ten configurations and the power baseline; every own check and proof passed, every fault caught; status 0 after 11,712 s; final DEFs equal the working builds'
+     - as the rows before (revision 1.5)
+     - 0
+     - as the rows before
+     - 0
+     - 0
+     - as the runs before
+     - ``releases.rst``

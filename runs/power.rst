@@ -224,7 +224,11 @@ Both configurations give ``SIGNOFF PASS`` with ``--record``, mutants and
 coverage included on the patched sources (lane at 734fc02, top at 3c6eaf0).
 The draws leave revision 1.1's survivors (lane 17 and 100, top 11, 95, 96 and
 102), and the proofs of those survivors and their fault proofs pass on
-revision 1.5's RTL (``make own-proofs CHECK_REVISION=low_power``).
+revision 1.5's RTL (``make own-proofs CHECK_REVISION=low_power``). The
+release run of 3324cab (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone, status 0 after 11,712 s) rebuilt the same final DEFs (lane 68f130db,
+top 12bcd753), ran the power baseline, the tables and every check again, and
+gave ``SIGNOFF PASS`` at all ten configurations.
 
 .. list-table::
    :header-rows: 1

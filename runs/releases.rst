@@ -381,6 +381,47 @@ Open at release 1.4:
   +40.5 ps at FF) come from a timing session outside the make flow on the
   final database. The sign-off times every path.
 
+Release 1.5
+-----------
+
+Revision 1.5 is the 1.064 GHz product's next base: revision 1.1's function
+laid out again at both levels at 940 ps for power, with each SRAM macro's
+clock gated in its wrapper and with spare cells (record "Power recovery of
+the 1.064 GHz product"). On the workload at TT it draws 136.69 mW against
+revision 1.1's 152.60 mW measured with the same settings, within its goal of
+137.3 mW. Its RTL patch is ``eco/low_power/rtl.patch``, applied by ``make
+low-power-src`` to a copy of revision 1.1's sources; the flow is the setting
+``GRADE=low_power``. Both configurations (``isc_lane_low_power``,
+``isc_top_low_power``) give ``SIGNOFF PASS`` with ``--record`` in the working
+build (lane at 734fc02, top at 3c6eaf0), and revision 1.5's figures in the
+table "Targets and results" come from these runs and the own checks at
+9544015.
+
+.. image:: ../doc/images/isc_top_low_power.png
+   :alt: Revision 1.5's routed top
+
+Release 1.5 is commit 3324cab. One ``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone of it, beside the locked files, with an empty build folder
+and four proof jobs, gave ``SIGNOFF PASS`` at all ten configurations:
+
+.. code-block:: text
+
+   isc_lane 29 passed, isc_top 30, isc_lane_eco1 30, isc_top_eco1 31,
+   isc_lane_1200mhz 29, isc_top_1200mhz 30,
+   isc_lane_1200mhz_eco2 30, isc_top_1200mhz_eco2 31,
+   isc_lane_low_power 29, isc_top_low_power 30
+
+It also signed off revision 1.1's lane again as the power baseline
+(``isc_lane_power_baseline``, 29 passed). Every own check, proof and fault
+run passed on each of the five revisions, with revision 1.5's power tables,
+cycle counts, estimate comparison, spare checks and hand-off comparison with
+revision 1.1 among them. The final DEFs equal the working builds: release
+1.0 (lane 78ae3b01, top dd3e97e3), revision 1.1 (lane 37cdfb35), release 1.3
+(lane 6c1556b6, top 772e41c2) and revision 1.4 (lane 9746a503) byte for byte
+as before, and revision 1.5's lane 68f130db and top 12bcd753.
+
+The call ended with status 0 after 11,712 s (3 h 15 min).
+
 Open in every release
 ---------------------
 
@@ -483,3 +524,8 @@ Run times
      - 64ba795
      - 8
      - 0, 7,880 s
+   * - 1.5
+     - release run, clean clone beside the locked files, four proof jobs
+     - 3324cab
+     - 10, and the power baseline
+     - 0, 11,712 s

@@ -29,7 +29,7 @@ tables compare 1.1 with 1.0, 1.3 with 1.1, 1.4 with 1.3 and 1.5 with 1.1.
 | 1.2 | 1.2 GHz grade of 1.1 | 6626b59 (`v1.2`) | closed | release run at 6626b59 |
 | 1.3 | 1.2 with spare cells | 0e7ea48 (`v1.3`) | closed | working build at 41ca509 |
 | 1.4 | true black, metal-only on 1.3's lane | 64ba795 (`v1.4`) | closed | lane at c27529a, top and own checks at 30357bc |
-| 1.5 | the 940 ps product laid out again for power, SRAM clocks gated, spares | (release run pending) | signed off at both levels, release run pending | lane at 734fc02, top at 3c6eaf0, own checks and tables at 9544015 |
+| 1.5 | the 940 ps product laid out again for power, SRAM clocks gated, spares | 3324cab | closed | lane at 734fc02, top at 3c6eaf0, own checks and tables at 9544015; release run at 3324cab |
 
 A revision is closed when its release run gave `SIGNOFF PASS` at every
 configuration. `make` on main builds revisions 1.0, 1.1, 1.3, 1.4 and 1.5, and
