@@ -12,8 +12,8 @@ include formal/formal.mk
 SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power ci-top signoff \
-  signoff-levels signoff-proofs
+.PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power \
+  bench-low-power-eco2 ci-top signoff signoff-levels signoff-proofs
 
 # the continuous-integration run: the README's test command
 ci: model-test bench ci-lane ci-top
@@ -23,9 +23,9 @@ model-test:
 
 # lock, design and bench of each level, mutants at the top, revision 1.1's lane with its model tests, and the
 # 1.2 GHz grade's lock, its lane's bench at 833 ps, its rates and its lane's floorplan check with the spares,
-# revision 1.4's model tests and its lane's design and bench at 833 ps, and revision 1.5's model tests, lock, and its
-# lane's design and bench
-bench: bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power
+# revision 1.4's model tests and its lane's design and bench at 833 ps, and the model tests, lock, and lane's design
+# and bench of revisions 1.5 and 1.6
+bench: bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power bench-low-power-eco2
 
 bench-top:
 	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
@@ -48,6 +48,10 @@ bench-grade-eco2: eco2-model-test
 bench-low-power: low-power-model-test
 	$(SIGNOFF) run signoff/isc_top_low_power.toml --only lock --out $(SIGNOFF_OUT)/ci_top_low_power
 	$(SIGNOFF) run signoff/isc_lane_low_power.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_low_power
+
+bench-low-power-eco2: low-power-eco2-model-test
+	$(SIGNOFF) run signoff/isc_top_low_power_eco2.toml --only lock --out $(SIGNOFF_OUT)/ci_top_low_power_eco2
+	$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_low_power_eco2
 
 # the grade's sustained rate at 833 ps, the fabric at its bound of 8 cycles and at 9 (a measurement for chip integration)
 .PHONY: grade-rates
@@ -179,6 +183,7 @@ include eco/eco2/src.mk
 include scripts/spares.mk
 include eco/eco2/layout.mk
 include eco/low_power/src.mk
+include eco/low_power/eco2_src.mk
 include scripts/power.mk
 include scripts/power_estimate.mk
 include scripts/power_cycles.mk
