@@ -1,6 +1,178 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_LIB)/cone_eco.tcl
 
+set block [ord::get_db_block]
+
+proc signal_iterms {inst io} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $io} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]]}
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc result_register {color bit} {
+  set name "u_predistort.g_color\[$color\].result_q\[$bit\]\$_DFF_P_"
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name"
+  }
+  return $inst
+}
+
+# the logic cells in the fan-in of a color's ten result registers, up to registers and ports
+proc result_cone {color} {
+  set cone [dict create]
+  set stack {}
+  for {set bit 0} {$bit < 10} {incr bit} {
+    lappend stack [[[result_register $color $bit] findITerm D] getNet]
+  }
+  set seen [dict create]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[is_register $inst]} continue
+    dict set cone [$inst getName] 1
+    foreach iterm [signal_iterms $inst INPUT] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend stack [$iterm getNet]
+      }
+    }
+  }
+  return $cone
+}
+
+# the registers that a cell's output reaches through logic
+proc reached_registers {inst} {
+  set reached [dict create]
+  set stack [list $inst]
+  set seen [dict create]
+  while {[llength $stack]} {
+    set cell [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$cell getName]]} continue
+    dict set seen [$cell getName] 1
+    foreach output [signal_iterms $cell OUTPUT] {
+      set net [$output getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} {
+        dict set reached "port [[lindex [$net getBTerms] 0] getName]" 1
+      }
+      foreach load [input_iterms $net] {
+        set other [$load getInst]
+        if {[is_register $other]} {
+          dict set reached "[$other getName]/[[$load getMTerm] getName]" 1
+        } else {
+          lappend stack $other
+        }
+      }
+    }
+  }
+  return [dict keys $reached]
+}
+
+if {[info exists ::env(ECO_MOVES)]} {
+  source $::env(ECO_MOVES)
+} else {
+  # the select's tree from the register's QN through buffers and inverters; each pin that it drives in one color's
+  # cone moves to that color's new select, of the pin's own polarity
+  set select [[ord::get_db_block] findInst "u_control.g_stage\[13\].pixel\[15\]\$_DFF_P_"]
+  if {$select eq "NULL"} {
+    error "eco: no select register"
+  }
+  set cones {}
+  foreach color {0 1 2} {
+    lappend cones [result_cone $color]
+  }
+  set output_comp ""
+  set found {}
+  set queue [list [list [[$select findITerm QN] getNet] 1]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {!$inverted && $output_comp eq ""} {
+      set driver [net_driver $net]
+      set output_comp [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    }
+    foreach load [input_iterms $net] {
+      set inst [$load getInst]
+      set colors {}
+      foreach color {0 1 2} {
+        if {[dict exists [lindex $cones $color] [$inst getName]]} {
+          lappend colors $color
+        }
+      }
+      if {[is_repeater $inst] && ![is_register $inst]} {
+        set output [lindex [signal_iterms $inst OUTPUT] 0]
+        set flip [string match INV* [[$inst getMaster] getName]]
+        lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
+      } elseif {[llength $colors] > 1} {
+        error "eco: [$inst getName] serves colors $colors"
+      } elseif {[llength $colors] == 1} {
+        set driver [net_driver $net]
+        lappend found [list [lindex $colors 0] $inverted [$inst getName] [[$load getMTerm] getName] \
+          [list [[$driver getInst] getName] [[$driver getMTerm] getName]]]
+      }
+    }
+  }
+  if {$output_comp eq ""} {
+    error "eco: the select has no true polarity"
+  }
+  set moves {}
+  foreach color {0 1 2} {
+    foreach inverted {1 0} {
+      foreach entry [lsort -dictionary -index 2 [lsort -dictionary -index 3 $found]] {
+        lassign $entry entry_color entry_inverted inst pin from
+        if {$entry_color != $color || $entry_inverted != $inverted} continue
+        set cell [[ord::get_db_block] findInst $inst]
+        foreach end [reached_registers $cell] {
+          if {![string match "u_predistort.g_color?$color?.result_q*/D" [string map {\\ ""} $end]]} {
+            error "eco: $inst reaches $end beyond color $color"
+          }
+        }
+        lappend moves [list $inst $pin $from c${color}_[expr {$inverted ? "hold" : "take"}]]
+      }
+    }
+  }
+  puts "eco: [llength $moves] pins of the select move, the true polarity is [join $output_comp /]"
+}
+
 # the new gates: a name, the spare's master and its inputs, each the name of another new gate or an existing pin
 # whose net is tapped; per color a zero test of the ten code bits, taken from the code registers' QN (so every bit
 # comes inverted), and the select hold = !(output_comp && code != 0)
@@ -8,7 +180,6 @@ proc code_bit {color bit} {
   list "u_control.g_stage\[13\].pixel\[[expr {16 + 10 * (2 - $color) + $bit}]\]\$_DFF_P_" QN
 }
 
-set output_comp {_23965_ Y}
 set gates {}
 foreach color {0 1 2} {
   set bits {}
@@ -22,48 +193,19 @@ foreach color {0 1 2} {
     [list c${color}_low_set NAND2x1 [list A c${color}_all_low B c${color}_mid_low]] \
     [list c${color}_hold OAI21x1 [list A1 c${color}_low_set A2 c${color}_high_set B $output_comp]]
 }
-# color 1 also takes output_comp itself into its clamping logic
-lappend gates [list c1_take INVx1 [list A c1_hold]]
-
-# pins that move to a new gate's net, with the pin that drives their present net: the pass-through term of each
-# result bit, and color 1's clamping terms
-set not_comp_0 {rebuffer220 Y}
-set not_comp_2 {rebuffer219 Y}
-set moves {}
-foreach inst {_24903_ _24906_ _24908_ _24911_ _24915_ _24920_ _24925_ _24930_ _24933_ _24935_} {
-  lappend moves [list $inst A2 $not_comp_0 c0_hold]
-}
-foreach inst {_24477_ _24480_ _24482_ _24485_ _24489_ _24494_ _24499_ _24504_ _24507_ _24509_} {
-  lappend moves [list $inst A2 $not_comp_2 c2_hold]
-}
-foreach {inst pin} {_24793_ A2 _24799_ A2 _24801_ A _24822_ A2} {
-  lappend moves [list $inst $pin $not_comp_0 c1_hold]
-}
-foreach {inst pin} {_24808_ A _24827_ A1} {
-  lappend moves [list $inst $pin $not_comp_2 c1_hold]
-}
-foreach {inst pin} {_24797_ A2 _24797_ A3 _24805_ A1 _24829_ A1 _24831_ A1} {
-  lappend moves [list $inst $pin $output_comp c1_take]
+# a color whose logic also takes the select's true polarity gets the hold's complement
+foreach color {0 1 2} {
+  if {[lsearch -index 3 $moves c${color}_take] >= 0} {
+    lappend gates [list c${color}_take INVx1 [list A c${color}_hold]]
+  }
 }
 
-set block [ord::get_db_block]
 set prefix $::env(SPARE_PREFIX)
 set tie_master $::env(SPARE_TIE)
 
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc signal_iterms {inst io} {
-  set iterms {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $io} {
-      lappend iterms $iterm
-    }
-  }
-  return $iterms
 }
 
 # a spare is free while its output is open and every input is on a net of the island's ties

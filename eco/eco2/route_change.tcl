@@ -25,6 +25,12 @@ proc hold_wiring {net} {
 }
 
 set touched [split [string trim [read [open $::env(ECO_TOUCHED)]]] \n]
+
+# nets left out of this session are held as well
+if {[info exists ::env(ECO_UNROUTED)]} {
+  set unrouted [split [string trim [read [open $::env(ECO_UNROUTED)]]] \n]
+  set touched [lmap name $touched {expr {$name in $unrouted ? [continue] : $name}}]
+}
 set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getName] in $touched} continue

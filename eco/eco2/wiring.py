@@ -18,6 +18,9 @@ class Design:
         self.text = open(path).read()
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", self.text).group(1))
         self.widths, tech_vias = mask_compare.read_tech(tech, self.units)
+        self.areas = {}
+        for name, area in re.findall(r"^LAYER (\S+)\s.*?^\s*AREA ([\d.]+) ;.*?^END \1", open(tech).read(), re.S | re.M):
+            self.areas[name] = round(float(area) * self.units * self.units)
         self.vias = dict(tech_vias)
         for name, shapes in mask_compare.read_def_vias(self.text).items():
             self.vias[name] = shapes
@@ -110,7 +113,67 @@ def components(design, elements):
     return groups
 
 
-def branches(design, pruned, touched, changes, lefs):
+def connected_cells(header, boxes):
+    """The outlines of the cells on a net, or None where the net has a port."""
+    connections = re.findall(r"\( (\S+) (\S+) \)", header)
+    if any(inst == "PIN" for inst, pin in connections):
+        return None
+    return [boxes[inst.replace("\\", "")] for inst, pin in connections if inst.replace("\\", "") in boxes]
+
+
+def cut_back(design, elements, cells):
+    """The wiring less every lower element that the pins in the cells given and the held wiring do not need to stay
+    joined, so that no piece of it is left without a pin."""
+    if cells is None:
+        return elements
+    shapes = {element: design.shapes(element) for element in elements}
+
+    def anchored(element):
+        words = element.replace("(", " ").replace(")", " ").split()
+        if words[0] != "M1" or words[-1] not in design.vias:
+            return False
+        point = kdb.Point(int(words[1]), int(words[2]))
+        return any(box.contains(point) for box in cells)
+
+    def meets(first, second):
+        return any(name == other and (box.overlaps(shape) or box.touches(shape))
+                   for name, box in shapes[first] for other, shape in shapes[second])
+
+    adjacent = {element: {other for other in elements if other != element and meets(element, other)}
+                for element in elements}
+    ends = [element for element in elements if is_upper(shapes[element]) or anchored(element)]
+
+    def pieces(kept):
+        left = set(kept)
+        count = 0
+        for start in ends:
+            if start not in left:
+                continue
+            count += 1
+            stack = [start]
+            while stack:
+                element = stack.pop()
+                if element in left:
+                    left.discard(element)
+                    stack.extend(adjacent[element] & left)
+        return count
+
+    # each lower element that the pins and the held wiring do not need goes, patches last
+    kept = list(elements)
+    target = pieces(kept)
+    for element in [item for item in reversed(elements) if " RECT " not in item] + \
+            [item for item in elements if " RECT " in item]:
+        if element in ends:
+            continue
+        trial = [item for item in kept if item != element]
+        if " RECT " in element and any(other in trial for other in adjacent[element]):
+            continue
+        if pieces(trial) <= target:
+            kept = trial
+    return kept
+
+
+def branches(design, pruned, touched, changes, lefs, keep_access=False, accesses=None):
     """Wiring that the router took off the nets that lost pins, given to the nets that the pins moved to: each branch
     that reaches moved pins of one new net only, less the elements that touch the wiring left on its old net.
     Returns the elements to take off each net and to give to each."""
@@ -122,12 +185,37 @@ def branches(design, pruned, touched, changes, lefs):
             moved.setdefault((words[1], words[3]), set()).add(words[4])
     taken = {}
     given = {}
+    accesses = [] if accesses is None else accesses
     for net in touched:
         if net not in pruned.nets or net not in design.nets:
             continue
-        _, elements = design.elements(net)
-        _, after = pruned.elements(net)
-        left = region(pruned, after)
+        header, elements = design.elements(net)
+        cells = connected_cells(header, boxes)
+        lost_pins = {cell: targets for (cell, old), targets in moved.items() if old == net}
+        if keep_access and cells is not None and len(cells) <= 1 and lost_pins:
+            # a net left with its driver alone hands its whole wiring to the new net that took most of its pins, less
+            # what that net's pins and the held wiring do not need, so that no held wire is left without a pin
+            counts = {}
+            for targets in lost_pins.values():
+                for target in targets:
+                    counts[target] = counts.get(target, 0) + 1
+            target = sorted(counts, key=lambda name: (-counts[name], name))[0]
+            heir = [boxes[cell] for cell, targets in lost_pins.items() if target in targets and cell in boxes]
+            rest = cut_back(design, elements, heir)
+            given.setdefault(target, []).extend(rest)
+            for element in rest:
+                words = element.replace("(", " ").replace(")", " ").split()
+                if words[0] == "M1" and words[-1] in design.vias:
+                    accesses.append(element)
+            taken[net] = list(elements)
+            print("wiring: %s, left with its driver, gives %d elements to %s" % (net, len(rest), target))
+            continue
+        if keep_access:
+            after = cut_back(design, elements, cells)
+            left = region(design, after)
+        else:
+            _, after = pruned.elements(net)
+            left = region(pruned, after)
         lost = [element for element in elements if not all(
             layer in left and (kdb.Region(box) - left[layer]).is_empty() for layer, box in design.shapes(element))]
         if not lost:
@@ -144,6 +232,20 @@ def branches(design, pruned, touched, changes, lefs):
                     if box.contains(point) and (cell, net) in moved:
                         targets |= moved[(cell, net)]
             if len(targets) != 1:
+                # a branch that serves pins of several new nets keeps only each pin's own via, given to the pin's
+                # new net, so that the pin keeps the access that it had
+                for element in group if keep_access else []:
+                    words = element.replace("(", " ").replace(")", " ").split()
+                    if words[0] != "M1" or words[-1] not in design.vias:
+                        continue
+                    point = kdb.Point(int(words[1]), int(words[2]))
+                    owners = set()
+                    for cell, box in boxes.items():
+                        if box.contains(point) and (cell, net) in moved:
+                            owners |= moved[(cell, net)]
+                    if len(owners) == 1:
+                        given.setdefault(owners.pop(), []).append(element)
+                        accesses.append(element)
                 continue
             target = targets.pop()
 
@@ -152,6 +254,9 @@ def branches(design, pruned, touched, changes, lefs):
             cut = []
             while True:
                 kept = region(design, stay)
+                if keep_access:
+                    # a given element must also keep the layer's spacing from the held wiring that stays
+                    kept = {layer: shapes.sized(design.widths.get(layer, 0)) for layer, shapes in kept.items()}
                 meeting = [element for element in group if element not in cut and element not in stay
                            and touches(design, element, kept)]
                 if not meeting:
@@ -159,15 +264,66 @@ def branches(design, pruned, touched, changes, lefs):
                 for element in meeting:
                     (stay if is_upper(design.shapes(element)) else cut).append(element)
             rest = [element for element in group if element not in cut and element not in stay]
+            if keep_access:
+                for element in cut:
+                    words = element.replace("(", " ").replace(")", " ").split()
+                    if words[0] == "M1" and words[-1] in design.vias and any(
+                            box.contains(kdb.Point(int(words[1]), int(words[2]))) and target in moved.get((cell, net), ())
+                            for cell, box in boxes.items()):
+                        rest.append(element)
+                        accesses.append(element)
             given.setdefault(target, []).extend(rest)
             print("wiring: %s gives %d elements to %s, %d cut" % (net, len(rest), target, len(cut)))
-        taken[net] = [element for element in lost if element not in stay]
+        # held wiring that goes to no new net stays on its own
+        handed = {element for elements in given.values() for element in elements}
+        taken[net] = [element for element in lost if element not in stay
+                      and (element in handed or not is_upper(design.shapes(element)))]
     return taken, given
 
 
-def landing(design, element, others, before):
+def dangling(design, element, elements):
+    """A lower wire with one end on a held via's pad and the other end on nothing of its net."""
+    shapes = design.shapes(element)
+    if len(shapes) != 1 or is_upper(shapes) or " RECT " in element or element.split()[-1] in design.vias:
+        return False
+    layer, box = shapes[0]
+    width = design.widths[layer]
+    if box.height() > box.width():
+        ends = [kdb.Box(box.left, box.bottom, box.right, box.bottom + width),
+                kdb.Box(box.left, box.top - width, box.right, box.top)]
+    else:
+        ends = [kdb.Box(box.left, box.bottom, box.left + width, box.top),
+                kdb.Box(box.right - width, box.bottom, box.right, box.top)]
+    met = []
+    for end in ends:
+        touching = [other for other in elements if other != element and any(
+            name == layer and (shape.overlaps(end) or shape.touches(end)) for name, shape in design.shapes(other))]
+        met.append(touching)
+    held = [bool(group) and all(is_upper(design.shapes(other)) for other in group) for group in met]
+    return any(held) and [] in met
+
+
+def layer_region(design, layer, skip):
+    """Every other net's wiring on one layer."""
+    found = kdb.Region()
+    for net, text in design.nets.items():
+        if net == skip or (" %s " % layer) not in text:
+            continue
+        for element in design.elements(net)[1]:
+            for name, box in design.shapes(element):
+                if name == layer:
+                    found.insert(box)
+    return found
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def landing(design, element, others, before, patches=(), crowd=None):
     """A short wire under a held via whose lower pad meets no other wiring of its net, along the wire that ran on from
-    the pad before the edit, so that the pad keeps its layer's minimum area. None where the pad is met."""
+    the pad before the edit, or the pad's own patch where no wire ran on, so that the pad keeps its layer's minimum
+    area. None where the pad is met."""
     words = element.replace("(", " ").replace(")", " ").split()
     layer = words[0]
     if words[-1] not in design.vias or layer in UPPER_LAYERS or not is_upper(design.shapes(element)):
@@ -178,15 +334,42 @@ def landing(design, element, others, before):
     x, y = int(words[1]), int(words[2])
     width = design.widths[layer]
     step = 2 * width
+    half = width // 2
+    ways = []
     for box in [box for name, box in before if name == layer and box.overlaps(pad)]:
-        if box.height() > box.width() and box.top - width // 2 >= y + step:
-            return "%s ( %d %d ) ( * %d )" % (layer, x, y, y + step)
-        if box.height() > box.width() and box.bottom + width // 2 <= y - step:
-            return "%s ( %d %d ) ( * %d )" % (layer, x, y, y - step)
-        if box.width() > box.height() and box.right - width // 2 >= x + step:
-            return "%s ( %d %d ) ( %d * )" % (layer, x, y, x + step)
-        if box.width() > box.height() and box.left + width // 2 <= x - step:
-            return "%s ( %d %d ) ( %d * )" % (layer, x, y, x - step)
+        if box.height() > box.width() and box.top - half >= y + step:
+            ways.append((0, step))
+        if box.height() > box.width() and box.bottom + half <= y - step:
+            ways.append((0, -step))
+        if box.width() > box.height() and box.right - half >= x + step:
+            ways.append((step, 0))
+        if box.width() > box.height() and box.left + half <= x - step:
+            ways.append((-step, 0))
+    if crowd is not None:
+        # as short as the layer's minimum area allows, along the old wire where that keeps clear of other nets and
+        # else any way that does: the side keeps the layer's spacing, the new end the spacing of line ends
+        need = -(-design.areas[layer] // width) - max(pad.width(), pad.height())
+        step = max(1, (max(pad.width(), pad.height()) + 1) // 2 + need - half)
+        ways = [(dx and step * (1 if dx > 0 else -1), dy and step * (1 if dy > 0 else -1)) for dx, dy in ways]
+        ways += [way for way in ((0, step), (0, -step), (step, 0), (-step, 0)) if way not in ways]
+        clear = []
+        for dx, dy in ways:
+            wire = kdb.Box(min(x, x + dx) - half, min(y, y + dy) - half, max(x, x + dx) + half, max(y, y + dy) + half)
+            side, ahead = (width - 1, 0) if dy else (0, width - 1)
+            reach = kdb.Box(min(x + dx, x + dx + 30 * sign(dx)), min(y + dy, y + dy + 30 * sign(dy)),
+                            max(x + dx, x + dx + 30 * sign(dx)), max(y + dy, y + dy + 30 * sign(dy)))
+            zone = kdb.Region(wire.enlarged(side, ahead)) + kdb.Region(reach.enlarged(width - 1, width - 1))
+            if crowd(layer).interacting(zone).is_empty():
+                clear.append((dx, dy))
+        ways = clear
+    for dx, dy in ways[:1]:
+        if dx:
+            return ["%s ( %d %d ) ( %d * )" % (layer, x, y, x + dx)]
+        return ["%s ( %d %d ) ( * %d )" % (layer, x, y, y + dy)]
+    kept = [patch for patch in patches if patch != element and all(name == layer for name, box in design.shapes(patch))
+            and any(box.overlaps(pad) or box.touches(pad) for name, box in design.shapes(patch))]
+    if kept:
+        return kept
     sys.exit("wiring: no wire ran on from the via %s" % element)
 
 
@@ -196,13 +379,26 @@ def prepare(args):
     design = Design(args.def_in, args.tech)
     touched = [line.strip() for line in open(args.touched) if line.strip()]
     before = [shape for net in touched for element in design.elements(net)[1] for shape in design.shapes(element)]
+    original = {net: design.elements(net)[1] for net in touched}
+    crowds = {}
     taken, given = {}, {}
+    accesses = []
     if args.pruned:
-        taken, given = branches(design, Design(args.pruned, args.tech), touched, args.changes, args.lefs)
+        taken, given = branches(design, Design(args.pruned, args.tech), touched, args.changes, args.lefs,
+                                args.keep_access, accesses)
     for net in touched:
         header, elements = design.elements(net)
         elements = [element for element in elements if element not in taken.get(net, [])] + given.get(net, [])
         design.set_elements(net, header, elements)
+
+    # a lower wire that runs from a held via's pad to nothing is a dead end left by the cut, and goes
+    if args.keep_access:
+        for net in touched:
+            header, elements = design.elements(net)
+            dead = [element for element in elements if dangling(design, element, elements)]
+            if dead:
+                design.set_elements(net, header, [element for element in elements if element not in dead])
+                print("wiring: %s loses %d dead-end wires under held vias" % (net, len(dead)))
 
     # a held via whose pad lost the wire below it keeps a short piece of that wire, and every group of wiring that
     # holds a held layer's shape is fixed: the router would take a dead branch or a lone via off
@@ -211,15 +407,27 @@ def prepare(args):
     for net in touched:
         header, elements = design.elements(net)
         for element in list(elements):
-            piece = landing(design, element, region(design, [other for other in elements if other != element]), before)
-            if piece:
+            crowd = None
+            if args.keep_access:
+                own = region(design, elements)
+                crowd = lambda layer, own=own: crowds.setdefault(layer, layer_region(design, layer, None)) - \
+                    own.get(layer, kdb.Region())
+            pieces = landing(design, element, region(design, [other for other in elements if other != element]), before,
+                             original.get(net, []), crowd)
+            for piece in pieces or []:
                 for other in touched:
                     if other != net and touches(design, piece, region(design, design.elements(other)[1])):
                         sys.exit("wiring: the wire under %s of %s meets %s" % (element, net, other))
-                elements.append(piece)
-                landings += 1
-        held = [element for group in components(design, elements)
-                if any(is_upper(design.shapes(item)) for item in group) for element in group]
+                if piece not in elements:
+                    elements.append(piece)
+            landings += bool(pieces)
+        if args.keep_access:
+            # only the held layers' own wiring and the kept vias are fixed, so that the router can move the lower
+            # wiring of a net that still runs over a moved pin
+            held = [element for element in elements if is_upper(design.shapes(element)) or element in accesses]
+        else:
+            held = [element for group in components(design, elements)
+                    if any(is_upper(design.shapes(item)) for item in group) for element in group]
         design.set_elements(net, header, elements, held)
         fixed += len(held)
     design.write(args.def_out)
@@ -271,6 +479,8 @@ def main():
     step.add_argument("--pruned", help="DEF routed with the nets that lost pins cut back by the router")
     step.add_argument("--changes", help="the edit's table, whose pin lines tell where each pin moved")
     step.add_argument("--lefs", nargs="*", default=[], help="cell LEFs, for the cells' outlines")
+    step.add_argument("--keep-access", action="store_true",
+                      help="a moved pin keeps its via, and only the held layers' wiring and those vias are fixed")
     step = commands.add_parser("splice")
     step.add_argument("--tech", required=True)
     step.add_argument("--def-in", required=True)
