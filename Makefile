@@ -69,10 +69,10 @@ ci-top:
 # on each revision's final data, the floorplan checks, the hand-off sets read back and compared, and the documents'
 # tables; the proofs need only the RTL and run beside the layouts; SIGNOFF_FLAGS takes --record, which writes the
 # figures to runs/signoff.csv, or --release; SIGNOFF_REVISIONS picks revisions for a working run (1.1 needs
-# release 1.0's routed lane and 1.4 release 1.3's, which they then build without signing them)
+# release 1.0's routed lane, 1.4 release 1.3's and 1.6 revision 1.5's, which they then build without signing them)
 SIGNOFF_FLAGS ?=
 SIGNOFF_PROOF_JOBS ?= 3
-SIGNOFF_REVISIONS ?= 1.0 1.1 1.3 1.4 1.5
+SIGNOFF_REVISIONS ?= 1.0 1.1 1.3 1.4 1.5 1.6
 signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 
 signoff:
@@ -81,7 +81,8 @@ signoff:
 # revision 1.1's RTL is also the grade's, so its proofs serve both; revisions 1.4 and 1.5 change the RTL and run
 # them again
 signoff-proofs:
-	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5),low-power-src)
+	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5),low-power-src) \
+	  $(if $(call signoff_has,1.6),low-power-eco2-src)
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	$(if $(call signoff_has,1.1 1.3),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 \
@@ -89,6 +90,8 @@ signoff-proofs:
 	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=1200mhz_eco2 \
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=low_power \
+	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
+	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=low_power_eco2 \
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	exit $$status
 
@@ -128,6 +131,15 @@ ifneq ($(call signoff_has,1.5),)
 	$(SIGNOFF) run signoff/isc_top_low_power.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -j 1 eco1-lane-gds eco1-lane-views eco1-top-gds power-baseline
 endif
+ifneq ($(call signoff_has,1.6),)
+	$(MAKE) --no-print-directory -j 1 eco1-src low-power-src low-power-eco2-src
+	$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-lane-gds eco2-lane-views eco2-lane-equivalence \
+	  eco2-lane-equivalence-fault eco2-masks eco2-masks-fault eco2-wiring
+	$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml --only frozen --out $(SIGNOFF_OUT)/frozen_lane_low_power_eco2
+	$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-top-gds eco2-top-views
+	$(SIGNOFF) run signoff/isc_top_low_power_eco2.toml $(SIGNOFF_FLAGS)
+endif
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
@@ -138,6 +150,8 @@ endif
 	  CHECK_REVISION=1200mhz_eco2 || status=1;) \
 	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
 	  CHECK_REVISION=low_power || status=1;) \
+	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
+	  CHECK_REVISION=low_power_eco2 || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check spare-check spare-fault \
@@ -149,6 +163,9 @@ endif
 	  SPARE_TABLES=build/spare_tables_low_power SPARE_FAULTS=build/spare_faults_low_power || status=1;) \
 	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k power-tables power-breakdown-fault power-cycles \
 	  power-estimate-compare || status=1;) \
+	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 -k ECO2_REVISION=low_power_eco2 eco2-top-layout \
+	  eco2-spare-check eco2-pin-timing eco2-pin-timing-fault eco2-drc-windows low-power-eco2-black-lift \
+	  low-power-eco2-bench-base || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
@@ -164,12 +181,18 @@ endif
 	  HANDOFF_REVISION=1.5 HANDOFF_LEF_CANDIDATE=1.5 || status=1;) \
 	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.5)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
 	  HANDOFF_COMPARE='1.1 1.5' || status=1;) \
+	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare \
+	  HANDOFF_REVISION=1.6 HANDOFF_LEF_CANDIDATE=1.6 || status=1;) \
+	$(if $(and $(call signoff_has,1.5),$(call signoff_has,1.6)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.5 1.6' || status=1;) \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1;) \
 	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=eco1 || status=1;) \
 	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz || status=1;) \
 	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz_eco2 \
 	  || status=1;) \
 	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=low_power \
+	  || status=1;) \
+	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=low_power_eco2 \
 	  || status=1;) \
 	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 grade-table || status=1;) \
 	exit $$status

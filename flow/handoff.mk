@@ -1,6 +1,6 @@
 # the set handed to chip integration, gathered afresh from both levels' final layouts and views
 HANDOFF_REVISION ?= 1.1
-HANDOFF_REVISIONS = 1.0 1.1 1.3 1.4 1.5
+HANDOFF_REVISIONS = 1.0 1.1 1.3 1.4 1.5 1.6
 ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
 $(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
 endif
@@ -51,6 +51,16 @@ HANDOFF_LANE_1.5 = build/isc_lane_low_power
 HANDOFF_TOP_1.5 = build/isc_top_low_power
 HANDOFF_TOP_VIEWS_1.5 = build/isc_top_low_power
 HANDOFF_FLOW_1.5 = GRADE=low_power lane-gds lane-views top-gds top-views
+
+# revision 1.6 changes revision 1.5's lane in metal only; the top's database, netlist, parasitics and DEF stay
+# revision 1.5's, while its flat GDS and its views are rebuilt on the changed lane
+HANDOFF_NAME_1.6 = revision 1.6, true black on the low-power base
+HANDOFF_GRADE_1.6 =
+HANDOFF_DIR_1.6 = build/handoff_1.6
+HANDOFF_LANE_1.6 = build/isc_lane_low_power_eco2
+HANDOFF_TOP_1.6 = build/isc_top_low_power
+HANDOFF_TOP_VIEWS_1.6 = build/isc_top_low_power_eco2
+HANDOFF_FLOW_1.6 = ECO2_REVISION=low_power_eco2 eco2-lane-gds eco2-lane-views eco2-top-gds eco2-top-views
 
 HANDOFF ?= $(HANDOFF_DIR_$(HANDOFF_REVISION))
 HANDOFF_LANE ?= $(HANDOFF_LANE_$(HANDOFF_REVISION))

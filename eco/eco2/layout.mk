@@ -31,6 +31,7 @@ ECO2_SPARE_TABLES_1200mhz_eco2 = build/spare_tables_eco2
 ECO2_SPARE_TABLES = $(or $(ECO2_SPARE_TABLES_$(ECO2_REVISION)),build/spare_tables_$(ECO2_REVISION))
 
 ECO2_TARGETS = eco2-lane-synth eco2-lane-change eco2-lane-final eco2-lane-gds eco2-lane-views eco2-lane-equivalence \
+  eco2-lane-equivalence-fault eco2-wiring eco2-pin-timing eco2-pin-timing-fault \
   eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views eco2-top-layout eco2-spare-check eco2-picture eco2-drc-windows
 .PHONY: $(ECO2_TARGETS)
 
@@ -132,6 +133,22 @@ eco2-lane-equivalence: $(ECO2_LANE)/6_final.v $(ECO2_LANE)/1_synth.v
 	  { echo "eco2-lane-equivalence: registers differ:"; cat $(ECO2_LANE)/equivalence/differences.txt; exit 1; }
 	@echo "eco2-lane-equivalence: the changed lane equals the revised netlist"
 
+# the check fails on the base's lane, whose result registers still take the old select
+eco2-lane-equivalence-fault: $(LANE)/6_final.v $(ECO2_LANE)/1_synth.v
+	$(call changed_registers,$(ECO2_LANE)/equivalence_fault,$(LANE)/6_final.v,$(ECO2_LANE)/1_synth.v, \
+	  $(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB),isc_lane,$(ECO2_LANE)/equivalence_fault/differences.txt,scan_out,$(ECO2_SPARE_FLOPS))
+	@test -s $(ECO2_LANE)/equivalence_fault/differences.txt || \
+	  { echo "eco2-lane-equivalence-fault: the base's lane passed as the revised netlist"; exit 1; }
+	@echo "eco2-lane-equivalence-fault: $$(wc -l < $(ECO2_LANE)/equivalence_fault/differences.txt) registers differ on the base's lane"
+
+# opens and dead ends by metal alone on the base and on the changed lane, each listed in its report
+eco2-wiring: $(ECO2_LANE)/6_final.odb
+	@for layout in $(LANE) $(ECO2_LANE); do \
+	  ( $(ASAP7_KIT_ENV) STAGE_INPUT=$$layout/6_final.odb $(PNR) eco/eco2/wiring_check.tcl ) > $(ECO2_LANE)/reports/eco2.wiring.$$(basename $$layout).txt 2>&1 \
+	    || { tail -5 $(ECO2_LANE)/reports/eco2.wiring.$$(basename $$layout).txt; exit 1; }; \
+	  echo "eco2-wiring: $$layout, $$(grep '^wiring faults:' $(ECO2_LANE)/reports/eco2.wiring.$$(basename $$layout).txt)"; \
+	done
+
 # the wiring of every net against the base's: only the touched nets may change, and no held layer
 ECO2_MASKS = python3 eco/eco2/mask_compare.py --tech $(ASAP7_TECH_LEF) --before $(LANE)/6_final.def \
   --held $(ECO2_HELD_LAYERS) --allowed $(ECO2_ROUTED)
@@ -187,6 +204,7 @@ eco2-picture: $(ECO2_LANE)/6_final.def
 # the top is the base's database; its GDS takes the changed lane, and its timing views the changed lane's
 $(eval $(call eco_top,$(ECO2_TOP),$(ECO2_LANE),eco2))
 
+include eco/eco2/timing.mk
 
 # the spare islands of both levels after the change, with the spares that it used
 eco2-spare-check: $(ECO2_LANE)/6_final.def $(ECO2_TOP)/6_final.def
