@@ -95,106 +95,134 @@ signoff-proofs:
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	exit $$status
 
+# the layouts first, in three chains side by side (each chain builds a base and the change on it); then the sign-off
+# runs one at a time, while each revision's own checks, floorplan checks, hand-off set and tables run beside the next
+# revision's sign-off
+SIGNOFF_CHAINS = signoff-layouts-1.0 signoff-layouts-1.3 signoff-layouts-1.5
+SIGNOFF_STEPS = 1.0 1.1 1.3 1.4 1.5 1.6
+
 signoff-levels:
-ifneq ($(call signoff_has,1.0),)
-	$(MAKE) --no-print-directory -j 1 lane-gds lane-views
-	$(SIGNOFF) run signoff/isc_lane.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 1 top-gds top-views
-	$(SIGNOFF) run signoff/isc_top.toml $(SIGNOFF_FLAGS)
-endif
-ifneq ($(call signoff_has,1.1),)
-	$(MAKE) --no-print-directory -j 1 eco1-src eco1-lane-gds eco1-lane-views eco1-lane-except eco1-lane-equivalence \
-	  eco1-top-gds eco1-top-views
-	$(SIGNOFF) run signoff/isc_lane_eco1.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/isc_top_eco1.toml $(SIGNOFF_FLAGS)
-endif
-ifneq ($(call signoff_has,1.3),)
-	$(MAKE) --no-print-directory -j 1 eco1-src
-	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz lane-gds lane-views
-	$(SIGNOFF) run signoff/isc_lane_1200mhz.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz top-gds top-views
-	$(SIGNOFF) run signoff/isc_top_1200mhz.toml $(SIGNOFF_FLAGS)
-endif
-ifneq ($(call signoff_has,1.4),)
-	$(MAKE) --no-print-directory -j 1 eco1-src eco2-src
-	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz eco2-lane-gds eco2-lane-views eco2-lane-equivalence eco2-masks \
-	  eco2-masks-fault
-	$(SIGNOFF) run signoff/isc_lane_1200mhz_eco2.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 1 GRADE=1200mhz eco2-top-gds eco2-top-views
-	$(SIGNOFF) run signoff/isc_top_1200mhz_eco2.toml $(SIGNOFF_FLAGS)
-endif
-ifneq ($(call signoff_has,1.5),)
-	$(MAKE) --no-print-directory -j 1 eco1-src low-power-src
-	$(MAKE) --no-print-directory -j 1 GRADE=low_power lane-gds lane-views
-	$(SIGNOFF) run signoff/isc_lane_low_power.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 1 GRADE=low_power top-gds top-views
-	$(SIGNOFF) run signoff/isc_top_low_power.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 1 eco1-lane-gds eco1-lane-views eco1-top-gds power-baseline
-endif
-ifneq ($(call signoff_has,1.6),)
-	$(MAKE) --no-print-directory -j 1 eco1-src low-power-src low-power-eco2-src
-	$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-lane-gds eco2-lane-views eco2-lane-equivalence \
-	  eco2-lane-equivalence-fault eco2-masks eco2-masks-fault eco2-wiring
-	$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml --only frozen --out $(SIGNOFF_OUT)/frozen_lane_low_power_eco2
-	$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-top-gds eco2-top-views
-	$(SIGNOFF) run signoff/isc_top_low_power_eco2.toml $(SIGNOFF_FLAGS)
-endif
+	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5 1.6),low-power-src) \
+	  $(if $(call signoff_has,1.6),low-power-eco2-src)
+	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_CHAINS)
+	$(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-post-,$(SIGNOFF_STEPS))
+
+.PHONY: $(SIGNOFF_CHAINS) $(addprefix signoff-run-,$(SIGNOFF_STEPS)) $(addprefix signoff-post-,$(SIGNOFF_STEPS))
+
+signoff-layouts-1.0:
+	$(if $(call signoff_has,1.0 1.1),$(MAKE) --no-print-directory -j 1 lane-gds lane-views top-gds top-views)
+	$(if $(call signoff_has,1.1 1.5),$(MAKE) --no-print-directory -j 1 eco1-lane-gds eco1-lane-views eco1-lane-except \
+	  eco1-lane-equivalence eco1-top-gds eco1-top-views)
+
+signoff-layouts-1.3:
+	$(if $(call signoff_has,1.3 1.4),$(MAKE) --no-print-directory -j 1 GRADE=1200mhz lane-gds lane-views top-gds top-views)
+	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 GRADE=1200mhz eco2-lane-gds eco2-lane-views \
+	  eco2-lane-equivalence eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views)
+
+signoff-layouts-1.5:
+	$(if $(call signoff_has,1.5 1.6),$(MAKE) --no-print-directory -j 1 GRADE=low_power lane-gds lane-views top-gds top-views)
+	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-lane-gds \
+	  eco2-lane-views eco2-lane-equivalence eco2-lane-equivalence-fault eco2-masks eco2-masks-fault eco2-wiring \
+	  eco2-top-gds eco2-top-views)
+
+# the sign-off runs, in order
+signoff-run-1.0:
+	$(if $(call signoff_has,1.0),$(SIGNOFF) run signoff/isc_lane.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.0),$(SIGNOFF) run signoff/isc_top.toml $(SIGNOFF_FLAGS))
+
+signoff-run-1.1: | signoff-run-1.0
+	$(if $(call signoff_has,1.1),$(SIGNOFF) run signoff/isc_lane_eco1.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.1),$(SIGNOFF) run signoff/isc_top_eco1.toml $(SIGNOFF_FLAGS))
+
+signoff-run-1.3: | signoff-run-1.1
+	$(if $(call signoff_has,1.3),$(SIGNOFF) run signoff/isc_lane_1200mhz.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.3),$(SIGNOFF) run signoff/isc_top_1200mhz.toml $(SIGNOFF_FLAGS))
+
+signoff-run-1.4: | signoff-run-1.3
+	$(if $(call signoff_has,1.4),$(SIGNOFF) run signoff/isc_lane_1200mhz_eco2.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.4),$(SIGNOFF) run signoff/isc_top_1200mhz_eco2.toml $(SIGNOFF_FLAGS))
+
+signoff-run-1.5: | signoff-run-1.4
+	$(if $(call signoff_has,1.5),$(SIGNOFF) run signoff/isc_lane_low_power.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.5),$(SIGNOFF) run signoff/isc_top_low_power.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 power-baseline)
+
+# the frozen check of the changed lane runs alone ahead of the whole sign-off
+signoff-run-1.6: | signoff-run-1.5
+	$(if $(call signoff_has,1.6),$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml --only frozen \
+	  --out $(SIGNOFF_OUT)/frozen_lane_low_power_eco2)
+	$(if $(call signoff_has,1.6),$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.6),$(SIGNOFF) run signoff/isc_top_low_power_eco2.toml $(SIGNOFF_FLAGS))
+
+# each revision's own checks with their faults, its floorplan and change checks, its hand-off set with the comparison
+# against the revision before it, and its tables; the steps run one after another
+signoff_step = $(MAKE) --no-print-directory $(1) || status=1;
+own_checks = -j $(OWN_JOBS) -k --output-sync=target checks check-faults
+
+signoff-post-1.0: signoff-run-1.0
 	@status=0; \
-	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults || status=1;) \
-	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
-	  CHECK_REVISION=eco1 || status=1;) \
-	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
-	  CHECK_REVISION=1200mhz || status=1;) \
-	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
-	  CHECK_REVISION=1200mhz_eco2 || status=1;) \
-	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
-	  CHECK_REVISION=low_power || status=1;) \
-	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j $(OWN_JOBS) -k --output-sync=target checks check-faults \
-	  CHECK_REVISION=low_power_eco2 || status=1;) \
-	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k lane-check top-check || status=1;) \
-	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k eco1-lane-except eco1-top-layout || status=1;) \
-	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k GRADE=1200mhz lane-check top-check spare-check spare-fault \
-	  || status=1;) \
-	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift \
-	  eco2-drc-windows || status=1;) \
-	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k GRADE=low_power lane-check top-check || status=1;) \
-	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k spare-check spare-fault SPARE_GRADE=low_power \
-	  SPARE_TABLES=build/spare_tables_low_power SPARE_FAULTS=build/spare_faults_low_power || status=1;) \
-	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k power-tables power-breakdown-fault power-cycles \
-	  power-estimate-compare || status=1;) \
-	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 -k ECO2_REVISION=low_power_eco2 eco2-top-layout \
-	  eco2-spare-check eco2-pin-timing eco2-pin-timing-fault eco2-drc-windows low-power-eco2-black-lift \
-	  low-power-eco2-bench-base || status=1;) \
-	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0 || status=1;) \
-	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault || status=1;) \
-	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
-	  HANDOFF_REVISION=1.3 || status=1;) \
-	$(if $(and $(call signoff_has,1.0),$(call signoff_has,1.1)),$(MAKE) --no-print-directory -j 1 -k handoff-compare || status=1;) \
-	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare \
-	  HANDOFF_REVISION=1.4 HANDOFF_LEF_CANDIDATE=1.4 || status=1;) \
-	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
-	  HANDOFF_COMPARE='1.1 1.3' || status=1;) \
-	$(if $(and $(call signoff_has,1.3),$(call signoff_has,1.4)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
-	  HANDOFF_COMPARE='1.3 1.4' || status=1;) \
-	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare \
-	  HANDOFF_REVISION=1.5 HANDOFF_LEF_CANDIDATE=1.5 || status=1;) \
-	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.5)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
-	  HANDOFF_COMPARE='1.1 1.5' || status=1;) \
-	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 -k handoff handoff-check handoff-fault handoff-lef-compare \
-	  HANDOFF_REVISION=1.6 HANDOFF_LEF_CANDIDATE=1.6 || status=1;) \
-	$(if $(and $(call signoff_has,1.5),$(call signoff_has,1.6)),$(MAKE) --no-print-directory -j 1 -k handoff-compare \
-	  HANDOFF_COMPARE='1.5 1.6' || status=1;) \
-	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults || status=1;) \
-	$(if $(call signoff_has,1.1),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=eco1 || status=1;) \
-	$(if $(call signoff_has,1.3),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz || status=1;) \
-	$(if $(call signoff_has,1.4),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz_eco2 \
-	  || status=1;) \
-	$(if $(call signoff_has,1.5),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=low_power \
-	  || status=1;) \
-	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 -k doc-tables doc-faults CHECK_REVISION=low_power_eco2 \
-	  || status=1;) \
-	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(MAKE) --no-print-directory -j 1 grade-table || status=1;) \
+	$(if $(call signoff_has,1.0),$(call signoff_step,$(own_checks)) \
+	  $(call signoff_step,-j 1 -k lane-check top-check) \
+	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault HANDOFF_REVISION=1.0) \
+	  $(call signoff_step,-j 1 -k doc-tables doc-faults)) \
+	exit $$status
+
+signoff-post-1.1: signoff-run-1.1 | signoff-post-1.0
+	@status=0; \
+	$(if $(call signoff_has,1.1),$(call signoff_step,$(own_checks) CHECK_REVISION=eco1) \
+	  $(call signoff_step,-j 1 -k eco1-lane-except eco1-top-layout) \
+	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault) \
+	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=eco1)) \
+	$(if $(and $(call signoff_has,1.0),$(call signoff_has,1.1)),$(call signoff_step,-j 1 -k handoff-compare)) \
+	exit $$status
+
+signoff-post-1.3: signoff-run-1.3 | signoff-post-1.1
+	@status=0; \
+	$(if $(call signoff_has,1.3),$(call signoff_step,$(own_checks) CHECK_REVISION=1200mhz) \
+	  $(call signoff_step,-j 1 -k GRADE=1200mhz lane-check top-check spare-check spare-fault) \
+	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault handoff-lef-compare handoff-lef-fault \
+	    HANDOFF_REVISION=1.3) \
+	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz)) \
+	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.3)),$(call signoff_step,-j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.1 1.3') $(call signoff_step,-j 1 grade-table)) \
+	exit $$status
+
+signoff-post-1.4: signoff-run-1.4 | signoff-post-1.3
+	@status=0; \
+	$(if $(call signoff_has,1.4),$(call signoff_step,$(own_checks) CHECK_REVISION=1200mhz_eco2) \
+	  $(call signoff_step,-j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift eco2-drc-windows eco2-pin-timing \
+	    eco2-wiring) \
+	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault handoff-lef-compare HANDOFF_REVISION=1.4 \
+	    HANDOFF_LEF_CANDIDATE=1.4) \
+	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz_eco2)) \
+	$(if $(and $(call signoff_has,1.3),$(call signoff_has,1.4)),$(call signoff_step,-j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.3 1.4')) \
+	exit $$status
+
+signoff-post-1.5: signoff-run-1.5 | signoff-post-1.4
+	@status=0; \
+	$(if $(call signoff_has,1.5),$(call signoff_step,$(own_checks) CHECK_REVISION=low_power) \
+	  $(call signoff_step,-j 1 -k GRADE=low_power lane-check top-check) \
+	  $(call signoff_step,-j 1 -k spare-check spare-fault SPARE_GRADE=low_power SPARE_TABLES=build/spare_tables_low_power \
+	    SPARE_FAULTS=build/spare_faults_low_power) \
+	  $(call signoff_step,-j 1 -k power-tables power-breakdown-fault power-cycles power-estimate-compare) \
+	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault handoff-lef-compare HANDOFF_REVISION=1.5 \
+	    HANDOFF_LEF_CANDIDATE=1.5) \
+	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=low_power)) \
+	$(if $(and $(call signoff_has,1.1),$(call signoff_has,1.5)),$(call signoff_step,-j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.1 1.5')) \
+	exit $$status
+
+signoff-post-1.6: signoff-run-1.6 | signoff-post-1.5
+	@status=0; \
+	$(if $(call signoff_has,1.6),$(call signoff_step,$(own_checks) CHECK_REVISION=low_power_eco2) \
+	  $(call signoff_step,-j 1 -k ECO2_REVISION=low_power_eco2 eco2-top-layout eco2-spare-check eco2-pin-timing \
+	    eco2-pin-timing-fault eco2-drc-windows low-power-eco2-black-lift low-power-eco2-bench-base) \
+	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault handoff-lef-compare HANDOFF_REVISION=1.6 \
+	    HANDOFF_LEF_CANDIDATE=1.6) \
+	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=low_power_eco2)) \
+	$(if $(and $(call signoff_has,1.5),$(call signoff_has,1.6)),$(call signoff_step,-j 1 -k handoff-compare \
+	  HANDOFF_COMPARE='1.5 1.6')) \
 	exit $$status
 
 # the views handed to chip integration

@@ -89,6 +89,24 @@ isc_lane_low_power,setup_slack_ns,0.036256
 isc_lane_low_power,synth_cells,18964
 isc_lane_low_power,timed_endpoints,14406
 isc_lane_low_power,wire_length_um,85254.1
+isc_lane_low_power_eco2,bench_back_to_back_pixels_per_offered_cycle,4
+isc_lane_low_power_eco2,bench_cycles,45566
+isc_lane_low_power_eco2,bench_frames_end_ns,42456
+isc_lane_low_power_eco2,bench_frames_start_ns,2703.4
+isc_lane_low_power_eco2,bench_pause_pixels_per_offered_cycle,4
+isc_lane_low_power_eco2,bench_pixels_per_offered_cycle,4
+isc_lane_low_power_eco2,cell_area_um2,3270.69
+isc_lane_low_power_eco2,core_area_um2,6562.63
+isc_lane_low_power_eco2,die_area_um2,6748.21
+isc_lane_low_power_eco2,excepted_endpoints,0
+isc_lane_low_power_eco2,exceptions,2
+isc_lane_low_power_eco2,hold_slack_ns,0.007612
+isc_lane_low_power_eco2,period_ns,0.94
+isc_lane_low_power_eco2,power_mw,19.4906
+isc_lane_low_power_eco2,setup_slack_ns,0.036257
+isc_lane_low_power_eco2,synth_cells,18727
+isc_lane_low_power_eco2,timed_endpoints,14406
+isc_lane_low_power_eco2,wire_length_um,85532
 isc_lane_power_baseline,bench_back_to_back_pixels_per_offered_cycle,4
 isc_lane_power_baseline,bench_cycles,45581
 isc_lane_power_baseline,bench_frames_end_ns,42470.1
@@ -202,3 +220,22 @@ isc_top_low_power,setup_slack_ns,0.063256
 isc_top_low_power,synth_cells,31655
 isc_top_low_power,timed_endpoints,56820
 isc_top_low_power,wire_length_um,704887
+isc_top_low_power_eco2,bench_back_to_back_pixels_per_offered_cycle,4
+isc_top_low_power_eco2,bench_cycles,45566
+isc_top_low_power_eco2,bench_frames_end_ns,42456
+isc_top_low_power_eco2,bench_frames_start_ns,2703.4
+isc_top_low_power_eco2,bench_pause_pixels_per_offered_cycle,4
+isc_top_low_power_eco2,bench_pixels_per_offered_cycle,4
+isc_top_low_power_eco2,cell_area_um2,9275.81
+isc_top_low_power_eco2,core_area_um2,44700.1
+isc_top_low_power_eco2,die_area_um2,61602.2
+isc_top_low_power_eco2,excepted_endpoints,0
+isc_top_low_power_eco2,exceptions,2
+isc_top_low_power_eco2,hold_slack_ns,0.001597
+isc_top_low_power_eco2,period_ns,0.94
+isc_top_low_power_eco2,pixel_rate_gpixel_s,4.25532
+isc_top_low_power_eco2,power_mw,137.231
+isc_top_low_power_eco2,setup_slack_ns,0.063256
+isc_top_low_power_eco2,synth_cells,31655
+isc_top_low_power_eco2,timed_endpoints,56820
+isc_top_low_power_eco2,wire_length_um,704887

@@ -179,7 +179,6 @@ eco2-masks-fault: $(ECO2_LANE)/6_final.def
 # the drc check runs its deck on a sample of the die's windows; every window that holds a wire of the change must be
 # drawn by a passing run of this layout, and seeds 1 and 3 draw them all
 ECO2_DRC_SEEDS ?= 1 3
-ECO2_DRC_DRAWS = build/drc_eco2
 ECO2_DRC_RUNS = $(addprefix $(ECO2_DRC_DRAWS)/seed_,$(ECO2_DRC_SEEDS))
 
 # a draw is redone when the layout's DEF changes, since its GDS holds the dates of writing; the run empties its folder,
