@@ -75,14 +75,15 @@ SIGNOFF_PROOF_JOBS ?= 3
 SIGNOFF_REVISIONS ?= 1.0 1.1 1.3 1.4 1.5 1.6
 signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 
+# the sources first, since the layouts and the proofs both read them
 signoff:
+	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5 1.6),low-power-src) \
+	  $(if $(call signoff_has,1.6),low-power-eco2-src)
 	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-proofs
 
 # revision 1.1's RTL is also the grade's, so its proofs serve both; revisions 1.4 and 1.5 change the RTL and run
 # them again
 signoff-proofs:
-	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5),low-power-src) \
-	  $(if $(call signoff_has,1.6),low-power-eco2-src)
 	@status=0; \
 	$(if $(call signoff_has,1.0),$(MAKE) --no-print-directory own-proofs FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	$(if $(call signoff_has,1.1 1.3),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=eco1 \
@@ -102,12 +103,11 @@ SIGNOFF_CHAINS = signoff-layouts-1.0 signoff-layouts-1.3 signoff-layouts-1.5
 SIGNOFF_STEPS = 1.0 1.1 1.3 1.4 1.5 1.6
 
 signoff-levels:
-	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5 1.6),low-power-src) \
-	  $(if $(call signoff_has,1.6),low-power-eco2-src)
 	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_CHAINS)
-	$(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-post-,$(SIGNOFF_STEPS))
+	$(MAKE) --no-print-directory -j 3 -k signoff-drc-windows $(addprefix signoff-post-,$(SIGNOFF_STEPS))
 
-.PHONY: $(SIGNOFF_CHAINS) $(addprefix signoff-run-,$(SIGNOFF_STEPS)) $(addprefix signoff-post-,$(SIGNOFF_STEPS))
+.PHONY: $(SIGNOFF_CHAINS) $(addprefix signoff-run-,$(SIGNOFF_STEPS)) $(addprefix signoff-post-,$(SIGNOFF_STEPS)) \
+  signoff-drc-windows
 
 signoff-layouts-1.0:
 	$(if $(call signoff_has,1.0 1.1),$(MAKE) --no-print-directory -j 1 lane-gds lane-views top-gds top-views)
@@ -154,6 +154,13 @@ signoff-run-1.6: | signoff-run-1.5
 	$(if $(call signoff_has,1.6),$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml $(SIGNOFF_FLAGS))
 	$(if $(call signoff_has,1.6),$(SIGNOFF) run signoff/isc_top_low_power_eco2.toml $(SIGNOFF_FLAGS))
 
+# the changed lanes' DRC windows need only their layouts, so their draws run beside the sign-offs from the start
+signoff-drc-windows:
+	@status=0; \
+	$(if $(call signoff_has,1.4),$(call signoff_step,-j 1 -k GRADE=1200mhz eco2-drc-windows)) \
+	$(if $(call signoff_has,1.6),$(call signoff_step,-j 1 -k ECO2_REVISION=low_power_eco2 eco2-drc-windows)) \
+	exit $$status
+
 # each revision's own checks with their faults, its floorplan and change checks, its hand-off set with the comparison
 # against the revision before it, and its tables; the steps run one after another
 signoff_step = $(MAKE) --no-print-directory $(1) || status=1;
@@ -190,8 +197,7 @@ signoff-post-1.3: signoff-run-1.3 | signoff-post-1.1
 signoff-post-1.4: signoff-run-1.4 | signoff-post-1.3
 	@status=0; \
 	$(if $(call signoff_has,1.4),$(call signoff_step,$(own_checks) CHECK_REVISION=1200mhz_eco2) \
-	  $(call signoff_step,-j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift eco2-drc-windows eco2-pin-timing \
-	    eco2-wiring) \
+	  $(call signoff_step,-j 1 -k eco2-top-layout eco2-spare-check eco2-black-lift eco2-pin-timing eco2-wiring) \
 	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault handoff-lef-compare HANDOFF_REVISION=1.4 \
 	    HANDOFF_LEF_CANDIDATE=1.4) \
 	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=1200mhz_eco2)) \
@@ -217,7 +223,7 @@ signoff-post-1.6: signoff-run-1.6 | signoff-post-1.5
 	@status=0; \
 	$(if $(call signoff_has,1.6),$(call signoff_step,$(own_checks) CHECK_REVISION=low_power_eco2) \
 	  $(call signoff_step,-j 1 -k ECO2_REVISION=low_power_eco2 eco2-top-layout eco2-spare-check eco2-pin-timing \
-	    eco2-pin-timing-fault eco2-drc-windows low-power-eco2-black-lift low-power-eco2-bench-base) \
+	    eco2-pin-timing-fault low-power-eco2-black-lift low-power-eco2-bench-base) \
 	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault handoff-lef-compare HANDOFF_REVISION=1.6 \
 	    HANDOFF_LEF_CANDIDATE=1.6) \
 	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=low_power_eco2)) \

@@ -26,11 +26,12 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_COR
 stream_gds = python3 flow/lib/stream_gds.py --def $(1) --tech $(ASAP7_LAYER_MAP) --lef $(ASAP7_TECH_LEF) $(2) \
   --gds $(3) $(if $(4),--black-boxes '$(4)') --out $@
 
-# a stage's stamp holds the checksums of its inputs, and is rewritten only when they change
+# a stage's stamp holds the checksums of its inputs, and is rewritten only when they change; its draft is named by the
+# shell's process, so that makes side by side can judge one stamp at once
 define stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ sha256sum $(2); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@draft=$@.new.$$$$; { sha256sum $(2); echo '$(1)'; } > $$draft && \
+	  if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
 endef
 
 # runs a stage, keeps its log (named after the target, or $(3)), and shows the end of it on a failure

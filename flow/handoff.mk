@@ -209,6 +209,7 @@ HANDOFF_SHORT_1.1 = revision
 HANDOFF_SHORT_1.3 = base
 HANDOFF_SHORT_1.4 = change
 HANDOFF_SHORT_1.5 = low-power
+HANDOFF_SHORT_1.6 = black
 
 .PHONY: handoff-compare
 handoff-compare:

@@ -177,9 +177,11 @@ eco2-masks-fault: $(ECO2_LANE)/6_final.def
 	@echo "eco2-masks-fault: the comparison fails on a moved wire"
 
 # the drc check runs its deck on a sample of the die's windows; every window that holds a wire of the change must be
-# drawn by a passing run of this layout, and seeds 1 and 3 draw them all
-ECO2_DRC_SEEDS ?= 1 3
-ECO2_DRC_RUNS = $(addprefix $(ECO2_DRC_DRAWS)/seed_,$(ECO2_DRC_SEEDS))
+# drawn by a passing run of this layout, so seeds are drawn in this order until the runs so far draw them all
+# (revision 1.4 needs seeds 1 and 3)
+ECO2_DRC_SEEDS ?= 1 3 2 4 5 6 7 8
+ECO2_DRC_WINDOWS = python3 eco/eco2/drc_windows.py --tech $(ASAP7_TECH_LEF) --before $(LANE)/6_final.def \
+  --after $(ECO2_LANE)/6_final.def --nets $(ECO2_ROUTED) --table $(ECO2_LANE)/reports/eco2.drc_windows.rst
 
 # a draw is redone when the layout's DEF changes, since its GDS holds the dates of writing; the run empties its folder,
 # so the stamp stands beside it
@@ -190,9 +192,14 @@ $(ECO2_DRC_DRAWS)/seed_%.stamp: $(ECO2_LANE)/6_final.def $(ECO2_LANE)/6_final.gd
 $(ECO2_DRC_DRAWS)/seed_%/report.json: $(ECO2_DRC_DRAWS)/seed_%.stamp
 	$(SIGNOFF) run $(ECO2_CONFIG) --only drc --seed $* -j $(NUM_CORES) --out $(@D)
 
-eco2-drc-windows: $(ECO2_LANE)/6_final.def $(addsuffix /report.json,$(ECO2_DRC_RUNS))
-	python3 eco/eco2/drc_windows.py --tech $(ASAP7_TECH_LEF) --before $(LANE)/6_final.def --after $< \
-	  --nets $(ECO2_ROUTED) $(addprefix --run ,$(ECO2_DRC_RUNS)) --table $(ECO2_LANE)/reports/eco2.drc_windows.rst
+eco2-drc-windows: $(ECO2_LANE)/6_final.def
+	@runs=""; seeds=""; for seed in $(ECO2_DRC_SEEDS); do \
+	  $(MAKE) --no-print-directory $(ECO2_DRC_DRAWS)/seed_$$seed/report.json || exit 1; \
+	  runs="$$runs --run $(ECO2_DRC_DRAWS)/seed_$$seed"; seeds="$$seeds $$seed"; \
+	  if $(ECO2_DRC_WINDOWS) $$runs > $(ECO2_LANE)/reports/eco2.drc_windows.txt 2>&1; then \
+	    cat $(ECO2_LANE)/reports/eco2.drc_windows.txt; echo "eco2-drc-windows: every changed window drawn by seeds$$seeds"; \
+	    exit 0; fi; \
+	done; cat $(ECO2_LANE)/reports/eco2.drc_windows.txt; exit 1
 
 # the changed lane with the touched nets and the spares used in highlight, for the documents
 eco2-picture: $(ECO2_LANE)/6_final.def
