@@ -144,7 +144,7 @@ eco2-lane-equivalence-fault: $(LANE)/6_final.v $(ECO2_LANE)/1_synth.v
 # opens and dead ends by metal alone on the base and on the changed lane, each listed in its report
 eco2-wiring: $(ECO2_LANE)/6_final.odb
 	@for layout in $(LANE) $(ECO2_LANE); do \
-	  ( $(ASAP7_KIT_ENV) STAGE_INPUT=$$layout/6_final.odb $(PNR) eco/eco2/wiring_check.tcl ) > $(ECO2_LANE)/reports/eco2.wiring.$$(basename $$layout).txt 2>&1 \
+	  ( $(ASAP7_KIT_ENV) STAGE_INPUT=$$layout/6_final.odb $(PNR) tools/hooks/wiring_check.tcl ) > $(ECO2_LANE)/reports/eco2.wiring.$$(basename $$layout).txt 2>&1 \
 	    || { tail -5 $(ECO2_LANE)/reports/eco2.wiring.$$(basename $$layout).txt; exit 1; }; \
 	  echo "eco2-wiring: $$layout, $$(grep '^wiring faults:' $(ECO2_LANE)/reports/eco2.wiring.$$(basename $$layout).txt)"; \
 	done
