@@ -323,11 +323,15 @@ covers it. A row whose test or run does not exist yet says so.
        run alone as ``black``) check x = 0 with O = -256 and G R = 0 (256 under
        revision 1.1) and with O = -1 and G R at most 2,047 (1), after a reset
        and after a mode change into compensation.
-     - ``make eco2-black-lift`` (32,088 black subpixels lifted under revision
+     - ``make eco2-black-lift`` (26,088 black subpixels lifted under revision
        1.1 on the patched cases, none under 1.4, and a failure on revision
        1.1's own cases); the bench run ``black`` fails on revision 1.1's RTL
        (11,920 errors) and passes on revision 1.4's, and so does
-       ``coefficients`` with the black frames in it
+       ``coefficients`` with the black frames in it. For revision 1.6, ``make
+       low-power-eco2-black-lift`` (26,088 lifted under revision 1.5, none
+       under 1.6) and ``make low-power-eco2-bench-base`` (the patched bench
+       fails 10 of its 12 runs on revision 1.5's RTL and passes all 12 on
+       1.6's, *True black in the 1.064 GHz product*)
    * - E2
      - The change needs ten or more two-input gates per color, not five, and
        an island of two-input gates would not hold a color's share.
@@ -337,7 +341,10 @@ covers it. A row whose test or run does not exist yet says so.
        and select term. The frozen check's limit on re-routed nets is derived
        from the real patch.
      - The spare tables (``make spare-check``); the frozen figures of revision
-       1.4's lane
+       1.4's lane. Revision 1.6 took one island a color (AND4, AND3, NAND3,
+       NAND2, OAI21 and INV, 18 spares, ``make eco2-spare-check
+       ECO2_REVISION=low_power_eco2``), and its lane's frozen figures are 64
+       nets rerouted against a goal of 85 derived from its patch
    * - E3
      - A constraint change cannot recover the pixel input's setup at release
        1.2, because the hold cells sit after the enable's gate, on the setup
@@ -349,7 +356,13 @@ covers it. A row whose test or run does not exist yet says so.
        slack.
      - Flat setup and hold at ``head_data``, ``skid_data`` and ``fill_in`` at
        SS and FF, before (release 1.2) and after (release 1.3), in
-       *Release 1.3: spare cells in the grade's base*
+       *Release 1.3: spare cells in the grade's base*. Revision 1.5's flow
+       carries the step too (every layout with a ``GRADE`` runs it): it took
+       17 hold cells from after the gates of ``head_data``. Its register list
+       names ``head_*`` only, so ``skid_data`` keeps its hold cells after the
+       gates, and its flat hold at FF is +1.2 ps in revisions 1.5 and 1.6, the
+       design's worst (setup at SS +195.0 ps); ``head_data`` has +3.9 ps
+       (``make checks CHECK_REVISION=low_power_eco2``)
    * - E4
      - The flow's ECO step re-routes touched nets on M2 to M6 and moves their
        neighbours, so an M2 and M3 change can touch M4 to M6.
@@ -360,7 +373,10 @@ covers it. A row whose test or run does not exist yet says so.
        cuts and some M4 off the touched nets.
      - The frozen check of revision 1.4's lane (``layers`` holding V3 to V6)
        and ``make eco2-masks``: M1 to M3, V1 and V2 change, nothing above
-       (*Engineering change 2*)
+       (*Engineering change 2*). For revision 1.6 the frozen check alone and
+       the whole sign-off of ``isc_lane_low_power_eco2`` hold V3 to V6, 12 of
+       12, and ``make eco2-masks ECO2_REVISION=low_power_eco2`` changes the
+       same five masks (*True black in the 1.064 GHz product*)
    * - P1
      - Gating memory accesses saves nothing: each SRAM's Liberty view charges
        its clock pin on every edge whatever the enable does, and the wrappers

@@ -14,9 +14,9 @@ name their run in the text.
 Hand-off views
 --------------
 
-The current set at 1.064 GHz is revision 1.1, the product's next base is
-revision 1.5, and the 1.2 GHz grade of revision 1.1 has its own set (see
-below). Revision 1.1 changes the lane alone, whose
+The set that chip integration takes for the 1.064 GHz product is revision
+1.6, true black on revision 1.5's base. Revision 1.1 is the product as first
+shipped, and the 1.2 GHz grade has its own sets (see below). Revision 1.1 changes the lane alone, whose
 predistortion rounds its correction to the nearest code instead of flooring
 it, and it keeps the interface of release 1.0. ``make handoff`` builds the
 set of revision 1.1 into ``build/handoff/``, and ``make handoff
@@ -226,6 +226,37 @@ latency of revision 1.5's own table, since its tree was built again.
 .. include:: tables/low_power/port_clock.rst
 
 .. include:: tables/low_power/supply.rst
+
+Revision 1.6 against revision 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.6 keeps a black input black in compensated pixels (the plan's
+"Arithmetic", step 5) in the 1.064 GHz product. It is a metal-only change of
+revision 1.5's lane: 18 of the lane's spare gates are wired in, and only M1,
+V1, M2, V2 and M3 of the lane change; cells, fill and every layer from V3 up
+are revision 1.5's. The top's own database, netlist, parasitics and DEF are
+revision 1.5's. ``make handoff HANDOFF_REVISION=1.6`` builds its set into
+``build/handoff_1.6/``, and ``make handoff-compare HANDOFF_COMPARE='1.5 1.6'``
+writes the tables below.
+
+Chip integration takes revision 1.6 for the product, and takes again from
+its revision 1.5 set the lane's GDS, netlist and parasitics, the lane's three
+timing views and constraints (whose port references moved by less than a
+picosecond), the top's SS and TT functional and shift constraints, its three
+timing views, and the flat GDS. It keeps revision 1.5's top netlist,
+parasitics and abstract, identical file for file, and the lane's abstract,
+whose outline, pins and pin order are unchanged and whose supply pins are now
+listed first. The chip floorplan, its routing to the engine, the port budgets,
+the reference latencies of revision 1.5's table and the supply figures stay:
+the own checks on revision 1.6's final netlists give revision 1.5's clock
+tree and flat timing within 0.1 ps. The engine draws 137.2 mW on the workload
+at TT, 0.5 mW above revision 1.5 on the revised workload.
+
+.. include:: tables/handoff_1.6_files.rst
+
+.. include:: tables/handoff_1.6_lef.rst
+
+.. include:: tables/handoff_1.6_liberty.rst
 
 Clock
 -----

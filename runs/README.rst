@@ -417,3 +417,58 @@ uncertainty unless the record says otherwise.
      - 0
      - as the runs before
      - ``releases.rst``
+   * - revision 1.6 lane change, first router session with the new nets routed too
+     - 1004ee0
+     - lane, revision 1.6
+     - router session: no access to three moved pins (the old nets' vias lay on them)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``eco2_low_power.rst``
+   * - revision 1.6 lane change, dead branches from the router's session, touched nets' upper groups fixed
+     - 1004ee0
+     - lane, revision 1.6
+     - final rule check 10 markers (line ends of new pin accesses against neighbours' pins); routing the neighbours again or blockages about the markers left 6
+     - -
+     - -
+     - -
+     - 0
+     - 6 to 10 router markers
+     - -
+     - ``eco2_low_power.rst``
+   * - revision 1.6 lane change, moved pins keep their vias, held layers alone fixed
+     - 1004ee0
+     - lane, revision 1.6
+     - 0 router markers, but extraction refused ``net190`` and ``net191`` (metal with no pin); 59 dead ends
+     - +29.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - -
+     - ``eco2_low_power.rst``
+   * - revision 1.6 lane change, cut back by connectivity, nets left with their driver handed on, minimum-area landings
+     - 092565b
+     - lane, revision 1.6
+     - frozen alone 12 of 12, 64 nets rerouted (goal 85); masks M1 to M3, V1, V2 only; 36 dead ends
+     - +29.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 router markers
+     - 3,270.7 cells
+     - ``eco2_low_power.rst``
+   * - revision 1.6, both configurations with ``--record``
+     - 092565b (lane), 26b4a61 (top)
+     - lane and top, revision 1.6
+     - SIGNOFF PASS at both (29 and 30 passed); power 137.23 mW (goal at most 137.3), lane 19.49 mW
+     - +36.3 lane, +63.3 top, +36.2 flat
+     - 0
+     - +7.6 lane, +1.6 top, +1.2 flat (FF)
+     - 0
+     - 0
+     - lane 3,270.7, top 9,275.8 cells
+     - ``eco2_low_power.rst``

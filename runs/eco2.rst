@@ -15,9 +15,10 @@ no black input is ever lifted in its cases. The patched generator gives bin 0
 of every color offsets from -256 to -1, and one transfer in 64 of the random
 traffic is all black. The expected count, stated before the measurement, was
 some thousands of lifted black subpixels per case and color. ``make
-eco2-black-lift`` measured, on the patched cases, 32,088 black subpixels of
+eco2-black-lift`` measured, on the patched cases, 26,088 black subpixels of
 compensated pixels that leave above 0 under revision 1.1's rule, up to code
-247, and none under revision 1.4's. In the workload case:
+247, and none under revision 1.4's. This record first gave the count as
+32,088, which its own table does not sum to. In the workload case:
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +341,12 @@ their fault proofs.
 Not done, or open
 -----------------
 
-- The layout stage names the instances of release 1.3's netlist whose pins
-  move; it serves that database only, and stops on any other.
-- The timing at the 30 changed D pins was read in a timing session outside
-  the make flow, on the final database with its extraction. The sign-off
-  times every path of the lane at every corner.
+- The moved pins of revision 1.4 stay a list of release 1.3's instances
+  (``eco/eco2/moves_release13.tcl``), so that release 1.4 rebuilds as
+  released; the stage itself now serves any routed base, and revision 1.6
+  finds its pins by query (*True black in the 1.064 GHz product*).
+- The timing at the 30 changed D pins is now read by ``make eco2-pin-timing``
+  on the final databases, one corner a session: setup at SS +30.4 ps before
+  and +29.0 ps after, hold at FF +28.6 and +40.5 ps.
 - The dead-end stubs of held vias (13 in the router's wiring check, in three
-  nets) stay in the layout.
-- The 1.064 GHz product has no spares, and true black is not planned for it.
+  nets, ``make eco2-wiring``) stay in the layout: a held via cannot go.

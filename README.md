@@ -18,46 +18,46 @@ define the engine, beside the [floorplan description](doc/floorplan.rst),
 [integration notes](doc/integration.rst), [test plan](doc/verification.rst)
 and [review table](doc/design_review.rst). The floorplan description and the
 integration notes give tables for each shipped revision, and the hand-off
-tables compare 1.1 with 1.0, 1.3 with 1.1, 1.4 with 1.3 and 1.5 with 1.1.
+tables compare 1.1 with 1.0, 1.3 with 1.1, 1.4 with 1.3, 1.5 with 1.1 and 1.6 with
+1.5.
 
 ## Status
 
 | Revision | Content | Commit | Status | Figures from |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | 940 ps | f6c48e9 (`v1.0`) | closed | clean run at 457d1e7 |
 | 1.1 | correction rounded to nearest, on 1.0's lane | 9d98fd5 (`v1.1`) | closed | lane at 85f8935, top at 49961ef, own checks at 9d98fd5 |
 | 1.2 | 1.2 GHz grade of 1.1 | 6626b59 (`v1.2`) | closed | release run at 6626b59 |
 | 1.3 | 1.2 with spare cells | 0e7ea48 (`v1.3`) | closed | working build at 41ca509 |
 | 1.4 | true black, metal-only on 1.3's lane | 64ba795 (`v1.4`) | closed | lane at c27529a, top and own checks at 30357bc |
 | 1.5 | the 940 ps product laid out again for power, SRAM clocks gated, spares | 3324cab | closed | lane at 734fc02, top at 3c6eaf0, own checks and tables at 9544015; release run at 3324cab |
+| 1.6 | true black, metal-only on 1.5's lane | 97343b3 | signed off in the working build; release run open | lane at 092565b, top at 26b4a61, own checks at 26b4a61 |
 
 A revision is closed when its release run gave `SIGNOFF PASS` at every
-configuration. `make` on main builds revisions 1.0, 1.1, 1.3, 1.4 and 1.5, and
+configuration. `make` on main builds revisions 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6, and
 release 1.2 is built from its own commit. [Releases][rel] records how each
 release was made.
 
 Open, each in its record:
 
-- Revision 1.1, the 1.064 GHz product as shipped, has no spares, and no true black is planned for it ([Engineering change 2][eco2]); its next base, revision 1.5, has spares.
-- Revision 1.5 meets its power goal by 0.61 mW (136.69 against 137.3 mW); only the SRAM clock gates moved the figure by more than the spread between layouts ([Power recovery][power]).
-- Revision 1.5's flat hold at FF is +1.2 ps, against +3.3 ps in revision 1.1 ([Power recovery][power]).
+- Revision 1.1, the 1.064 GHz product as shipped, has no spares and lifts black inputs; revision 1.6 is the product's revision with true black ([True black in the 1.064 GHz product][eco2lp]).
+- Revision 1.6 meets the power goal by 0.07 mW (137.23 against 137.3 mW), revision 1.5 by 0.61 mW ([True black in the 1.064 GHz product][eco2lp], [Power recovery][power]).
+- Revisions 1.5 and 1.6 have a flat hold at FF of +1.2 ps at `skid_data`, against +3.3 ps in revision 1.1 ([Power recovery][power]).
 - Under the functional case analysis the flow's timing does not see the scan enable tree's slew; revision 1.5's routed change repairs it ([Power recovery][power]).
 - The flow's power estimate reads combinational power 75% high ([Power recovery][power]).
-- The frozen check refuses revision 1.1's top, a copy of 1.0's, so `make eco1-top-layout` compares them ([Releases][rel], "Release 1.1").
-- The same holds for revision 1.4's top against 1.3's, with `make eco2-top-layout` ([Releases][rel], "Release 1.4").
+- The frozen check refuses revision 1.1's top, a copy of 1.0's, so `make eco1-top-layout` compares them ([Releases][rel], "Release 1.1"). The same holds for the tops of revisions 1.4 and 1.6 against 1.3's and 1.5's, with `make eco2-top-layout`.
 - Proofs of mutant survivors 95, 102, 11 (top) and 17, 100 (lane) hold within their bound only, argued beyond it ([Bench against the drawn mutants](runs/bench_mutants.rst)).
 - DRC runs on sampled windows, 125 of the top's 625 and 36 of the lane's 72 ([Sign-off from a clean checkout][clean]).
 - SRAM figures rest on typical-only views with a 10% derate ([Sign-off from a clean checkout][clean]).
 - The top's static drop rose from 1.36% to 1.52% in release 1.3, not traced to a cause ([Spare cells](runs/spares.rst)).
-- Revision 1.4's layout stage serves release 1.3's database only ([Engineering change 2][eco2]).
-- After revision 1.4, five spare types lie up to 42 to 44 um from the farthest logic cell ([Engineering change 2][eco2]).
-- Held upper vias of revision 1.4 stay as dead-end stubs in three nets ([Engineering change 2][eco2]).
-- Revision 1.4's timing at its changed D pins was read outside the make flow ([Engineering change 2][eco2]).
+- Held wiring that served pins now on another net ends in dead ends: 13 in revision 1.4, 36 in revision 1.6 (`make eco2-wiring`); V3 and above may not change ([True black in the 1.064 GHz product][eco2lp]).
+- After each metal-only change five spare types lie 42 to 44 um from the farthest logic cell, since the islands nearest the change gave theirs (`make eco2-spare-check`).
 
 [rel]: runs/releases.rst
 [eco2]: runs/eco2.rst
 [clean]: runs/signoff_clean.rst
 [power]: runs/power.rst
+[eco2lp]: runs/eco2_low_power.rst
 
 ## Targets and results
 
@@ -65,25 +65,25 @@ The specification's targets, with the grade's limits in parentheses,
 against each revision's figures from the runs in the status table. A dash is
 a figure that the run did not record.
 
-| Target | 1.0, 940 ps | 1.1, 940 ps | 1.2, 833 ps | 1.3, 833 ps | 1.4, 833 ps | 1.5, 940 ps | Run |
-|---|---|---|---|---|---|---|---|
-| 4 pixels per offered cycle, 4.255 (4.79) Gpixel/s | 4.0, 4.255 | 4.0, 4.255 | 4.0, 4.802 | 4.0, 4.802 | 4.0, 4.802 | 4.0, 4.255 | bench `workload`, fabric at 8 cycles |
-| Back-to-back lines; after a 180-cycle pause | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | bench `back_to_back`, `pause` |
-| Top setup (SS) / hold (FF), 5% OCV, ps | +51.7 / +3.8 | +51.7 / +3.8 | +4.7 / +11.0 | +23.5 / +11.9 | +23.5 / +11.9 | +63.3 / +1.6 | top sign-off |
-| Lane setup / hold, ps | +38.5 / +10.3 | +37.9 / +10.0 | +20.7 / +9.3 | +21.9 / +9.5 | +21.9 / +9.6 | +36.3 / +7.6 | lane sign-off |
-| Flat func setup / hold, ps | +38.1 / +3.3 | +37.5 / +3.3 | +1.3 / +3.6 | +20.4 / +8.0 | +20.4 / +8.0 | +36.2 / +1.2 | own flat timing |
-| Insertion SS / FF, at most 595 ps | 526.9 / 325.0 | 526.9 / 325.0 | 509.3 / 314.6 | 537.7 / 332.3 | 537.7 / 332.3 | 518.5 / 314.7 | own clock tree |
-| Skew (SS), at most 100 ps | 32.9 | 32.9 | 33.1 | 32.2 | 32.2 | 31.9 | own clock tree |
-| Bank latency 7 cycles, 32 pairs | 7 | 7 | 7 | 7 | 7 | 7 | own bank latency |
-| SLVT whole; lane; top's own, at most 25% | 2.3%; -; - | 2.3%; 0%; 6.2% | 3.2%; 0.6%; 7.7% | 3.6%; 1.2%; 7.8% | 3.6%; 1.2%; 7.8% | 2.6%; 0%; 6.9% | own Vt check |
-| Static IR drop lane / top, 1.0 / 2.0% (1.2 / 1.8%) | 0.79 / 1.24% | 0.79 / 1.24% | 0.89 / 1.36% | 0.89 / 1.52% | 0.89 / 1.52% | 0.73 / 1.45% | sign-off |
-| Outlines, pins, pin order | fixed at RTL freeze | 1.0's | 1.0's | 1.0's | 1.0's | 1.0's | goal `die_area_um2`, `make handoff-lef-compare` |
-| Lane utilization routed (placed, at most 60%) | 54.1% | 54.7% | 56.0% (53.2%) | 56.5% (53.8%) | 56.5% (53.8%) | - (52.2%) | sign-off, floorplan check |
-| Power on the workload at TT, top / lane, mW | 149.3 / 19.6 | 150.0 / 19.8 | 168.4 / 22.3 | 169.2 / 22.4 | 169.9 / 22.6 | 136.7 / 19.4 (frames window; 1.1 so measured 152.6 / 20.4) | sign-off |
-| Leakage at TT, top / lane, mW | - | 1.20 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | sign-off |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | sign-off |
-| Change: cells added, removed, moved, resized; nets rerouted (limits) | | 510, 186, 0, 0; 1,083 (545, 527, 0, 0; 1,400) | | | 0, 0, 0, 0; 61 (81); masks M1 to M3, V1, V2 | new base | `frozen`, `make eco2-masks` |
-| Changed DRC windows drawn in a passing run | | | | | 7 of 7 | | `make eco2-drc-windows` |
+| Target | 1.0, 940 ps | 1.1, 940 ps | 1.2, 833 ps | 1.3, 833 ps | 1.4, 833 ps | 1.5, 940 ps | 1.6, 940 ps | Run |
+|---|---|---|---|---|---|---|---|---|
+| 4 pixels per offered cycle, 4.255 (4.79) Gpixel/s | 4.0, 4.255 | 4.0, 4.255 | 4.0, 4.802 | 4.0, 4.802 | 4.0, 4.802 | 4.0, 4.255 | 4.0, 4.255 | bench `workload`, fabric at 8 cycles |
+| Back-to-back lines; after a 180-cycle pause | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | 4.0; 4.0 | bench `back_to_back`, `pause` |
+| Top setup (SS) / hold (FF), 5% OCV, ps | +51.7 / +3.8 | +51.7 / +3.8 | +4.7 / +11.0 | +23.5 / +11.9 | +23.5 / +11.9 | +63.3 / +1.6 | +63.3 / +1.6 | top sign-off |
+| Lane setup / hold, ps | +38.5 / +10.3 | +37.9 / +10.0 | +20.7 / +9.3 | +21.9 / +9.5 | +21.9 / +9.6 | +36.3 / +7.6 | +36.3 / +7.6 | lane sign-off |
+| Flat func setup / hold, ps | +38.1 / +3.3 | +37.5 / +3.3 | +1.3 / +3.6 | +20.4 / +8.0 | +20.4 / +8.0 | +36.2 / +1.2 | +36.2 / +1.2 | own flat timing |
+| Insertion SS / FF, at most 595 ps | 526.9 / 325.0 | 526.9 / 325.0 | 509.3 / 314.6 | 537.7 / 332.3 | 537.7 / 332.3 | 518.5 / 314.7 | 518.5 / 314.7 | own clock tree |
+| Skew (SS), at most 100 ps | 32.9 | 32.9 | 33.1 | 32.2 | 32.2 | 31.9 | 31.9 | own clock tree |
+| Bank latency 7 cycles, 32 pairs | 7 | 7 | 7 | 7 | 7 | 7 | 7 | own bank latency |
+| SLVT whole; lane; top's own, at most 25% | 2.3%; -; - | 2.3%; 0%; 6.2% | 3.2%; 0.6%; 7.7% | 3.6%; 1.2%; 7.8% | 3.6%; 1.2%; 7.8% | 2.6%; 0%; 6.9% | 2.6%; 0%; 6.9% | own Vt check |
+| Static IR drop lane / top, 1.0 / 2.0% (1.2 / 1.8%) | 0.79 / 1.24% | 0.79 / 1.24% | 0.89 / 1.36% | 0.89 / 1.52% | 0.89 / 1.52% | 0.73 / 1.45% | 0.73 / 1.45% | sign-off |
+| Outlines, pins, pin order | fixed at RTL freeze | 1.0's | 1.0's | 1.0's | 1.0's | 1.0's | 1.0's | goal `die_area_um2`, `make handoff-lef-compare` |
+| Lane utilization routed (placed, at most 60%) | 54.1% | 54.7% | 56.0% (53.2%) | 56.5% (53.8%) | 56.5% (53.8%) | - (52.2%) | - (52.2%) | sign-off, floorplan check |
+| Power on the workload at TT, top / lane, mW | 149.3 / 19.6 | 150.0 / 19.8 | 168.4 / 22.3 | 169.2 / 22.4 | 169.9 / 22.6 | 136.7 / 19.4 (frames window; 1.1 so measured 152.6 / 20.4) | 137.2 / 19.5 (frames window, goal at most 137.3) | sign-off |
+| Leakage at TT, top / lane, mW | - | 1.20 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | sign-off |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| Change: cells added, removed, moved, resized; nets rerouted (limits) | | 510, 186, 0, 0; 1,083 (545, 527, 0, 0; 1,400) | | | 0, 0, 0, 0; 61 (81); masks M1 to M3, V1, V2 | new base | 0, 0, 0, 0; 64 (85); masks M1 to M3, V1, V2 | `frozen`, `make eco2-masks` |
+| Changed DRC windows drawn in a passing run | | | | | 7 of 7 | | 5 of 8 by seeds 1 and 3, the rest by later seeds in the release run | `make eco2-drc-windows` |
 
 ## Test command
 
@@ -98,8 +98,8 @@ placement with floorplan, equivalence and early sign-off checks, and the
 grade's lane through global route for its floorplan check. The lock checks
 need the locked files beside the checkout.
 
-`make signoff` rebuilds revisions 1.0, 1.1, 1.3, 1.4 and 1.5, signs off their
-ten configurations (`SIGNOFF_FLAGS=--record` or `--release`) and runs every
+`make signoff` rebuilds revisions 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6, signs off
+their twelve configurations (`SIGNOFF_FLAGS=--record` or `--release`) and runs every
 own check, fault, proof and hand-off set (`SIGNOFF_REVISIONS` picks some).
 
 ## What the project needs
