@@ -99,6 +99,9 @@ class Grid:
         return None
 
 
+CELL_PATTERN = "*_ASAP7_75t_*"
+
+
 class Change:
     """The shapes of the touched nets that differ between the two DEFs, by grid cell and layer."""
 
@@ -148,6 +151,19 @@ class Change:
             for layer, box in shapes:
                 if layer in removed:
                     cover[layer].insert(box)
+
+        # some cells draw on M2 inside their outline (the scan flops), which covers removed wiring there too
+        if args.gds:
+            layout = kdb.Layout()
+            layout.read(args.gds)
+            top = layout.top_cell()
+            scale = kdb.ICplxTrans(layout.dbu * self.units)
+            for layer in removed:
+                if layer in GDS_LAYERS:
+                    shapes = top.begin_shapes_rec(layout.layer(GDS_LAYERS[layer], 0))
+                    shapes.unselect_all_cells()
+                    shapes.select_cells(CELL_PATTERN)
+                    cover[layer] += kdb.Region(shapes).transformed(scale)
         self.expected = {}
         for square in self.count:
             cell = kdb.Region(self.grid.box(square).to_itype(1.0 / self.units))
@@ -349,6 +365,7 @@ def main():
     parser.add_argument("--after", required=True, help="DEF of the change")
     parser.add_argument("--tech", required=True, help="technology LEF")
     parser.add_argument("--nets", required=True, help="file of the touched nets, one a line")
+    parser.add_argument("--gds", help="GDS of the change, whose cells' own metal covers removed wiring")
     parser.add_argument("--run", action="append", required=True, help="sign-off output folder with drc/; repeatable")
     parser.add_argument("--table", required=True, help="RST table written")
     args = parser.parse_args()

@@ -181,7 +181,8 @@ eco2-masks-fault: $(ECO2_LANE)/6_final.def
 # (revision 1.4 needs seeds 1 and 3)
 ECO2_DRC_SEEDS ?= 1 3 2 4 5 6 7 8
 ECO2_DRC_WINDOWS = python3 eco/eco2/drc_windows.py --tech $(ASAP7_TECH_LEF) --before $(LANE)/6_final.def \
-  --after $(ECO2_LANE)/6_final.def --nets $(ECO2_ROUTED) --table $(ECO2_LANE)/reports/eco2.drc_windows.rst
+  --after $(ECO2_LANE)/6_final.def --gds $(ECO2_LANE)/6_final.gds --nets $(ECO2_ROUTED) \
+  --table $(ECO2_LANE)/reports/eco2.drc_windows.rst
 
 # a draw is redone when the layout's DEF changes, since its GDS holds the dates of writing; the run empties its folder,
 # so the stamp stands beside it
