@@ -472,3 +472,14 @@ uncertainty unless the record says otherwise.
      - 0
      - lane 3,270.7, top 9,275.8 cells
      - ``eco2_low_power.rst``
+   * - whole ``make signoff`` with ``--release``, release 1.6, clean clone beside the locked files
+     - 784c5fa
+     - lane and top, six revisions
+     - SIGNOFF PASS at all twelve configurations and the power baseline; proofs, own checks and faults pass, but the DRC-window check of revision 1.6 refused two windows; status 2 after 10,098 s; final DEFs equal the working builds'; the check, mended at d2887a6, passes on the run's draws (seeds 1, 3, 2)
+     - as the rows before (revision 1.6)
+     - 0
+     - as the rows before
+     - 0
+     - 0
+     - as the runs before
+     - ``releases.rst``

@@ -265,17 +265,71 @@ change V3 or above, or route lower wire from each landing to a pin for no
 function. No lower wire is left without a pin, and no piece of wiring is
 left without a pin, which extraction and the sign-off's routing check judge.
 
+Top
+---
+
+The top is revision 1.5's database, DEF, netlist and parasitics; its GDS
+merges the changed lane, and its timing views are written again on the
+changed lane's views. Its configuration keeps what the frozen check can
+judge against revision 1.5's netlist (ports, netlist, clock tree: 3 of 3)
+with cells added, removed and resized at 0, and revision 1.5's power goal.
+The frozen check still refuses a start equal to the final layout: tried again
+this session on revision 1.6's top with revision 1.5's DEF as start and
+every layer held, sign-off 1.6d answered "frozen.start is the final layout
+itself". ``make eco2-top-layout ECO2_REVISION=low_power_eco2`` compares the
+two DEFs byte for byte and passes.
+
 DRC windows
 -----------
 
 The sign-off's DRC check runs the flow's deck on 36 of the lane's 72 windows,
-drawn by a seed. The changed wires of revision 1.6 lie in 8 windows. Seeds 1
-and 3, which drew all of revision 1.4's, leave three of them undrawn
-(columns 4 and 5 of the lowest line and column 3 of the third), and ``make
-eco2-drc-windows`` failed on them in the working build. The target now draws
-seeds in the order 1, 3, 2, 4, 5, 6, 7, 8 and stops at the first set whose
-passing runs draw every changed window; the release run gives the set (see
-*Releases*, "Release 1.6"). Revision 1.4 stops after seeds 1 and 3 as before.
+drawn by a seed. The changed wires of revision 1.6 lie in 8 windows. ``make
+eco2-drc-windows`` fails unless a passing run of this layout drew each of
+them, and it now draws seeds in the order 1, 3, 2, 4, 5, 6, 7, 8 and stops at
+the first set that draws them all (revision 1.4 stops after seeds 1 and 3 as
+before).
+
+In the working build, seeds 1 and 3 left three windows undrawn, and the check
+failed. In the release run it still failed after all eight seeds: windows
+(4, 0) and (3, 2) were drawn but refused as "cut from another layout", since
+each held 0.0005 um2 of M2 where the change removed a via's pad. That metal
+is a scan flop's own M2 (``SDFHx1_ASAP7_75t_R`` draws on M2 inside its
+outline), which the check did not count as a shape of the changed lane. The
+check now reads the changed lane's GDS and counts the cells' own metal as
+cover (d2887a6). Run on the release run's draws, it passes with seeds 1, 3
+and 2, which draw all 8 windows; every drawn window holds 0 markers of the
+rules that the check judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (column, line)
+     - Changed shapes
+     - Drawn by (release run)
+   * - 2, 0
+     - 601
+     - seeds 1, 3 and 2
+   * - 4, 0
+     - 857
+     - seeds 1 and 3
+   * - 5, 0
+     - 38
+     - seed 2
+   * - 2, 1
+     - 140
+     - seed 1
+   * - 3, 1
+     - 65
+     - seed 3
+   * - 4, 1
+     - 561
+     - seeds 1 and 3
+   * - 3, 2
+     - 542
+     - seeds 1 and 2
+   * - 4, 2
+     - 32
+     - seed 3
 
 Before and after
 ----------------

@@ -422,6 +422,59 @@ as before, and revision 1.5's lane 68f130db and top 12bcd753.
 
 The call ended with status 0 after 11,712 s (3 h 15 min).
 
+Release 1.6
+-----------
+
+Revision 1.6 is true black in the 1.064 GHz product: revision 1.4's
+function change made in metal only on revision 1.5's routed lane, with 18 of
+its spares (record "True black in the 1.064 GHz product"). Both
+configurations (``isc_lane_low_power_eco2``, ``isc_top_low_power_eco2``)
+give ``SIGNOFF PASS`` with ``--record`` in the working build (lane at
+092565b, top at 26b4a61); the engine draws 137.23 mW on the workload against
+revision 1.5's goal of 137.3 mW.
+
+.. image:: ../doc/images/isc_lane_low_power_eco2.png
+   :alt: Revision 1.6's changed lane, the touched nets and the spares used
+
+``make signoff`` now lays the bases and their changes out in three chains side
+by side (release 1.0 with revision 1.1, release 1.3 with revision 1.4,
+revision 1.5 with revision 1.6), then runs the twelve sign-offs and the power
+baseline one at a time, while each revision's own checks, floorplan and
+change checks, hand-off set and tables run beside the next sign-off, and the
+changed lanes' DRC windows are drawn beside them from the start. The proofs
+run beside all of it. No two whole sign-offs run at once. Stamps are drafted
+under the shell's process id, so that makes side by side can judge one stamp.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 784c5fa,
+beside the locked files, with an empty build folder and three proof jobs,
+gave ``SIGNOFF PASS`` at all twelve configurations and the power baseline:
+
+.. code-block:: text
+
+   isc_lane 29 passed, isc_top 30, isc_lane_eco1 30, isc_top_eco1 31,
+   isc_lane_1200mhz 29, isc_top_1200mhz 30,
+   isc_lane_1200mhz_eco2 30, isc_top_1200mhz_eco2 31,
+   isc_lane_low_power 29, isc_top_low_power 30, isc_lane_power_baseline 29,
+   isc_lane_low_power_eco2 30, isc_top_low_power_eco2 31
+
+Every proof passed and every fault proof found its counterexample, every own
+check passed with its fault caught on all six revisions, the hand-off sets
+read back and compared, and the final DEFs equal the working builds: release
+1.0 (lane 78ae3b01, top dd3e97e3), revision 1.1 (lane 37cdfb35), release 1.3
+(lane 6c1556b6, top 772e41c2), revision 1.4 (lane 9746a503), revision 1.5
+(lane 68f130db, top 12bcd753) and revision 1.6 (lane 1774015b, top
+12bcd753, revision 1.5's).
+
+The call still ended with status 2 after 10,098 s (2 h 48 min): one own
+check failed, the DRC windows of revision 1.6. Windows (4, 0) and (3, 2) were
+drawn but refused, each for 0.0005 um2 of M2 under a scan flop where the
+change removed a via's pad, since the check did not count the cells' own
+metal as part of the changed lane. The check was mended at d2887a6 and run
+again in the same clone on the run's own draws: every changed window is
+drawn by seeds 1, 3 and 2, and revision 1.4's check passes as before with
+seeds 1 and 3. Release 1.6 therefore has no whole run that ended with status
+0; the next whole run is to give one.
+
 Open in every release
 ---------------------
 
@@ -435,8 +488,8 @@ CI alone
 ``make ci`` runs the reference model's self-tests, the sign-off command's
 lock, design, bench, coverage and mutant checks, revision 1.1's model tests
 and its lane's lock, design and bench, revision 1.4's model tests and its
-lane's lock, design and bench at 833 ps, revision 1.5's model tests, its
-top's lock and its lane's lock, design and bench, the lane's flow through placement
+lane's lock, design and bench at 833 ps, revision 1.5's and revision 1.6's model tests, their
+tops' locks and their lanes' lock, design and bench, the lane's flow through placement
 with its floorplan check, equivalence of the placed lane with the RTL and
 the early sign-off of its constraints, and the early sign-off of the top's
 constraints on its placed netlist. It also checks the 1.2 GHz grade's lock,
@@ -529,3 +582,9 @@ Run times
      - 3324cab
      - 10, and the power baseline
      - 0, 11,712 s
+   * - 1.6
+     - release run, clean clone beside the locked files, three proof jobs,
+       layouts in three chains and own checks beside the sign-offs
+     - 784c5fa
+     - 12, and the power baseline
+     - 1 (DRC windows of revision 1.6, mended after), 10,098 s

@@ -31,7 +31,7 @@ tables compare 1.1 with 1.0, 1.3 with 1.1, 1.4 with 1.3, 1.5 with 1.1 and 1.6 wi
 | 1.3 | 1.2 with spare cells | 0e7ea48 (`v1.3`) | closed | working build at 41ca509 |
 | 1.4 | true black, metal-only on 1.3's lane | 64ba795 (`v1.4`) | closed | lane at c27529a, top and own checks at 30357bc |
 | 1.5 | the 940 ps product laid out again for power, SRAM clocks gated, spares | 3324cab | closed | lane at 734fc02, top at 3c6eaf0, own checks and tables at 9544015; release run at 3324cab |
-| 1.6 | true black, metal-only on 1.5's lane | 97343b3 | signed off in the working build; release run open | lane at 092565b, top at 26b4a61, own checks at 26b4a61 |
+| 1.6 | true black, metal-only on 1.5's lane | 784c5fa | all twelve configurations SIGNOFF PASS in the release run; its status 2 (one own check, mended at d2887a6) | lane at 092565b, top at 26b4a61, own checks at 26b4a61 |
 
 A revision is closed when its release run gave `SIGNOFF PASS` at every
 configuration. `make` on main builds revisions 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6, and
@@ -40,6 +40,8 @@ release was made.
 
 Open, each in its record:
 
+- Release 1.6's whole run (784c5fa) gave SIGNOFF PASS at all twelve configurations but ended with status 2: the DRC-window check of revision 1.6 refused two drawn windows for a scan flop's own M2; mended at d2887a6 and passed on the run's draws, with no new whole run ([Releases][rel], "Release 1.6").
+- CI has not been timed alone since revision 1.6's legs were added.
 - Revision 1.1, the 1.064 GHz product as shipped, has no spares and lifts black inputs; revision 1.6 is the product's revision with true black ([True black in the 1.064 GHz product][eco2lp]).
 - Revision 1.6 meets the power goal by 0.07 mW (137.23 against 137.3 mW), revision 1.5 by 0.61 mW ([True black in the 1.064 GHz product][eco2lp], [Power recovery][power]).
 - Revisions 1.5 and 1.6 have a flat hold at FF of +1.2 ps at `skid_data`, against +3.3 ps in revision 1.1 ([Power recovery][power]).
@@ -83,7 +85,7 @@ a figure that the run did not record.
 | Leakage at TT, top / lane, mW | - | 1.20 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | 1.23 / 0.40 | sign-off |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | sign-off |
 | Change: cells added, removed, moved, resized; nets rerouted (limits) | | 510, 186, 0, 0; 1,083 (545, 527, 0, 0; 1,400) | | | 0, 0, 0, 0; 61 (81); masks M1 to M3, V1, V2 | new base | 0, 0, 0, 0; 64 (85); masks M1 to M3, V1, V2 | `frozen`, `make eco2-masks` |
-| Changed DRC windows drawn in a passing run | | | | | 7 of 7 | | 5 of 8 by seeds 1 and 3, the rest by later seeds in the release run | `make eco2-drc-windows` |
+| Changed DRC windows drawn in a passing run | | | | | 7 of 7 | | 8 of 8 (seeds 1, 3, 2) | `make eco2-drc-windows` |
 
 ## Test command
 
