@@ -525,6 +525,9 @@ nothing and fails.
    * - e72da95
      - 11 min 22 s
      - revision 1.5's model tests, lock and lane bench added; nothing else ran on the machine
+   * - b3c1af4
+     - 16 min 10 s
+     - revision 1.6's model tests, top lock and lane lock, design and bench added; nothing else ran on the machine
 
 Run times
 ---------

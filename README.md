@@ -41,7 +41,6 @@ release was made.
 Open, each in its record:
 
 - Release 1.6's whole run (784c5fa) gave SIGNOFF PASS at all twelve configurations but ended with status 2: the DRC-window check of revision 1.6 refused two drawn windows for a scan flop's own M2; mended at d2887a6 and passed on the run's draws, with no new whole run ([Releases][rel], "Release 1.6").
-- CI has not been timed alone since revision 1.6's legs were added.
 - Revision 1.1, the 1.064 GHz product as shipped, has no spares and lifts black inputs; revision 1.6 is the product's revision with true black ([True black in the 1.064 GHz product][eco2lp]).
 - Revision 1.6 meets the power goal by 0.07 mW (137.23 against 137.3 mW), revision 1.5 by 0.61 mW ([True black in the 1.064 GHz product][eco2lp], [Power recovery][power]).
 - Revisions 1.5 and 1.6 have a flat hold at FF of +1.2 ps at `skid_data`, against +3.3 ps in revision 1.1 ([Power recovery][power]).
