@@ -13,10 +13,11 @@ SIGNOFF = signoff
 SIGNOFF_OUT = build/signoff
 
 .PHONY: ci model-test bench bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power \
-  bench-low-power-eco2 ci-top signoff signoff-levels signoff-proofs
+  bench-low-power-eco2 bench-low-power-eco3 ci-top signoff signoff-levels signoff-proofs
 
-# the continuous-integration run: the README's test command
-ci: model-test bench ci-lane ci-top
+# the continuous-integration run: the README's test command, on the product's revision 1.7; the earlier
+# revisions' legs below run at the commits that the README names
+ci: model-test bench-low-power-eco3 ci-lane-low-power-eco3 ci-top-low-power-eco3
 
 model-test:
 	python3 -m pytest -q model/test_isc_ref.py
@@ -24,8 +25,9 @@ model-test:
 # lock, design and bench of each level, mutants at the top, revision 1.1's lane with its model tests, and the
 # 1.2 GHz grade's lock, its lane's bench at 833 ps, its rates and its lane's floorplan check with the spares,
 # revision 1.4's model tests and its lane's design and bench at 833 ps, and the model tests, lock, and lane's design
-# and bench of revisions 1.5 and 1.6
-bench: bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power bench-low-power-eco2
+# and bench of revisions 1.5, 1.6 and 1.7, with revision 1.7's bench failing on revision 1.6's RTL
+bench: bench-top bench-lane bench-lane-eco1 bench-grade bench-grade-eco2 bench-low-power bench-low-power-eco2 \
+  bench-low-power-eco3
 
 bench-top:
 	$(SIGNOFF) run signoff/isc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
@@ -53,10 +55,26 @@ bench-low-power-eco2: low-power-eco2-model-test
 	$(SIGNOFF) run signoff/isc_top_low_power_eco2.toml --only lock --out $(SIGNOFF_OUT)/ci_top_low_power_eco2
 	$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_low_power_eco2
 
+bench-low-power-eco3: low-power-eco3-model-test
+	$(SIGNOFF) run signoff/isc_top_low_power_eco3.toml --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/ci_top_low_power_eco3
+	$(SIGNOFF) run signoff/isc_lane_low_power_eco3.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane_low_power_eco3
+	@$(MAKE) --no-print-directory low-power-eco3-bench-base
+
 # the grade's sustained rate at 833 ps, the fabric at its bound of 8 cycles and at 9 (a measurement for chip integration)
 .PHONY: grade-rates
 grade-rates: eco1-src
 	@$(MAKE) --no-print-directory sim-rates SIM_BENCH=build/sim_bench_1200mhz SIM_BENCH_DESIGN=designs/isc_top_1200mhz.json
+
+# revision 1.7's lane flow, that of revision 1.5, through placement with its checks and equivalence; its top placed on
+# revision 1.6's lane views, with its floorplan check and early sign-off
+.PHONY: ci-lane-low-power-eco3 ci-top-low-power-eco3
+ci-lane-low-power-eco3: low-power-eco3-src
+	$(MAKE) --no-print-directory GRADE=low_power LANE_EARLY_CONFIG=signoff/isc_lane_low_power_eco3.toml ci-lane
+
+ci-top-low-power-eco3:
+	$(MAKE) --no-print-directory eco3-top-check
+	$(SIGNOFF) run signoff/isc_top_low_power_eco3.toml --early $(ECO3_TOP)/4_place.def
 
 # the top placed on the lane's views from its own flow, its floorplan check and constraints
 ci-top:
@@ -69,16 +87,18 @@ ci-top:
 # on each revision's final data, the floorplan checks, the hand-off sets read back and compared, and the documents'
 # tables; the proofs need only the RTL and run beside the layouts; SIGNOFF_FLAGS takes --record, which writes the
 # figures to runs/signoff.csv, or --release; SIGNOFF_REVISIONS picks revisions for a working run (1.1 needs
-# release 1.0's routed lane, 1.4 release 1.3's and 1.6 revision 1.5's, which they then build without signing them)
+# release 1.0's routed lane, 1.4 release 1.3's, 1.6 revision 1.5's and 1.7 revision 1.6's, which they then build
+# without signing them)
 SIGNOFF_FLAGS ?=
 SIGNOFF_PROOF_JOBS ?= 3
-SIGNOFF_REVISIONS ?= 1.0 1.1 1.3 1.4 1.5 1.6
+# the product's revision 1.7 by default; the earlier revisions still build here when named
+SIGNOFF_REVISIONS ?= 1.7
 signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
 
 # the sources first, since the layouts and the proofs both read them
 signoff:
-	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5 1.6),low-power-src) \
-	  $(if $(call signoff_has,1.6),low-power-eco2-src)
+	$(MAKE) --no-print-directory -j 1 eco1-src $(if $(call signoff_has,1.4),eco2-src) $(if $(call signoff_has,1.5 1.6 1.7),low-power-src) \
+	  $(if $(call signoff_has,1.6 1.7),low-power-eco2-src) $(if $(call signoff_has,1.7),low-power-eco3-src)
 	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-proofs
 
 # revision 1.1's RTL is also the grade's, so its proofs serve both; revisions 1.4 and 1.5 change the RTL and run
@@ -94,13 +114,15 @@ signoff-proofs:
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=low_power_eco2 \
 	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
+	$(if $(call signoff_has,1.7),$(MAKE) --no-print-directory own-proofs CHECK_REVISION=low_power_eco3 \
+	  FORMAL_JOBS=$(SIGNOFF_PROOF_JOBS) || status=1;) \
 	exit $$status
 
 # the layouts first, in three chains side by side (each chain builds a base and the change on it); then the sign-off
 # runs one at a time, while each revision's own checks, floorplan checks, hand-off set and tables run beside the next
 # revision's sign-off
 SIGNOFF_CHAINS = signoff-layouts-1.0 signoff-layouts-1.3 signoff-layouts-1.5
-SIGNOFF_STEPS = 1.0 1.1 1.3 1.4 1.5 1.6
+SIGNOFF_STEPS = 1.0 1.1 1.3 1.4 1.5 1.6 1.7
 
 signoff-levels:
 	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_CHAINS)
@@ -120,10 +142,13 @@ signoff-layouts-1.3:
 	  eco2-lane-equivalence eco2-masks eco2-masks-fault eco2-top-gds eco2-top-views)
 
 signoff-layouts-1.5:
-	$(if $(call signoff_has,1.5 1.6),$(MAKE) --no-print-directory -j 1 GRADE=low_power lane-gds lane-views top-gds top-views)
-	$(if $(call signoff_has,1.6),$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-lane-gds \
+	$(if $(call signoff_has,1.5 1.6 1.7),$(MAKE) --no-print-directory -j 1 GRADE=low_power lane-gds lane-views top-gds top-views)
+	$(if $(call signoff_has,1.6 1.7),$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-lane-gds \
 	  eco2-lane-views eco2-lane-equivalence eco2-lane-equivalence-fault eco2-masks eco2-masks-fault eco2-wiring \
 	  eco2-top-gds eco2-top-views)
+	$(if $(call signoff_has,1.7),$(MAKE) --no-print-directory -j 1 ECO2_REVISION=low_power_eco2 eco2-lane-synth eco2-top-gds \
+	  eco2-top-views)
+	$(if $(call signoff_has,1.7),$(MAKE) --no-print-directory -j 1 eco3-top-gds eco3-top-views eco3-top-check eco3-top-picture)
 
 # the sign-off runs, in order
 signoff-run-1.0:
@@ -153,6 +178,10 @@ signoff-run-1.6: | signoff-run-1.5
 	  --out $(SIGNOFF_OUT)/frozen_lane_low_power_eco2)
 	$(if $(call signoff_has,1.6),$(SIGNOFF) run signoff/isc_lane_low_power_eco2.toml $(SIGNOFF_FLAGS))
 	$(if $(call signoff_has,1.6),$(SIGNOFF) run signoff/isc_top_low_power_eco2.toml $(SIGNOFF_FLAGS))
+
+signoff-run-1.7: | signoff-run-1.6
+	$(if $(call signoff_has,1.7),$(SIGNOFF) run signoff/isc_lane_low_power_eco3.toml $(SIGNOFF_FLAGS))
+	$(if $(call signoff_has,1.7),$(SIGNOFF) run signoff/isc_top_low_power_eco3.toml $(SIGNOFF_FLAGS))
 
 # the changed lanes' DRC windows need only their layouts, so their draws run beside the sign-offs from the start
 signoff-drc-windows:
@@ -231,6 +260,17 @@ signoff-post-1.6: signoff-run-1.6 | signoff-post-1.5
 	  HANDOFF_COMPARE='1.5 1.6')) \
 	exit $$status
 
+signoff-post-1.7: signoff-run-1.7 | signoff-post-1.6
+	@status=0; \
+	$(if $(call signoff_has,1.7),$(call signoff_step,$(own_checks) CHECK_REVISION=low_power_eco3) \
+	  $(call signoff_step,-j 1 -k low-power-eco3-bench-base) \
+	  $(call signoff_step,-j 1 -k handoff handoff-check handoff-fault handoff-lef-compare HANDOFF_REVISION=1.7 \
+	    HANDOFF_LEF_CANDIDATE=1.7 HANDOFF_LEF_REFERENCE=1.6) \
+	  $(if $(call signoff_has,1.6),,$(call signoff_step,-j 1 -k handoff HANDOFF_REVISION=1.6)) \
+	  $(call signoff_step,-j 1 -k handoff-compare HANDOFF_COMPARE='1.6 1.7') \
+	  $(call signoff_step,-j 1 -k doc-tables doc-faults CHECK_REVISION=low_power_eco3)) \
+	exit $$status
+
 # the views handed to chip integration
 include flow/handoff.mk
 include eco/eco1/src.mk
@@ -244,3 +284,5 @@ include eco/low_power/eco2_src.mk
 include scripts/power.mk
 include scripts/power_estimate.mk
 include scripts/power_cycles.mk
+include eco/eco3/src.mk
+include eco/eco3/layout.mk

@@ -272,8 +272,10 @@ lane-route-picture: $(LANE)/6_final.odb
 lane-signoff: $(LANE)/6_final.gds
 	signoff run signoff/isc_lane.toml
 
+LANE_EARLY_CONFIG ?= signoff/isc_lane.toml
+
 lane-early: $(LANE)/3_place.odb
-	signoff run signoff/isc_lane.toml --early $(LANE)/3_place.def
+	signoff run $(LANE_EARLY_CONFIG) --early $(LANE)/3_place.def
 
 lane-equivalence: $(LANE)/3_place.odb
 	$(call equivalence,$(LANE),$(LANE)/3_place.v,$(LANE_RTL),$(call ASAP7_LIBS,SS) $(LANE_MACRO_LIB),isc_lane,$(EQUIVALENCE_LANE_JOB),1_synth_stages,scan_out)

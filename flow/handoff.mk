@@ -1,6 +1,6 @@
 # the set handed to chip integration, gathered afresh from both levels' final layouts and views
 HANDOFF_REVISION ?= 1.1
-HANDOFF_REVISIONS = 1.0 1.1 1.3 1.4 1.5 1.6
+HANDOFF_REVISIONS = 1.0 1.1 1.3 1.4 1.5 1.6 1.7
 ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
 $(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
 endif
@@ -61,6 +61,15 @@ HANDOFF_LANE_1.6 = build/isc_lane_low_power_eco2
 HANDOFF_TOP_1.6 = build/isc_top_low_power
 HANDOFF_TOP_VIEWS_1.6 = build/isc_top_low_power_eco2
 HANDOFF_FLOW_1.6 = ECO2_REVISION=low_power_eco2 eco2-lane-gds eco2-lane-views eco2-top-gds eco2-top-views
+
+# revision 1.7 lays the top out again from the mended RTL around revision 1.6's lane, which it takes unchanged
+HANDOFF_NAME_1.7 = revision 1.7, the port mend on revision 1.6
+HANDOFF_GRADE_1.7 =
+HANDOFF_DIR_1.7 = build/handoff_1.7
+HANDOFF_LANE_1.7 = build/isc_lane_low_power_eco2
+HANDOFF_TOP_1.7 = build/isc_top_low_power_eco3
+HANDOFF_TOP_VIEWS_1.7 = build/isc_top_low_power_eco3
+HANDOFF_FLOW_1.7 = eco3-top-gds eco3-top-views
 
 HANDOFF ?= $(HANDOFF_DIR_$(HANDOFF_REVISION))
 HANDOFF_LANE ?= $(HANDOFF_LANE_$(HANDOFF_REVISION))
@@ -210,6 +219,7 @@ HANDOFF_SHORT_1.3 = base
 HANDOFF_SHORT_1.4 = change
 HANDOFF_SHORT_1.5 = low-power
 HANDOFF_SHORT_1.6 = black
+HANDOFF_SHORT_1.7 = ports
 
 .PHONY: handoff-compare
 handoff-compare:

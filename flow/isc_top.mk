@@ -200,13 +200,14 @@ top-picture: $(TOP)/4_place.odb
 
 # the routed top with its clock tree, for the documents
 TOP_PICTURE_WIDTH = 600
+TOP_PICTURE_NAME ?= isc_top$(GRADE_SUFFIX)
 
 top-route-picture: $(TOP)/6_final.odb
 	@$(ASAP7_KIT_ENV) MACRO_LEFS='$(TOP_BANK_LEF) $(TOP_LANE_LEF)' PICTURE_DEF=$(TOP)/6_final.def \
 	  PICTURE_FILE=$(TOP)/reports/6_final.png PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) $(PICTURE) $(TOP_FLOW)/route_picture.tcl \
 	  > $(TOP)/logs/6_final_picture.log 2>&1
-	@mkdir -p doc/images && cp $(TOP)/reports/6_final.png doc/images/isc_top$(GRADE_SUFFIX).png
-	@echo "picture: doc/images/isc_top$(GRADE_SUFFIX).png"
+	@mkdir -p doc/images && cp $(TOP)/reports/6_final.png doc/images/$(TOP_PICTURE_NAME).png
+	@echo "picture: doc/images/$(TOP_PICTURE_NAME).png"
 
 top-early: $(TOP)/4_place.odb
 	signoff run signoff/isc_top.toml --early $(TOP)/4_place.def

@@ -34,6 +34,22 @@ read_sdc $::env(SDC_FILE)
 # detailed routing starts only from a route that nearly meets timing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# the placement and incremental route after the repair can take an input port's hold below zero again, so the ends
+# that miss are padded once more on the routes that this check reads
+if {$hold < 0} {
+  puts [format "global route: hold %.1f ps after the repair, padded again" $hold]
+  global_route -start_incremental
+  source $::env(HOLD_REPAIR_TCL)
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_2_grt_hold
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
 if {$setup < $::env(ROUTE_START_SLACK) || $hold < 0} {
   error [format "global route: setup %.1f ps, hold %.1f ps; detailed routing needs setup above %s ps and hold met" \
     $setup $hold $::env(ROUTE_START_SLACK)]
