@@ -108,12 +108,15 @@ scan_shift = scripts/scan_shift --name '$(1)' --run '$(CHECK_SIM_NETLIST)' --out
   $(if $(strip $(6)),--lane-prefix $(strip $(6)) --lane-chains $(CHECK_LANE_CHAINS)) \
   $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS))
 
-# $(1) name, $(2) folder, $(3) the top's netlist, then the lane's
+# $(1) name, $(2) folder, $(3) the top's netlist, then the lane's; from revision 1.7 on the fill writes zero words
+# for a zero-state frame, so the first frame is run and left unjudged
+CHECK_ZERO_FILL_REVISIONS = low_power_eco3
 bank_latency = scripts/bank_latency --name '$(1)' --run '$(CHECK_SIM_NETLIST)' --run-label check-bank-latency --out $(2) \
   --bench tests/bank_latency_tb.sv --timeout $(CHECK_TIMEOUT) $(addprefix --netlist ,$(3)) --top $(CHECK_TOP_MODULE) \
   --lane-module $(CHECK_LANE_MODULE) --lane-prefix $(CHECK_LANE_PREFIX) --lanes $(CHECK_LANES) \
   --bank-module $(CHECK_BANK_MODULE) --banks $(CHECK_BANKS) --word-register $(CHECK_LANE_WORD_REGISTER) \
-  --latency $(CHECK_BANK_STAGES) $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS))
+  --latency $(CHECK_BANK_STAGES) $(if $(filter $(CHECK_ZERO_FILL_REVISIONS),$(CHECK_REVISION)),--zero-frame) \
+  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS))
 
 CHECK_TARGETS = check-flat-timing check-clock-tree check-bank-paths check-vt-mix check-reset-rtl check-reset-netlist \
   check-scan-lane check-scan-top check-bank-latency check-faults

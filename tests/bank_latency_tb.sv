@@ -32,7 +32,7 @@ module bank_latency_tb;
   localparam int RESET_CYCLES = 32;
   localparam int WIDTH = 256;
   localparam int HEIGHT = 2;
-  localparam int FRAMES = 2;
+  localparam int FRAMES = 2 + ZERO_FRAMES;
   localparam int WORDS_PER_LINE = WIDTH / 4;
   localparam int FABRIC_LATENCY = 3;
   localparam int DRAIN_CREDITS = 16;
