@@ -14,7 +14,10 @@ DOC_LATENCY ?= $(CHECKS)/bank_latency
 DOC_GRADE_SUFFIX = $(if $(CHECK_GRADE),_$(CHECK_GRADE))
 DOC_LANE_SDC = constraints/isc_lane$(DOC_GRADE_SUFFIX).func.sdc
 DOC_LIMITS = signoff/isc_top$(DOC_GRADE_SUFFIX).limits.toml signoff/isc_lane$(DOC_GRADE_SUFFIX).limits.toml
-DOC_LAYOUTS = build/isc_top$(CHECK_SUFFIX)/6_final.def build/isc_lane$(CHECK_SUFFIX)/6_final.def
+# revision 1.7 signs off revision 1.6's lane as it is
+DOC_LANE_LAYOUT_low_power_eco3 = build/isc_lane_low_power_eco2
+DOC_LAYOUTS = build/isc_top$(CHECK_SUFFIX)/6_final.def \
+  $(or $(DOC_LANE_LAYOUT_$(CHECK_REVISION)),build/isc_lane$(CHECK_SUFFIX))/6_final.def
 
 # the typical corner, which the checks do not time; one set of RC rules serves every corner
 CHECK_TOP_SPEF_TT ?= $(CHECK_TOP_SIGNOFF)/parasitics/TT.spef
