@@ -9,7 +9,9 @@ line, did not hold in the cycle model of the arbiter: the fill fell from two
 lines ahead to one and stayed there, with no throttling. The design uses the
 striped map of the interface specification anyway, with which the fill
 returns to two lines ahead. Rows from R15 on were found in the implementation
-by the runs and checks that they name. Rows G1 to G4 come from reading the
+by the runs and checks that they name; rows R25 to R31 were found at the
+ports of revision 1.6 and release 1.0 with the inputs that their bench phases
+replay. Rows G1 to G4 come from reading the
 plan of the 1.2 GHz grade against its budgets, before its limits were set.
 Rows E1 to E4 come from reading the plan of release 1.3 (the grade's base with
 spare cells) and revision 1.4 (true black, a metal-only change on it) against
@@ -35,13 +37,14 @@ covers it. A row whose test or run does not exist yet says so.
        the ring filled by line 19.
      - high
      - Arbiter order lane read, drain, fill, lane write, with a short write
-       queue per lane. The streams have no spare rate, so the specification
-       requires a minimum horizontal blanking, and throughput is measured per
-       offered cycle at that blanking.
-     - arbiter model (``make model``): 30 full-width lines unthrottled at 20
-       and at 0 idle cycles, both bank maps; bench run ``workload``
-       (``FIGURE pixels_per_offered_cycle`` 4.0); bench run ``back_to_back``
-       (4.0, printed as measured)
+       queue per lane, and a drain whose 16 credits cover its credit loop
+       with room to catch up (R25). The interface specification sets the
+       minimum horizontal blanking to 0, and the rate is judged on every
+       line at the fabric's bound.
+     - arbiter model (``make -f model/model.mk model-queue``): 120 full-width
+       lines at 0 and 20 idle cycles; bench run ``back_to_back``: 120 lines
+       at W 3840 with the fabric at exactly 8 cycles, every line from line 1
+       judged, ``FIGURE pixels_per_offered_cycle`` the worst line's rate
    * - R2
      - A configuration register gated on its write saw no clock edge during
        reset and left reset with its power-up value (all ones gives W = H =
@@ -266,6 +269,65 @@ covers it. A row whose test or run does not exist yet says so.
        (``make eco1-model-test``); the bench of revision 1.1 in sign-off
        (``isc_lane_eco1``, ``isc_top_eco1``), whose run ``reset`` also
        holds a correction on a rounding boundary
+   * - R25
+     - At the fabric's 8-cycle bound the drain's credit loop was 16 cycles
+       for its 16 credits, so it never made up a cycle lost to the lanes'
+       bank reads; from about line 20 the input stalled on every line (3.2
+       pixels per offered cycle on the worst line).
+     - high
+     - Revision 1.7 spends a returned drain credit in the cycle after it is
+       sampled, a loop of 15 cycles. Revisions 1.0 to 1.6 keep the fault.
+     - bench run ``back_to_back`` (phase ``sustained_rate``); arbiter model
+       ``model-queue`` (fails at a loop of 16 as it must)
+   * - R26
+     - Lines that ended early at the fabric's bound closed groups one cycle
+       apart; a lane's write-backs met the drain and the fill at a bank and
+       overflowed its two-word queue, and a write-back was lost.
+     - high
+     - Revision 1.7 holds a transfer that closes a group until the previous
+       close is four cycles old, which only lines that end early can meet.
+       The shorter drain loop alone left overflows.
+     - bench run ``edges`` (phases ``write_queues``,
+       ``write_queues_random``); arbiter model ``model-queue`` over families
+       of line lengths at W 256 and 3840
+   * - R27
+     - Pending settings applied once the streams were quiet, inside a frame
+       whose last line, or an uncompensated frame after an early frame start,
+       was still running, so blanking left compensated and a packet was lost,
+       or ``position_known`` failed.
+     - high
+     - Revision 1.7 applies settings only in the vertical blanking of the
+       last frame under the old settings.
+     - bench run ``config`` (phases ``settings_a``, ``settings_b``)
+   * - R28
+     - ``last_word_known`` failed when settings applied after a cut frame: the
+       geometry copies changed a cycle before the pop position was cleared.
+     - low
+     - Revision 1.7 loads the copies at the apply, on the edge that clears
+       the pop position.
+     - bench run ``config`` (phase ``last_word``)
+   * - R29
+     - After a cut frame, compensation left and entered again passed the
+       first frame uncompensated, since the fill's discard flag survived
+       bypass.
+     - medium
+     - Revision 1.7 clears the discard flag when settings apply.
+     - bench run ``modes`` (phase ``reentry``)
+   * - R30
+     - After a fill word out of step the engine kept granting fill credits,
+       one for every dropped word, while earlier credits were unanswered.
+     - medium
+     - Revision 1.7 holds the credits from the cycle in which the word
+       reaches the head of the fill FIFO until every credit is answered.
+     - bench run ``edges`` (phase ``credit_hold``)
+   * - R31
+     - A zero-state frame drained groups left out by an early end of line,
+       and the missing pixels of partial groups, as the fabric filled them,
+       and a cut zero-state frame let the next frame read the old state.
+     - high
+     - In revision 1.7 the fill writes zero words for a zero-state frame, and
+       the zero state stays pending until such a frame completes.
+     - bench run ``modes`` (phases ``zero_a``, ``zero_b``)
    * - G1
      - At 833 ps with the neighbours' absolute delays of 940 ps (420 and 470
        ps), the pixel input would be left -59.4 ps and the pixel output

@@ -141,6 +141,15 @@ latency the engine sustains four pixels per offered cycle with no idle cycles be
 lines. A slower fabric lowers the rate, and the engine then holds
 ``pix_in_ready`` low; nothing is lost.
 
+Each fill word must carry the state last drained for that word. The fill runs
+two lines and the fill FIFO ahead of the pixels and the drain a line behind
+them, so in a frame of at most two lines and 16 state words (any frame with
+H = 1 or 2, or W = 32 with H = 4) the credit for a word comes before the
+previous frame has drained that word. The fabric must then order its read of
+the word after that drain. A fabric that holds such a fill word until the
+drain of the same word has arrived works with the engine and cannot deadlock
+it, at a lower rate.
+
 Credits are counted from the first edge at which ``rst_n`` is sampled high. A
 reset of the engine clears every credit that it holds and every credit that
 it has granted. The fabric's fill and drain endpoints must be reset together
@@ -374,7 +383,9 @@ and table writes are not held.
 Table writes must not meet a lookup at a lane's single-port table. The
 decoder holds a table write until at least 32 cycles after the frame's last
 active transfer was taken, which is longer than a pixel takes from the input to the
-tables, and holds ``pix_in_ready`` low while a write waits.
+tables. While a write waits, the transfer behind it is held in the input. Because ``pix_in_ready`` is
+registered and the input holds a register and a skid slot, one more transfer is taken, and
+``pix_in_ready`` falls once that transfer is held too.
 
 Frames and lines
 ----------------
@@ -391,29 +402,42 @@ counted in cycles in which no transfer is offered.
    * - Case
      - Outcome
    * - ``pix_in_eol`` before W/4 transfers (early end of line)
-     - the line ends; the state of its missing groups is drained unchanged
+     - the line ends; the state of its missing groups is drained unchanged.
+       A group that such a line closes waits until the previous group close
+       is four cycles old, which can hold ``pix_in_ready`` low for up to
+       three cycles
    * - more than W/4 transfers before ``pix_in_eol``
      - the transfers beyond W/4 pass uncompensated and do not touch the state
    * - ``pix_in_sof`` before H lines have ended (early frame start)
-     - the frame ends; the lines not reached are not drained, and of the
-       interrupted line only the words that the drain had already sent leave
-       (how many depends on the fabric's timing); the frame that starts passes uncompensated; the fill discards
-       words up to the next ``fill_sof``; compensation resumes at the first
-       ``pix_in_sof`` after the fill is back in step, and the frame that
-       resumes reads the state as drained (not as zero)
+     - the frame ends when the transfer takes effect (see "Resynchronisation
+       of the streams"), and the lines not reached are not drained. Of the
+       interrupted line only a leading run of words from word 0 may leave,
+       all of them in groups that the lanes wrote back, updated, and the last
+       at most 9 cycles after the frame start took effect. How many leave,
+       if any, depends on the fabric's timing. The open group and the groups
+       after it never leave. The frame that starts passes uncompensated,
+       the fill discards words up to the next ``fill_sof``, and compensation
+       resumes as given under "Resynchronisation of the streams". The frame
+       that resumes reads the state as drained, or takes it as zero if the
+       interrupted frame was a zero-state frame
    * - a fill word whose ``fill_sof`` disagrees with the engine's count
-     - handled as an early frame start at that point: the group already
-       started completes compensated, no further group of the frame starts,
-       and the rest of the frame passes uncompensated
+     - handled as an early frame start at the cycle in which the word takes
+       effect: the group already started completes compensated, no further
+       group of the frame starts, and the rest of the frame passes
+       uncompensated. Any transfer taken after the word was sampled at
+       ``fill_valid`` may pass uncompensated, and every transfer of a group
+       whose state words come at or after the word in stream order does
    * - transfers after H lines, before ``pix_in_sof``
      - vertical blanking: passed unchanged, or consumed as a packet
 
 Sustained throughput is four pixels per clock: with W = 3840 and a fabric that
 answers within 8 cycles, ``pix_in_ready`` stays high in every cycle in which
 the scaler offers a transfer of an active line, once line 0 of the frame is in
-the buffer. The cycle model of the arbiter shows this with no idle cycles
-between lines, so the minimum horizontal blanking is 0; the target mode's
-reduced blanking of 20 cycles leaves margin. To the state streams a frame
+the buffer. A drain credit can be spent in the cycle after it is sampled, so
+the 16 credits cover a loop of 15 cycles, and the drain can make up the
+cycles that the lanes' bank reads take from it. The cycle model of the
+arbiter shows the rate over 120 full-width lines with no idle cycles and with
+20, so the minimum horizontal blanking is 0. To the state streams a frame
 boundary is a line boundary, so vertical blanking has no minimum either while
 the settings stay the same. After a change of settings the streams must first
 be quiet: the old frame's last line is drained and line 0 of the new frame is
@@ -423,19 +447,41 @@ unless the blanking covers about W/2 cycles and the two credit loops.
 Resynchronisation of the streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After an early frame start or a fill word out of step, the drain goes on over
-the lines completed before the interruption, up to the word that the fill had
-reached. Once the lanes' open groups are written back, all four pointers
-restart at word 0 of the line after the highest line that the fill had
-touched, and the fill accepts no word until then. A fill word that carries
-``fill_sof`` where none was expected is kept as word 0 of the next frame. A
-word without ``fill_sof`` where one was expected is discarded, with every word
-up to the next ``fill_sof``. After either, the engine grants no new fill
-credit until every credit it has granted has been answered by a word, so that
-the credits and the fabric's words count the same frame again. Compensation
-resumes at the first ``pix_in_sof`` after the fill has accepted a word with
-``fill_sof``. Fill words that arrive while compensation is off are dropped. A
-fill word sent without a credit is a protocol violation of the fabric.
+An early frame start takes effect when its transfer leaves the engine's
+two-entry input buffer toward the lanes. Behind a stalled output, or behind a
+frame start that waits for the fill, that can be many cycles after the
+transfer was taken. A fill word out of step takes effect when it reaches the
+head of the 16-word fill FIFO, after the words ahead of it have been written
+into the buffer.
+
+After either event the drain goes on over the lines completed before the
+interruption, with the words that the fill had written into the buffer when
+the event took effect. Words still in the fill FIFO, or credited later, may
+also drain, as filled. Once the lanes' open groups are written back, all four
+pointers restart at word 0 of the line after the highest line that the fill
+had touched, and the fill accepts no word until then. If the next frame's word
+0 has already arrived at an early frame start, the engine keeps that frame
+while its word 0 is still in the fill FIFO, and abandons it once the word has
+been written into the buffer. An abandoned frame's words are discarded up to
+the next ``fill_sof``.
+
+A fill word that carries ``fill_sof`` where none was expected is kept as word
+0 of the next frame. A word without ``fill_sof`` where one was expected is
+discarded, with every word up to the next ``fill_sof``. From the cycle in
+which either kind of out-of-step fill word takes effect, the engine grants no
+new fill credit until every credit it has granted has been answered by a
+word, so that the credits and the fabric's words count the same frame again.
+After an early frame start the credits continue.
+
+Compensation resumes at the first ``pix_in_sof`` after the fill has accepted a
+word with ``fill_sof``. The word is accepted when it is written into the
+buffer, which waits until the lines of the interrupted frame have drained.
+Whether the frame that follows an early frame start is compensated, and which
+fill frame compensation resumes with, are free at the ports. Each compensated
+frame still takes one whole fill frame in stream order, so the fabric must
+follow ``fill_sof`` and ``drain_sof`` rather than count frames. Fill words that
+arrive while compensation is off are dropped. A fill word sent without a
+credit is a protocol violation of the fabric.
 
 ``drain_sof`` is set on word 0 of the line whose first fill word carried
 ``fill_sof``.
@@ -444,24 +490,44 @@ Mode and geometry changes
 -------------------------
 
 ``COMPENSATE``, ``WIDTH``, ``HEIGHT`` and ``CLEAR_STATE`` written by a packet
-are pending until the engine applies them, which it does only with both state
-streams quiet.
+are pending until the engine applies them. It applies them only with both
+state streams quiet and, while compensating, with the pixel input in the
+vertical blanking of the last frame that runs under the old settings.
 
 In bypass the streams are always quiet, and pending settings apply at the end
-of the packet. When compensation is being entered, fill credits for lines 0
-and 1 of the next frame are granted at once, and pixels wait at the next
-``pix_in_sof`` only if group 0 of line 0 is not yet in the buffer.
+of the packet. When compensation is being entered, ``fill_credit`` is first
+sampled high 6 cycles after the packet's last payload transfer is sampled at
+``pix_in_valid``. Two applications are at least 8 cycles apart, so after a
+packet that wrote ``CONTROL``, ``WIDTH`` or ``HEIGHT`` less than 8 cycles
+earlier the credit comes 14 cycles after that packet's last payload, at most
+12 after this one. A later packet that is still open by then delays the credit
+to 6 cycles after its own last payload. Credits for lines 0 and 1 of the next frame follow at once,
+and pixels wait at the next ``pix_in_sof`` only if group 0 of line 0 is not yet
+in the buffer.
 
-While compensating, lines 0 and 1 of frame f+1 have already been fetched
-under the old settings when a packet arrives in the vertical blanking after
-frame f. Frame f+1 therefore runs with the old settings. During frame f+1 the
-engine grants no fill credit beyond frame f+1's last line, drains the frame,
-applies the settings in the following vertical blanking and then fills line 0
-of frame f+2 under the new geometry. The fill stops at the end of the frame
-that its credits have reached, so with H = 1 one more frame can run with the
-old settings. While settings are pending and the fill has not begun a frame
-for them, a transfer with ``pix_in_sof`` waits (``pix_in_ready`` is low). The fabric must change the geometry of
-its streams at the same frame.
+While compensating, the fill runs ahead of the pixels, so every frame whose
+word 0 the fill has credited when the packet ends runs with the old settings.
+That is at least the next frame, and more where frames are short: three frames
+at W = 3840 and H = 1, two at H = 2, and six at W = 16 and H = 1. The fill
+grants no credit beyond the last line of the last of these frames. The engine
+drains that frame, applies the settings in its vertical blanking, once its H
+lines under the old geometry have ended, and then fills line 0 of the next
+frame under the new settings. The new settings hold from the first frame that
+starts after they apply, and the fabric must change the geometry of its
+streams at the first ``fill_sof`` that it is credited for after that. While
+settings are pending and the fill has not begun a frame for them, a transfer
+with ``pix_in_sof`` waits in the input, and ``pix_in_ready`` falls as
+described under "Configuration packets".
+
+An early frame start while settings are pending ends the old frame as usual.
+The fill still credits to the end of the last frame under the old settings,
+and those words are discarded. The frame that started passes uncompensated
+under the old geometry, and the settings apply in its vertical blanking once
+both streams are quiet. A frame start that cuts that frame short waits in the
+input until the settings have applied, and its frame runs under them. The fill
+then takes word 0 under the new settings, and
+compensation resumes at the first frame start after that word, with a
+zero-state frame if the geometry or ``CLEAR_STATE`` changed.
 
 A write of ``CONTROL`` replaces both of its bits, pending or not, so a pending
 ``CLEAR_STATE`` can be withdrawn by writing ``CONTROL`` again. ``WIDTH`` and
@@ -476,12 +542,19 @@ start, including frames in bypass and frames that pass uncompensated.
 The first compensated frame after compensation is entered, after a change of
 ``WIDTH`` or ``HEIGHT``, and after ``CLEAR_STATE`` takes every state word as
 zero. Its fill words are still consumed, and its updated state is drained as
-usual. The zero is applied where the lane reads the word. Groups that an
-early end of line leaves out are drained exactly as filled, bits 31:30
-included. A partly filled group is written back with the code bits of its
-missing pixels as read and bits 31:30 of every slice zero.
-``CLEAR_STATE`` written in bypass waits for the next compensated frame. This keeps state in an old layout, or memory that was never written,
-from reaching a pixel.
+usual. Every word that it drains without having updated it is zero: a group
+that an early end of line leaves out drains as an all-zero word, and a partly
+filled group drains zero slices for its missing pixels. A zero-state frame
+that does not complete, because an early frame start or a fill word out of
+step ends it before its H lines, leaves the zero state pending, so the next
+compensated frame takes its state as zero too. ``CLEAR_STATE`` written in
+bypass waits for the next compensated frame. This keeps state in an old
+layout, or memory that was never written, from reaching a pixel.
+
+Outside a zero-state frame, groups that an early end of line leaves out are
+drained exactly as filled, bits 31:30 included, and a partly filled group is
+written back with the code bits of its missing pixels as read and bits 31:30
+of every slice zero.
 
 Reset
 -----
@@ -561,8 +634,9 @@ filled with the line two ahead.
      - cannot happen: the four lanes start a group in the same cycle, and
        their words lie in four different banks
    * - a lane write waiting for its bank
-     - held in the lane's write queue of two words, in order; the queue is
-       sized so that it never overflows at the stated blanking
+     - held in the lane's write queue of two words, in order; group closes
+       are at least four cycles apart, so the queue never overflows at any
+       blanking
    * - table write and lookup in a lane table
      - cannot happen: table writes are held as described under
        "Configuration packets"
