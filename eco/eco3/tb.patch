@@ -782,7 +782,7 @@
      finish_run();
    endtask
  
-@@ -1861,78 +2239,159 @@
+@@ -1861,78 +2239,160 @@
      $display("RUN edges: which must still drain in full, and a line of 4,100 transfers");
      watchdog = 150000;
      reset_engine(40);
@@ -941,7 +941,7 @@
 +      push_frame(256, 4, 0, 300, 1'b0);
 +      push_frame(256, 4, 0, 20, 1'b0);
 +      wait_quiet("frames before the random short lines");
-+      skip_frames(38, 7, 4);
++      skip_frames(43, 8, 4);
 +    end
 +
 +    if (phase_on("credit_hold")) begin
@@ -979,24 +979,25 @@
 +    end
 +
 +    if (phase_on("write_queues")) begin
-+      $display("RUN edges: phase write queues: W 256, H 4 at the fabric's bound, lines of 64, 5, 2, 1, of 64, 1, 1, 1, of 64, 14, 13, 2 and of 64, 21, 1, 1 transfers; no overflow, every write-back drained");
-+      for (int pattern = 0; pattern < 4; pattern++) begin
++      $display("RUN edges: phase write queues: W 256, H 4 at the fabric's bound, lines of 64, 5, 2, 1, of 64, 1, 1, 1, of 64, 14, 13, 2, of 64, 21, 1, 1 and of 64, 54, 34, 1 transfers; no overflow, every write-back drained");
++      for (int pattern = 0; pattern < 5; pattern++) begin
 +        reset_engine(RESET_CYCLES);
 +        configure(256, 4);
 +        push_frame(256, 4, 0, 300, 1'b0);
 +        push_frame(256, 4, 0, 20, 1'b0);
 +        wait_quiet("frames before the short lines");
 +        shape_frame(256, 4);
-+        // the last two also overflow with the shorter drain loop when group closes are not spaced
-+        line_length[1] = (pattern == 0) ? 5 : (pattern == 2) ? 14 : (pattern == 3) ? 21 : 1;
-+        line_length[2] = (pattern == 0) ? 2 : (pattern == 2) ? 13 : 1;
++        // the third and fourth also overflow with the shorter drain loop when group closes are not spaced, and
++        // the fifth keeps two words in lane 3's write queue
++        line_length[1] = (pattern == 0) ? 5 : (pattern == 2) ? 14 : (pattern == 3) ? 21 : (pattern == 4) ? 54 : 1;
++        line_length[2] = (pattern == 0) ? 2 : (pattern == 2) ? 13 : (pattern == 4) ? 34 : 1;
 +        line_length[3] = (pattern == 2) ? 2 : 1;
 +        push_lines(4, 0, 20, 1'b0);
 +        push_frame(256, 4, 0, 0, 1'b0);
 +        push_frame(256, 4, 0, 0, 1'b0);
 +        wait_quiet("frames after the short lines");
 +      end
-+      expect_frames(38, 7, 4);
++      expect_frames(43, 8, 4);
 +    end
 +
 +    if (phase_on("write_queues_random")) begin
@@ -1009,12 +1010,12 @@
 +      change_settings(32'd1, 1024, 3);
 +      short_line_frames(1024, 3, 3);
 +      wait_quiet("random early line ends");
-+      expect_frames(62 + count + old_frames, 9, 4);
++      expect_frames(67 + count + old_frames, 10, 4);
 +    end
      finish_run();
    endtask
  
-@@ -2347,6 +2806,13 @@
+@@ -2347,6 +2807,13 @@
    endtask
  
    task automatic run_test();
@@ -1028,7 +1029,7 @@
      case (test_name)
        "workload": run_workload();
        "stalls": run_stalls();
-@@ -2399,7 +2865,8 @@
+@@ -2399,7 +2866,8 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("case=%s", case_name)) case_name = "";
