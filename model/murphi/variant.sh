@@ -3,7 +3,8 @@
 # Builds MODEL with the given constants replaced, runs it with a 300 s limit
 # and leaves NAME.m, NAME.log and the checker in BUILD_DIR. The exit status is
 # the checker's: 0 when no error was found. DEADLOCK sets rumur's deadlock
-# detection (stuttering unless given) and THREADS its threads (4).
+# detection (stuttering unless given), THREADS its threads (4) and TRACE its
+# counterexample trace (diff).
 set -e
 model=$1
 dir=$2
@@ -25,7 +26,7 @@ for pair in "$@"; do
 done
 
 rumur --quiet --threads "${THREADS:-4}" --value-type int32_t \
-  --deadlock-detection "${DEADLOCK:-stuttering}" --output "$dir/$name.c" "$dir/$name.m"
+  --deadlock-detection "${DEADLOCK:-stuttering}" --counterexample-trace "${TRACE:-diff}" --output "$dir/$name.c" "$dir/$name.m"
 cc -O2 -mcx16 -o "$dir/$name" "$dir/$name.c" -lpthread
 
 set +e
@@ -35,7 +36,7 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 set -e
 
-awk '/^run |^pix_in_ready|states, .* rules fired|cover .* not hit|liveness property .* violated/ { print; next }
+awk '/^run |^pix_in_ready|overflow of lane|states, .* rules fired|cover .* not hit|liveness property .* violated/ { print; next }
      /error trace for/ { trace = 1; next }
      trace && NF { print; trace = 0 }' "$dir/$name.log" | sed "s/^[[:space:]]*/$name: /"
 if [ $status -eq 124 ]; then
