@@ -15,7 +15,7 @@ Hand-off views
 --------------
 
 The set that chip integration takes for the 1.064 GHz product is revision
-1.6, true black on revision 1.5's base. Revision 1.1 is the product as first
+1.7, the port mend on revision 1.6, true black on revision 1.5's base. Revision 1.1 is the product as first
 shipped, and the 1.2 GHz grade has its own sets (see below). Revision 1.1 changes the lane alone, whose
 predistortion rounds its correction to the nearest code instead of flooring
 it, and it keeps the interface of release 1.0. ``make handoff`` builds the
@@ -257,6 +257,34 @@ at TT, 0.5 mW above revision 1.5 on the revised workload.
 .. include:: tables/handoff_1.6_lef.rst
 
 .. include:: tables/handoff_1.6_liberty.rst
+
+Revision 1.7 against revision 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.7 mends seven faults at the engine's ports (see the interface
+specification, sections "Frames and lines", "Resynchronisation of the
+streams", "Mode and geometry changes" and "Ordering in the state buffer"). Its
+lane is revision 1.6's routed lane, file for file. The top's own logic changes,
+and the top is laid out again from its RTL with revision 1.5's flow and
+settings: outline, pins and pin order are revision 1.6's. ``make handoff
+HANDOFF_REVISION=1.7`` builds its set into ``build/handoff_1.7/``, and ``make
+handoff-compare HANDOFF_COMPARE='1.6 1.7'`` writes the tables below.
+
+Chip integration takes revision 1.7 for the product, with the top's netlist,
+parasitics, abstract, timing views and constraints and the flat GDS from its
+set, and keeps the lane's files of revision 1.6. The fabric sees the rules
+that the interface specification now states: at its 8-cycle bound the engine
+takes every offered transfer of a full-width line, a line that ends early can
+hold ``pix_in_ready`` low for up to three cycles, and each fill word must carry
+the state last drained for that word. The engine draws 139.7 mW on the
+workload at TT; the workload's frames end 4.6% sooner than in revision 1.6,
+and the energy over them is 3% lower.
+
+.. include:: tables/handoff_1.7_files.rst
+
+.. include:: tables/handoff_1.7_lef.rst
+
+.. include:: tables/handoff_1.7_liberty.rst
 
 Clock
 -----

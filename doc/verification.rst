@@ -21,10 +21,13 @@ while ``pix_out_ready`` is low.
 Runs
 ----
 
-A run is chosen by ``+test=NAME``. The sign-off command builds the testbench in
-Verilator and runs every entry of the bench's ``plusargs`` in ``design.json``.
-Together the twelve runs take 25 to 30 seconds in Verilator; the sign-off's
-bench check took 65 s including its own work. ``make sim-bench`` (in
+A run is chosen by ``+test=NAME``, and in revision 1.7 one phase of a run by
+``+phase=NAME`` (``make low-power-eco3-bench-base`` runs each fault's phase
+alone). The sign-off command builds the testbench in Verilator and runs every
+entry of the bench's ``plusargs`` in ``design.json``. Together the twelve runs
+take 25 to 30 seconds in Verilator, and 42 to 53 s in revision 1.7, whose
+sustained-rate phase alone takes 14 to 17 s; the sign-off's bench check took
+65 s including its own work. ``make sim-bench`` (in
 ``tools/sim_bench.mk``) runs the same twelve in the simulator, in about 20
 seconds, and all pass there too.
 
@@ -38,8 +41,8 @@ seconds, and all pass there too.
    * - ``workload``
      - case ``workload``: W 3840, H 8, five compensated frames, tables and
        coefficients loaded by packets, 20 idle cycles a line
-     - every value against the model and the case files; sustained rate of 4
-       pixels per offered cycle
+     - every value against the model and the case files; rate over lines 1
+       and up of each frame, printed as ``workload_pixels_per_offered_cycle``
      - "Frames and lines", "Fill and drain streams"; "Arithmetic"
    * - ``stalls``
      - W 1024, H 5, random input gaps, random and patterned ``pix_out_ready``,
@@ -51,18 +54,37 @@ seconds, and all pass there too.
    * - ``config``
      - blanking transfers, empty and unlisted packets, every register with its
        ignored bits, a table packet as the first blanking transfer, a packet
-       cut by ``pix_in_sof``, ``WIDTH`` 0 and ``HEIGHT`` 0
+       cut by ``pix_in_sof``, ``WIDTH`` 0 and ``HEIGHT`` 0; in revision 1.7
+       phases ``settings_a`` (``HEIGHT`` written while frames under the old
+       settings follow, the last line 48 transfers long), ``settings_b``
+       (``WIDTH`` written and the last old frame cut at line 1) and
+       ``last_word`` (``HEIGHT`` written and the last old frame cut after its
+       first transfer)
      - pass-through of blanking, table writes held 32 cycles, decoded
-       registers through the outputs
-     - "Configuration registers", "Configuration packets"
+       registers through the outputs; no fill credit under new settings
+       before the old frame has ended and drained, the new settings from the
+       right frame, no assertion
+     - "Configuration registers", "Configuration packets", "Mode and geometry
+       changes"
    * - ``back_to_back``
-     - W 3840 lines with no idle cycles
-     - values; rate printed
-     - "Frames and lines"
+     - W 3840 lines with no idle cycles; in revision 1.7 then phase
+       ``sustained_rate``: three frames of 3840 x 20 with no idle cycle, then
+       three with 20 idle cycles before each line, the fabric answering every
+       credit and drained word in exactly 8 cycles
+     - values; every line from line 1 of the first frame must take every
+       offered transfer; ``FIGURE pixels_per_offered_cycle`` is the worst
+       line's rate, which the goal ``pixel_rate_gpixel_s`` reads
+     - "Frames and lines", "Fill and drain streams"
    * - ``modes``
      - case ``modes``: W 3840 to 1920 and back, H 6 to 4, leaving and
-       entering compensation, ``CLEAR_STATE``, from random fabric memory
-     - frames that must start from zero state, word by word
+       entering compensation, ``CLEAR_STATE``, from random fabric memory; in
+       revision 1.7 phases ``reentry`` (compensation left with a cut frame and
+       entered again), ``zero_a`` (zero-state frames with lines ending early,
+       from memory never written) and ``zero_b`` (zero-state frames cut after
+       their first transfer, at four widths)
+     - frames that must start from zero state, word by word; zero words and
+       slices for whatever a zero-state frame did not update; a cut zero-state
+       frame leaves the zero state pending
      - "Mode and geometry changes"
    * - ``odd_height``
      - H 5 at W 1920, then H 1
@@ -71,10 +93,16 @@ seconds, and all pass there too.
    * - ``edges``
      - case ``edges``, early frame starts after and inside a line, a fill
        word without ``fill_sof``, two 5-transfer lines before a frame start,
-       a line of 4,100 transfers
+       a line of 4,100 transfers; in revision 1.7 phases ``credit_hold``
+       (five words without ``fill_sof`` with 16 credits outstanding),
+       ``write_queues`` (W 256 lines of 64, 5, 2, 1; 64, 1, 1, 1; 64, 14, 13, 2
+       and 64, 21, 1, 1 transfers at the fabric's bound) and
+       ``write_queues_random`` (random early line ends at W 256 and 1024)
      - uncompensated frames, discarded fill words, resumption with the
-       drained state
-     - "Frames and lines", "Resynchronisation of the streams"
+       drained state; no fill credit until every credit is answered after an
+       out-of-step word; no queue overflow and every write-back drained
+     - "Frames and lines", "Resynchronisation of the streams", "Ordering in
+       the state buffer"
    * - ``reset``
      - a power-up reset, then a 32-edge reset in mid-frame with input,
        output and drain transfers at edge R, noise on ``fill_valid`` and

@@ -483,3 +483,69 @@ uncertainty unless the record says otherwise.
      - 0
      - as the runs before
      - ``releases.rst``
+   * - top of revision 1.7's layout flow on revision 1.6's RTL and lane views
+     - 59a4ee8 (stage), working build
+     - top, revision 1.7
+     - routed; sign-off timing only: DEF differs from revision 1.5's, since synthesis reads revision 1.6's lane view
+     - +34.8 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - -
+     - -
+     - ``port_mend.rst``
+   * - top of revision 1.7 with the drain loop, re-entry and credit hold mended
+     - e7f106d (partial patch), working build
+     - top, revision 1.7
+     - routed; sign-off timing only
+     - +30.2 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - -
+     - -
+     - ``port_mend.rst``
+   * - top of revision 1.7, whole mend, first route
+     - e7f106d, working build
+     - top, revision 1.7
+     - stopped at global route: hold -2.9 ps (``pix_in_data[56]`` to ``skid_data[56]``) after the repair's placement and incremental route
+     - +31.4 (flow)
+     - 0
+     - -2.9 (flow)
+     - 0 (231 edges over the adjusted capacity, all with free tracks)
+     - -
+     - -
+     - ``port_mend.rst``
+   * - top of revision 1.7, whole mend, hold padded again at global route
+     - 59a4ee8, working build
+     - top, revision 1.7
+     - routed, 0 router markers; trial sign-off 28 passed, failed goals (power 139.66 mW against 137.3), levels (the lane's trial run) and record
+     - +41.4 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - top 9,237.5 cells, 79% of the top's rows
+     - ``port_mend.rst``
+   * - whole ``make signoff`` with ``--record``, revision 1.7, clean clone beside the locked files
+     - 9a62a02
+     - lane and top, revision 1.7
+     - lane SIGNOFF PASS (29 passed); top SIGNOFF OPEN (29 passed, power 139.66 mW against 137.3, listed); proofs, own checks, faults and the phases on revision 1.6's RTL pass; one hand-off check fails (``scan_in`` setup in shift at SS, view 5.71 ps from the layout); status 2 after 2,845 s; DEFs equal the working build's (lane 1774015b, top 0d3919b3)
+     - +36.3 lane, +41.4 top, +36.2 flat
+     - 0
+     - +7.6 lane, +1.4 top, +1.0 flat (FF, ``head_data``)
+     - 0
+     - 0
+     - lane 3,270.7, top 9,237.5 cells
+     - ``releases.rst``
+   * - revision 1.7, both configurations with ``--record`` after the bench's line patterns for survivor 29
+     - 4088ddf
+     - lane and top, revision 1.7
+     - lane SIGNOFF PASS (29 passed); top SIGNOFF OPEN (29 passed, power 139.66 mW against 137.3, listed); survivors 5 and 29 caught, 103 and 109 survive
+     - +36.3 lane, +41.4 top
+     - 0
+     - +7.6 lane, +1.4 top
+     - 0
+     - 0
+     - as the row before
+     - ``port_mend.rst``

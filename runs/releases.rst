@@ -475,6 +475,54 @@ drawn by seeds 1, 3 and 2, and revision 1.4's check passes as before with
 seeds 1 and 3. Release 1.6 therefore has no whole run that ended with status
 0; the next whole run is to give one.
 
+Revision 1.7, not released
+--------------------------
+
+Revision 1.7 mends seven faults at the ports of the top (record "Port faults
+mended, revision 1.7"): its top is laid out again from the mended RTL around
+revision 1.6's lane. ``make signoff`` now builds revision 1.7 alone by
+default, with revision 1.5's lane and revision 1.6's metal-only change on the
+way; revisions 1.0 to 1.6 build when ``SIGNOFF_REVISIONS`` names them, as at
+766a979. Release 1.6's open item stays open: revision 1.6 has had no whole
+run since.
+
+.. image:: ../doc/images/isc_top_low_power_eco3.png
+   :alt: Revision 1.7's routed top
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 9a62a02,
+beside the locked files, with an empty build folder and three proof jobs,
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS isc_lane_low_power_eco3: 29 passed
+   SIGNOFF OPEN isc_top_low_power_eco3 (not signed off): 29 passed; open: goals
+     fail power_mw: 139.66 (at most 137.3) [open: ...]
+
+The final DEFs equal the working build's: the lane is revision 1.6's
+(1774015b) and the top 0d3919b3. Every proof passed and every fault proof
+found its counterexample, every own check passed with its fault caught, each
+fault's bench phase failed on revision 1.6's RTL, the hand-off set was built
+and compared with revision 1.6's, and the tables were written. One hand-off
+check failed: the top's timing view gives ``scan_in`` setup in shift mode at
+SS 5.71 ps below the layout's, over the check's margin of 5 ps, while every
+other port group of both levels agrees at every corner. The call ended with
+status 2 after 2,845 s (47 minutes).
+
+After the line patterns for survivor 29 were added to the bench (4088ddf),
+both configurations were signed off again with ``--record`` in the working
+build on the same layouts: ``isc_lane_low_power_eco3`` SIGNOFF PASS (29
+passed) and ``isc_top_low_power_eco3`` SIGNOFF OPEN (29 passed, the power
+goal open at 139.66 mW), with the same timing, power and drop figures.
+Survivors 5 and 29 are caught there. Two other mutants of the top's draw
+survive with neither a catching test nor a proof: 103 (the copy
+``words_last2`` loading in every cycle instead of at the apply, which is
+fault 4's old behaviour and did not show at the ports with the assertions
+off) and 109 (lane 3's mirror entry taking the group of every write, which
+can show only while that mirror holds two words). The clean run's draw listed
+them as survivors too, beside 29. The own checks, proofs and hand-off set
+were not run again after 4088ddf, since the change is the bench's alone.
+
 Open in every release
 ---------------------
 

@@ -107,6 +107,25 @@ isc_lane_low_power_eco2,setup_slack_ns,0.036257
 isc_lane_low_power_eco2,synth_cells,18727
 isc_lane_low_power_eco2,timed_endpoints,14406
 isc_lane_low_power_eco2,wire_length_um,85532
+isc_lane_low_power_eco3,bench_back_to_back_pixels_per_offered_cycle,4
+isc_lane_low_power_eco3,bench_cycles,43635
+isc_lane_low_power_eco3,bench_frames_end_ns,40640.9
+isc_lane_low_power_eco3,bench_frames_start_ns,2703.4
+isc_lane_low_power_eco3,bench_pause_pixels_per_offered_cycle,4
+isc_lane_low_power_eco3,bench_pixels_per_offered_cycle,4
+isc_lane_low_power_eco3,bench_workload_pixels_per_offered_cycle,4
+isc_lane_low_power_eco3,cell_area_um2,3270.69
+isc_lane_low_power_eco3,core_area_um2,6562.63
+isc_lane_low_power_eco3,die_area_um2,6748.21
+isc_lane_low_power_eco3,excepted_endpoints,0
+isc_lane_low_power_eco3,exceptions,2
+isc_lane_low_power_eco3,hold_slack_ns,0.007612
+isc_lane_low_power_eco3,period_ns,0.94
+isc_lane_low_power_eco3,power_mw,20.2657
+isc_lane_low_power_eco3,setup_slack_ns,0.036257
+isc_lane_low_power_eco3,synth_cells,18727
+isc_lane_low_power_eco3,timed_endpoints,14406
+isc_lane_low_power_eco3,wire_length_um,85532
 isc_lane_power_baseline,bench_back_to_back_pixels_per_offered_cycle,4
 isc_lane_power_baseline,bench_cycles,45581
 isc_lane_power_baseline,bench_frames_end_ns,42470.1
@@ -239,3 +258,23 @@ isc_top_low_power_eco2,setup_slack_ns,0.063256
 isc_top_low_power_eco2,synth_cells,31655
 isc_top_low_power_eco2,timed_endpoints,56820
 isc_top_low_power_eco2,wire_length_um,704887
+isc_top_low_power_eco3,bench_back_to_back_pixels_per_offered_cycle,4
+isc_top_low_power_eco3,bench_cycles,43635
+isc_top_low_power_eco3,bench_frames_end_ns,40640.9
+isc_top_low_power_eco3,bench_frames_start_ns,2703.4
+isc_top_low_power_eco3,bench_pause_pixels_per_offered_cycle,4
+isc_top_low_power_eco3,bench_pixels_per_offered_cycle,4
+isc_top_low_power_eco3,bench_workload_pixels_per_offered_cycle,4
+isc_top_low_power_eco3,cell_area_um2,9237.51
+isc_top_low_power_eco3,core_area_um2,44700.1
+isc_top_low_power_eco3,die_area_um2,61602.2
+isc_top_low_power_eco3,excepted_endpoints,0
+isc_top_low_power_eco3,exceptions,2
+isc_top_low_power_eco3,hold_slack_ns,0.001417
+isc_top_low_power_eco3,period_ns,0.94
+isc_top_low_power_eco3,pixel_rate_gpixel_s,4.25532
+isc_top_low_power_eco3,power_mw,139.66
+isc_top_low_power_eco3,setup_slack_ns,0.0414
+isc_top_low_power_eco3,synth_cells,31641
+isc_top_low_power_eco3,timed_endpoints,56852
+isc_top_low_power_eco3,wire_length_um,703106
