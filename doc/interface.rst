@@ -110,7 +110,7 @@ flags. A configuration packet is consumed and does not appear at the output.
 
 The codes of a compensated pixel are predistorted as given in the plan,
 section "Arithmetic", and a pixel that is not compensated leaves with its codes
-unchanged. In revisions 1.4 and 1.6 a color whose input code is 0 leaves as
+unchanged. In revisions 1.4, 1.6 and 1.7 a color whose input code is 0 leaves as
 0 in a compensated pixel too, whatever its state and table entry. Revisions
 1.0, 1.1, 1.2, 1.3 and 1.5 can lift such a color above 0.
 
@@ -279,7 +279,7 @@ cleared by ``pix_in_sol`` and by ``pix_in_sof``, and a group that is still
 open when either arrives is abandoned and not written back. Coefficient writes
 that reach the lane no later than a transfer with ``pix_in_sof`` apply to that
 frame, however short the frame before it. Pixels that are not compensated pass with the same latency and
-do not touch the state or the tables. In revisions 1.4 and 1.6 a color of a
+do not touch the state or the tables. In revisions 1.4, 1.6 and 1.7 a color of a
 compensated pixel whose code at ``pix_in_data`` is 0 leaves at ``pix_out_data``
 as 0, and its state is updated as for any other code.
 

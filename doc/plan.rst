@@ -62,7 +62,7 @@ of a compensated pixel, with input code x:
    the term's ``WEIGHT`` value. R is at most 16 bits.
 #. Predistortion: y = x - floor((G * R + 2048) / 4096) - O, clamped to
    0 .. 1023. Release 1.0 takes the correction as floor(G * R / 4096). In
-   revisions 1.4 and 1.6 a color whose input code x is 0 leaves with y = 0,
+   revisions 1.4, 1.6 and 1.7 a color whose input code x is 0 leaves with y = 0,
    whatever its state, gain and offset.
 #. Recompress: with f = 14 - w, the term's new code is
    min(2^w - 1, floor((u + r) / 2^f)), where r is the top f bits of the
@@ -88,9 +88,10 @@ give y = 5), so a subpixel that the scaler turns off would still be driven.
 An OLED subpixel at code 0 must stay off. The output register of each color
 therefore takes the clamped result only when the pixel is compensated and the
 color's input code is not 0. Every other code leaves as in revision 1.1, and
-the update and recompression of the state do not change. Revision 1.6 carries
-the same change for the 1.064 GHz product. Black inputs can leave above 0 in
-revisions 1.0, 1.1, 1.2, 1.3 and 1.5, and stay at 0 in revisions 1.4 and 1.6.
+the update and recompression of the state do not change. Revisions 1.6 and 1.7
+carry the same change for the 1.064 GHz product. Black inputs can leave above 0
+in revisions 1.0, 1.1, 1.2, 1.3 and 1.5, and stay at 0 in revisions 1.4, 1.6
+and 1.7.
 
 Pixels that are not compensated leave with y = x. The reference model in
 ``model/`` computes every step above bit-exactly, and the testbench compares
@@ -100,7 +101,8 @@ and testbench stay as they are; revision 1.1 applies the patches in
 Its sources are revision 1.1's with the patches in ``eco/eco2/`` applied, and
 its layout is release 1.3, the grade's layout with spare cells, changed in the
 metal layers only. Revision 1.6 applies the same patches to revision 1.5's
-sources, the 1.064 GHz product's base.
+sources, the 1.064 GHz product's base, and revision 1.7 adds the patches in
+``eco/eco3/``, which change the top's port logic and the testbench.
 
 Lane partition
 --------------

@@ -19,8 +19,8 @@ FORMAL_BOXES_LANE := fakeram_256x128 fakeram7_64x28 isc_decompress isc_stress_lo
 # draw of mutants, so another revision runs no proof until its own lists are given; revision 1.1's draw leaves
 # release 1.0's survivors, at the same lines with the same changes
 # the 1.2 GHz grade is revision 1.1's RTL at a shorter period, so it takes revision 1.1's lists; the draws of
-# revisions 1.4, 1.5 and 1.6 leave the same survivors, and revision 1.7 leaves them with survivor 29 of its top draw,
-# which has no proof (record "Port faults mended, revision 1.7")
+# revisions 1.4, 1.5 and 1.6 leave the same survivors, and revision 1.7 leaves them with survivors 103 and 109 of its top
+# draw, which have no proof (record "Port faults mended, revision 1.7")
 ifeq ($(filter-out eco1 1200mhz 1200mhz_eco2 low_power low_power_eco2 low_power_eco3,$(CHECK_REVISION)),)
 FORMAL_MUTANTS_TOP ?= m96 m96_close m102 m102_close m11 m11_close
 FORMAL_MUTANTS_LANE ?= m17 m17_close m100 m95
