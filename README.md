@@ -24,7 +24,7 @@ tables compare 1.1 with 1.0, 1.3 with 1.1, 1.4 with 1.3, 1.5 with 1.1, 1.6 with
 ## Status
 
 | Revision | Content | Commit | Status | Figures from |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | 940 ps | f6c48e9 (`v1.0`) | closed | clean run at 457d1e7 |
 | 1.1 | correction rounded to nearest, on 1.0's lane | 9d98fd5 (`v1.1`) | closed | lane at 85f8935, top at 49961ef, own checks at 9d98fd5 |
 | 1.2 | 1.2 GHz grade of 1.1 | 6626b59 (`v1.2`) | closed | release run at 6626b59 |
