@@ -533,19 +533,18 @@ typical-only views (10% derate).
 CI alone
 --------
 
-``make ci`` runs the reference model's self-tests, the sign-off command's
-lock, design, bench, coverage and mutant checks, revision 1.1's model tests
-and its lane's lock, design and bench, revision 1.4's model tests and its
-lane's lock, design and bench at 833 ps, revision 1.5's and revision 1.6's model tests, their
-tops' locks and their lanes' lock, design and bench, the lane's flow through placement
-with its floorplan check, equivalence of the placed lane with the RTL and
-the early sign-off of its constraints, and the early sign-off of the top's
-constraints on its placed netlist. It also checks the 1.2 GHz grade's lock,
-runs its lane's design and bench checks at 833 ps, measures its rates, and
-lays its lane out with the spares through global route for the floorplan
-check. It leaves out the other layouts past placement, the whole sign-off
-runs, the own checks on final data and the proofs, which ``make signoff``
-runs.
+``make ci`` runs on revision 1.7 since 59a4ee8: the reference model's
+self-tests and revision 1.7's, the sign-off command's lock, design, bench,
+coverage and mutant checks of its top and the lock, design and bench checks
+of its lane, each fault's bench phase alone on revision 1.6's RTL, the lane's
+flow through placement with its floorplan check, equivalence of the placed
+lane with the RTL and the early sign-off of its constraints, and the top
+placed on revision 1.6's lane views with its floorplan check and the early
+sign-off of its constraints. Before 59a4ee8 it ran the legs of revisions 1.0
+to 1.6, which still run by name (``make bench-top``, ``bench-lane``,
+``bench-grade`` and the like). It leaves out the layouts past placement, the
+whole sign-off runs, the own checks on final data and the proofs, which
+``make signoff`` runs.
 
 ``.ci/run`` alone, from a fresh clone with an empty home and build folder,
 passed at each commit timed below. The lock checks need the locked files beside
@@ -576,6 +575,9 @@ nothing and fails.
    * - b3c1af4
      - 16 min 10 s
      - revision 1.6's model tests, top lock and lane lock, design and bench added; nothing else ran on the machine
+   * - 25311aa
+     - 14 min 18 s
+     - revision 1.7's legs only (model tests, top bench with coverage and mutants, lane bench, phases on revision 1.6's RTL, lane flow through placement, top placed)
 
 Run times
 ---------
