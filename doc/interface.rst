@@ -143,12 +143,12 @@ lines. A slower fabric lowers the rate, and the engine then holds
 
 Each fill word must carry the state last drained for that word. The fill runs
 two lines and the fill FIFO ahead of the pixels and the drain a line behind
-them, so in a frame of at most two lines and 16 state words (any frame with
-H = 1 or 2, or W = 32 with H = 4) the credit for a word comes before the
-previous frame has drained that word. The fabric must then order its read of
-the word after that drain. A fabric that holds such a fill word until the
-drain of the same word has arrived works with the engine and cannot deadlock
-it, at a lower rate.
+them, so in a frame of at most two lines and 16 state words (H = 1 or 2;
+W = 16 with H up to 6; W = 32 with H up to 4; W = 48 or 64 with H = 3) the
+credit for a word comes before the previous frame has drained that word. The
+fabric must then order its read of the word after that drain. A fabric that
+holds such a fill word until the drain of the same word has arrived works with
+the engine and cannot deadlock it, at a lower rate.
 
 Credits are counted from the first edge at which ``rst_n`` is sampled high. A
 reset of the engine clears every credit that it holds and every credit that
@@ -432,10 +432,10 @@ counted in cycles in which no transfer is offered.
 
 Sustained throughput is four pixels per clock: with W = 3840 and a fabric that
 answers within 8 cycles, ``pix_in_ready`` stays high in every cycle in which
-the scaler offers a transfer of an active line, once line 0 of the frame is in
-the buffer. A drain credit can be spent in the cycle after it is sampled, so
-the 16 credits cover a loop of 15 cycles, and the drain can make up the
-cycles that the lanes' bank reads take from it. The cycle model of the
+the scaler offers a transfer of a full-width active line, once line 0 of the
+frame is in the buffer. A drain credit can be spent in the cycle after it is
+sampled, so the 16 credits cover a loop of 15 cycles, and the drain can make
+up the cycles that the lanes' bank reads take from it. The cycle model of the
 arbiter shows the rate over 120 full-width lines with no idle cycles and with
 20, so the minimum horizontal blanking is 0. To the state streams a frame
 boundary is a line boundary, so vertical blanking has no minimum either while
